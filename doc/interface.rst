@@ -300,7 +300,9 @@ The return-stack top that a lane compares with includes the exit of every
 older block: the other block of the same cycle and every block checked
 before it. The history holds one bit per fetch block in a 1,024-bit ring.
 Block j writes its bit at the ``hist_ptr`` of its snapshot word. The bit is
-1 when the block's exit is taken and 0 otherwise. With 128 blocks in flight,
+1 when the block's exit is taken and 0 otherwise. With the not-a-branch check
+disabled, a predicted-taken slot that holds no branch is still the exit, and
+its bit is 1 as predicted. With 128 blocks in flight,
 896 older bits stay in the ring.
 
 3.5 Decode mask

@@ -1,0 +1,287 @@
+.. ===========================================================================
+.. specification.rst : block specification, floorplan and clocking
+.. ===========================================================================
+
+==============================
+Pistachio-DRU block datasheet
+==============================
+
+1. Design
+=========
+
+Pistachio-DRU checks the fetch bundles of one core before decode. It cuts
+the fetch-target queue (FTQ) after the first wrong prediction, arbitrates the
+decode redirect against four execute redirects, and repairs the global
+history and the return stack of the branch predictor. The chip has one per
+core.
+
+The block is one flat ASAP7 partition named ``pistachio_dru``. It runs at
+1.18 GHz on ``core_clk``, with an AXI4-Lite register port on ``axi_clk`` at
+590 MHz. Its size parameter is the number of check lanes, ``CHECK_LANES``,
+which is 16 (two fetch blocks a cycle) or 8 (one block a cycle). The FTQ
+data sits in 18 ``fakeregfile_64x64`` register-file macros.
+
+Effective addresses are 49 bits wide and instructions are word aligned, so
+every address field carries bits 48:2. A fetch block is 32 bytes (8 slots).
+The FTQ holds 128 blocks and a queue index is 8 bits, 7 of entry and one wrap
+bit. The ports, registers and every ordering rule are given in the interface
+datasheet, which is the reference for verification.
+
+2. Units and pipeline
+=====================
+
+The units are listed below with their pipeline stages. D0 is the cycle in
+which a fetch bundle transfers into the north port registers, and E0 the
+cycle in which an execute redirect transfers into the south port registers.
+
+====================== ===================== ========= ==================================================
+Unit                   Module                Stage     Content
+====================== ===================== ========= ==================================================
+fetch input            dru_fetch_in          D0        port registers for two bundles, drop in the window
+check lane             dru_check_lane (x16)  D1        predecode, target adder, PC+4, four error flags
+slot select and trim   dru_slot_select       D2        oldest error, target select, mask, decode candidate
+decode output          dru_decode_out        D3        east buffer of four pairs and east port registers
+execute input          dru_exec_in           E0        port registers for four redirects and the commit pointer
+redirect arbiter       dru_redirect_arb      D3 / E1   oldest of five candidates, registered winner, flush
+redirect output        dru_redirect_out      D4 / E2   west port register, repair trigger
+fetch-target queue     dru_ftq               all       pointers, entry state, 18 macro wrappers, forwarding
+history ring           dru_history           D2, H+1   1,024-bit ring, snapshot write, repair read
+return stack           dru_return_stack      D1, H+1   32 x 47-bit stack, speculative update, restore
+register file          dru_axi_regs          axi_clk   AXI4-Lite slave, enables, redirect counters
+wrappers               dru_ram_64x64,                  macro, clock gate and reset synchronizer cells
+                       dru_clock_gate,
+                       dru_reset_sync
+====================== ===================== ========= ==================================================
+
+D0 to D2 advance on every accepted pair, whatever the east port does. Masked
+pairs wait in a buffer of four pairs ahead of the east registers, and fetch
+ready is registered from that buffer's free space, so a decode stall never
+delays a decode redirect. A decode redirect is registered as the winner at
+the end of D3 and leaves at D4, and an execute redirect is registered at the
+end of E1 and leaves at E2. The repair is computed in the cycle after the
+redirect transfers and leaves in the cycle after that.
+
+The lanes decide the exit of each block from predecode alone, since the
+target and return compares can only flag the predicted-taken slot, which is
+the exit anyway. The return stack therefore takes both blocks' exits in D1
+without waiting for the adders, and the lanes of the second block compare
+with the top that the first block leaves.
+
+The arbiter keeps one winner. A winner that ``redirect_ready`` holds back is
+compared again with every later candidate, and age is always measured from
+the block before the commit pointer, so the order of the held winner and a
+wrong-path candidate never flips when the redirecting block commits. The
+redirect window (interface datasheet, section 4.3) drops every enqueue and
+fetch bundle accepted between the winner's registration and the redirect's
+transfer, because fetch and the predictor only learn of the redirect at the
+transfer.
+
+Execute redirects from the wrong path are dropped while they can still be in
+flight. An execute redirect on block j counts only if block j has been taken
+by decode since it was enqueued and no redirect at its slot or an older slot
+is recorded on it. A trim clears the decode mark of every entry after the
+redirecting block, so a wrong-path redirect on a reused index is dropped
+until decode takes the new block of that index. Execution must stop sending
+wrong-path redirects before that can happen, which the integration notes
+require.
+
+3. Memories
+===========
+
+The FTQ data sits in 18 ``fakeregfile_64x64`` macros (64 words of 64 bits,
+one read port on ``rclk``, one write port on ``wclk``, 8.36 x 28 um, every
+pin on the left edge on M4). Both clocks of every macro are tied to
+``core_clk`` through ``dru_ram_64x64``. Bank 0 holds even blocks and bank 1
+odd blocks, so the two enqueues of a cycle write one block into each bank.
+Each bank holds the nine copies listed below, and an enqueue writes all nine
+in the cycle after it is accepted.
+
+=================== ====================================== ==========================
+Copy                Word                                   Reader
+=================== ====================================== ==========================
+x_startpc           start PC and block flags               execute
+u_startpc           start PC and block flags               predictor update
+x_target            predicted target and kind              execute
+u_target            predicted target and kind              predictor update
+x_snap              history and return-stack snapshot      execute
+d_snap              history and return-stack snapshot      decode
+u_snap              history and return-stack snapshot      predictor update
+u_meta0, u_meta1    predictor training metadata            predictor update
+=================== ====================================== ==========================
+
+The decode reader reads the snapshot of each block in D1, and the ring bit
+is written at its history pointer in D2. The two blocks of one cycle are
+consecutive, so they never meet in one bank. The execute reader reads the
+winner's block in the cycle after the winner is registered and in every
+cycle while it is held, so its data is ready when the redirect transfers.
+The predictor-update reader follows the commit pointer, up to two blocks a
+cycle, one per bank. A read of a block that is written in the same cycle or
+the cycle before returns the new data from the enqueue registers.
+
+The macro Liberty is one typical view (clock to output 218 ps, setup and
+hold 50 ps), timed with a 10% derate. Its internal power tables count about
+7 mW per macro at this clock, so power and IR use a run-time copy of the
+view, made by script, with the internal power set to zero and the timing
+unchanged, and signoff adds the specified 1.6 mW per macro. Every figure that
+rests on the macro model is an estimate.
+
+4. Clocks, resets and modes
+===========================
+
+The clocks and resets are listed below. ``axi_clk`` is divided by two from
+``core_clk`` outside the block and enters on its own port, so the AXI4-Lite
+port carries its own clock at the boundary. Its rising edges are aligned with
+every other rising edge of ``core_clk``, and the two clocks are timed
+together.
+
+============ ================================ ============================= =============
+Port         Role                             Period                        Domain reset
+============ ================================ ============================= =============
+core_clk     core clock, every macro          0.847 ns (func), 10 ns (shift) core_rst_n
+axi_clk      AXI4-Lite clock                  1.694 ns (func), 10 ns (shift) axi_rst_n
+core_rst_n   core reset, active low           asynchronous assertion
+axi_rst_n    AXI reset (ARESETn), active low  asynchronous assertion
+============ ================================ ============================= =============
+
+Each reset pin feeds ``dru_reset_sync``: two DFFASRHQNx1 cells that assert
+asynchronously and release synchronously, followed by two plain flops on the
+same clock. Only the plain flops' output is used, as the synchronous reset
+of the domain and as the reset indication to the other domain, so that
+assertion is synchronized too and a flop of the running domain never sees a
+reset edge that static timing cannot check. A domain therefore enters reset
+on the second clock edge after its pin falls and leaves it on the fourth
+edge after the pin rises. The four DFFASRHQNx1 cells are the only flops with
+an asynchronous reset, and they stay off the scan chains.
+
+The enables and counters live in the AXI domain. The core counts each kind
+of event in a small free-running count, which the AXI side samples every
+``axi_clk`` cycle. While either domain is in reset, the AXI side reloads the
+sample without adding, so a reset can lose events but never invent one.
+
+The modes are ``func`` and ``shift``. Shift runs both clock ports at 100 MHz
+with ``scan_en`` = 1 by case analysis. The chip's clock controller must
+bypass the AXI clock divider during shift. Every clock gate has its test
+enable on ``scan_en``. There are 16 chains, balanced to within one flop and
+stitched by placement, with a DLLx1 lockup latch wherever a chain passes from
+``axi_clk`` flops to ``core_clk`` flops.
+
+5. Ports
+========
+
+Every interface is valid/ready, and the budget of an interface applies to
+all its ports in both directions. Budgets count from the mean clock arrival
+at the registers. The interfaces are listed below; the interface datasheet
+lists every port.
+
+======================== ====== ====================================================== ======================
+Prefix                   Edge   Content                                                Budget
+======================== ====== ====================================================== ======================
+fetch0\_, fetch1\_       north  instructions (8 x 32), PC, prediction, queue index     40% of core_clk
+enq0\_, enq1\_           west   five 64-bit words of one block                         40%
+redirect\_               west   target, queue index, slot, source                      45%
+repair\_                 west   history pointer and bits, stack pointer and top        45%
+update0\_, update1\_     west   five 64-bit words of one committed block, outcome      45%
+exec0\_ to exec3\_       south  queue index, slot, taken, target, kind                 55%
+commit\_                 south  commit pointer                                         55%
+s_axi\_                  south  AXI4-Lite slave                                        50% of axi_clk
+decode0\_, decode1\_,    east   masked instructions, slot mask, PC, queue index,       40%
+decode_flush\_                  flush point
+scan_in, scan_out,       south  16 chains                                              50% of the shift clock
+scan_en
+======================== ====== ====================================================== ======================
+
+With 8 lanes the interfaces ``fetch1_``, ``enq1_``, ``update1_`` and
+``decode1_`` are not built. All four execute ports exist at both sizes.
+
+6. Floorplan
+============
+
+The outline is a 1.2:1 rectangle, taller than wide so that the west edge,
+which carries the most pins, is the long side. It is sized at 62%
+utilization from the synthesized cell area with scan flops plus the macro
+area, and is fixed at RTL freeze. The die origin is (0, 0).
+
+The data flows from north to east through the lanes and from west through
+the FTQ, and the layout follows it:
+
+- A west band holds the enqueue, redirect, repair and update port registers.
+- The 18 macros sit in the west half in columns, even bank above odd bank.
+  The update-reader copies are nearest the west band with their pins facing
+  it, and the execute and decode copies face the repair and select logic to
+  the east. Each pin edge keeps a channel of at least 6 um for pin access and
+  hold buffers, and no macro touches the die edge.
+- The lanes form a band under the north edge in slot order, with slot select
+  below them and the east output registers along the east edge.
+- The arbiter, history and stack sit between slot select, the south execute
+  ports and the west redirect port. The AXI register file sits in the
+  south-east.
+- West and east pins are on M4 and M6, north and south pins on M5 and M3. No
+  pin uses M7.
+- Signals route on M1 to M7. A third of the M7 tracks over the whole block is
+  left to the top level by routing obstructions in regular vertical stripes.
+
+7. Power grid and bumps
+=======================
+
+M8 and M9 carry power only. VDD and VSS bumps form a checkerboard on a 45 um
+pitch, centred at (22.5 + 45i, 22.5 + 45j) um inside the outline, VDD where
+i + j is even. Each bump has a 20 um square landing window on M9, clipped to
+the outline, and its feed points are the M9 straps of its own net inside that
+window. The bump map, written by a script in the repository, lists every
+window with its net. These are the only feed points, so no supply net has
+block pins.
+
+The grid is M1 and M2 rails, M5 and M6 straps, M7 straps inside the two
+thirds of M7 that the block keeps, and dense interleaved M8 and M9 meshes.
+The macro supply pins on M4 are reached by M5 straps over each macro.
+
+The limit is a static drop of 3% per rail at 1.25 times the peak power.
+Static drop scales with current, so this equals 3% / 1.25 = 2.4% at the peak
+workload's power, which is the bar that signoff holds. The budget gives about
+1% to the bump spreading in M8 and M9 and 2% to M7 down to the rails, at 1.25
+times. In a hierarchy the drops of the levels add, so a top that uses this
+block must leave the block its 3%.
+
+8. Timing budget
+================
+
+At SS, 0.63 V and 100 C, a core_clk stage has 847 ps. The budget of one
+stage is derived below.
+
+========================================== ============
+Item                                       ps
+========================================== ============
+Period                                     847
+Setup uncertainty                          -25
+5% OCV on the data path                    about -35
+Late launch against early capture (tree)   about -20
+Scan flop clock to output and setup        -80 to -150
+Logic and wire between flops               about 650
+========================================== ============
+
+After a macro read, with its derated clock to output of 240 ps, about 510 ps
+remain. Placed timing at SS with scan flops, clock gates, OCV and
+uncertainty must be within 5% of the period (WNS no worse than -42 ps)
+before the floorplan is trusted. The known long paths are the lane target
+funnel (16 targets into one select, then the arbiter), the enqueue fan-out
+into 18 macros, and the macro read into the repair and update outputs.
+
+9. Targets
+==========
+
+The targets and the check that measures each are listed below.
+
+==================== ============================================ ==================================================
+Target               Value                                        Measured by
+==================== ============================================ ==================================================
+core_clk             1.18 GHz at SS with OCV, hold at FF too      signoff timing, both modes
+uncertainty          setup 25 ps, hold 8 ps                       signoff timing
+cells                about 80,000 at 16 lanes, never above 110,000 signoff size (ceiling 160,000), synthesis record
+throughput           2 blocks a cycle at 16 lanes, 1 at 8         goal on the workload run's figures
+IR drop              3% per rail at 1.25 times peak               signoff ir at 2.4%, goal ir_drop_at_125_pct
+signal layers        M1 to M7, a third of M7 left free            signoff routing, floorplan check script
+utilization          62% at the floorplan                         floorplan check script
+SLVT share           at most 35% of cells                         floorplan check script
+scan                 16 chains, balanced within one flop          floorplan check script, shift simulation
+latencies            1, 3, 6 and 3 cycles                         testbench assertions
+==================== ============================================ ==================================================
