@@ -21,6 +21,8 @@ module dru_return_stack
   input  logic                                 stack_restore_valid,
   input  logic [STACK_PTR_W-1:0]               stack_restore_ptr,
   input  logic [PC_W-1:0]                      stack_restore_top,
+  input  logic [STACK_PTR_W-1:0]               stack_restore_base_ptr,
+  input  logic [PC_W-1:0]                      stack_restore_base_top,
 
   // Peek for repair
   input  logic [STACK_PTR_W-1:0]               stack_peek_ptr,
@@ -91,6 +93,7 @@ module dru_return_stack
   logic [BLOCKS-1:0][STACK_PTR_W-1:0] push_index;
   logic [STACK_PTR_W-1:0]            pointer_next;
   logic [STACK_PTR_W-1:0]            restore_index;
+  logic [STACK_PTR_W-1:0]            base_index;
   logic [PC_W-1:0]                   shared_data;
 
   always_comb begin
@@ -114,7 +117,10 @@ module dru_return_stack
 
   // Block 1's push is the only writer that differs per entry from the shared
   // value, so each entry needs a single 2:1 data mux.
+  // A restore also puts back the snapshot's own top, which a wrong-path pop
+  // and push may have overwritten; the repaired top wins where both land.
   assign restore_index = stack_restore_ptr - 1'b1;
+  assign base_index    = stack_restore_base_ptr - 1'b1;
   assign shared_data   = stack_restore_valid ? stack_restore_top : exit_link[0];
 
   always_ff @(posedge core_clk) begin
@@ -127,20 +133,24 @@ module dru_return_stack
 
   for (genvar i = 0; i < STACK_DEPTH; i++) begin : g_entry
     logic  restore_hit;
+    logic  base_hit;
     logic  later_hit;
     logic  load;
 
     assign restore_hit = stack_restore_valid && (restore_index == STACK_PTR_W'(i));
+    assign base_hit    = stack_restore_valid && (base_index == STACK_PTR_W'(i));
     assign later_hit   = !stack_restore_valid && (BLOCKS > 1) && push[BLOCKS-1]
                          && (push_index[BLOCKS-1] == STACK_PTR_W'(i));
-    assign load        = stack_restore_valid ? restore_hit
+    assign load        = stack_restore_valid ? (restore_hit || base_hit)
                          : (later_hit || (push[0] && push_index[0] == STACK_PTR_W'(i)));
 
     always_ff @(posedge core_clk) begin
       if (rst) begin
         entry[i] <= '0;
       end else if (load) begin
-        entry[i] <= later_hit ? exit_link[BLOCKS-1] : shared_data;
+        entry[i] <= later_hit ? exit_link[BLOCKS-1]
+                    : (base_hit && !restore_hit) ? stack_restore_base_top
+                    : shared_data;
       end
     end
   end
