@@ -93,8 +93,16 @@ module dru_axi_regs
   logic [31:0]  write_data;
   logic [3:0]   write_strb;
 
-  assign s_axi_awready = ~axi_rst & ~aw_held & ~s_axi_bvalid;
-  assign s_axi_wready  = ~axi_rst & ~w_held & ~s_axi_bvalid;
+  logic  b_pending;
+  logic  r_pending;
+
+  // The response registers only clear at the next edge, so the first cycle
+  // of a reset masks them.
+  assign s_axi_bvalid  = b_pending & ~axi_rst;
+  assign s_axi_rvalid  = r_pending & ~axi_rst;
+
+  assign s_axi_awready = ~axi_rst & ~aw_held & ~b_pending;
+  assign s_axi_wready  = ~axi_rst & ~w_held & ~b_pending;
   assign aw_fire       = s_axi_awvalid & s_axi_awready;
   assign w_fire        = s_axi_wvalid & s_axi_wready;
   assign write_now     = (aw_held | aw_fire) & (w_held | w_fire);
@@ -106,12 +114,12 @@ module dru_axi_regs
     if (axi_rst) begin
       aw_held      <= 1'b0;
       w_held       <= 1'b0;
-      s_axi_bvalid <= 1'b0;
+      b_pending <= 1'b0;
     end else begin
       if (write_now) begin
         aw_held      <= 1'b0;
         w_held       <= 1'b0;
-        s_axi_bvalid <= 1'b1;
+        b_pending <= 1'b1;
       end else begin
         if (aw_fire) begin
           aw_held <= 1'b1;
@@ -120,7 +128,7 @@ module dru_axi_regs
           w_held <= 1'b1;
         end
         if (s_axi_bready) begin
-          s_axi_bvalid <= 1'b0;
+          b_pending <= 1'b0;
         end
       end
     end
@@ -203,7 +211,7 @@ module dru_axi_regs
 
   logic [31:0]  read_value;
 
-  assign s_axi_arready = ~axi_rst & ~s_axi_rvalid;
+  assign s_axi_arready = ~axi_rst & ~r_pending;
 
   always_comb begin
     case (s_axi_araddr)
@@ -218,11 +226,11 @@ module dru_axi_regs
 
   always_ff @(posedge axi_clk) begin
     if (axi_rst) begin
-      s_axi_rvalid <= 1'b0;
+      r_pending <= 1'b0;
     end else if (s_axi_arvalid && s_axi_arready) begin
-      s_axi_rvalid <= 1'b1;
+      r_pending <= 1'b1;
     end else if (s_axi_rready) begin
-      s_axi_rvalid <= 1'b0;
+      r_pending <= 1'b0;
     end
   end
 

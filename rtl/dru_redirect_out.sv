@@ -62,15 +62,19 @@ module dru_redirect_out
 
   logic        redirect_taken;
   logic [1:0]  redirect_kind;
+  logic        redirect_held;
 
+  // A replacing winner withdraws the held offer for the one cycle before
+  // the register takes it, so the replaced redirect can never transfer.
+  assign redirect_valid     = redirect_held & ~flush_valid & ~rst;
   assign redirect_fire      = redirect_valid & redirect_ready;
   assign redirect_from_exec = redirect_source != SOURCE_DECODE;
 
   always_ff @(posedge clk) begin
     if (rst) begin
-      redirect_valid <= 1'b0;
+      redirect_held <= 1'b0;
     end else begin
-      redirect_valid <= flush_valid | (redirect_valid & ~redirect_ready);
+      redirect_held <= flush_valid | (redirect_held & ~redirect_fire);
     end
   end
 
@@ -152,11 +156,15 @@ module dru_redirect_out
   // West repair register
   // ---------------------------------------------------------------------------
 
+  logic  repair_held;
+
+  assign repair_valid = repair_held & ~rst;
+
   always_ff @(posedge clk) begin
     if (rst) begin
-      repair_valid <= 1'b0;
+      repair_held <= 1'b0;
     end else begin
-      repair_valid <= repair_start | (repair_valid & ~repair_ready);
+      repair_held <= repair_start | (repair_held & ~repair_ready);
     end
   end
 

@@ -250,14 +250,14 @@ module pistachio_dru
   assign fetch_pred_target[0] = fetch0_pred_target;
 
   assign enq_valid[0]         = enq0_valid;
-  assign enq0_ready           = enq_ready[0];
+  assign enq0_ready           = enq_ready[0] & ~rst;
   assign enq_startpc[0]       = enq0_startpc;
   assign enq_target[0]        = enq0_target;
   assign enq_snap[0]          = enq0_snap;
   assign enq_meta0[0]         = enq0_meta0;
   assign enq_meta1[0]         = enq0_meta1;
 
-  assign update0_valid        = update_valid[0];
+  assign update0_valid        = update_valid[0] & ~rst;
   assign update_ready[0]      = update0_ready;
   assign update0_qidx         = update_qidx[0];
   assign update0_startpc      = update_startpc[0];
@@ -288,14 +288,14 @@ module pistachio_dru
   assign fetch_pred_target[1] = fetch1_pred_target;
 
   assign enq_valid[1]         = enq1_valid;
-  assign enq1_ready           = enq_ready[1];
+  assign enq1_ready           = enq_ready[1] & ~rst;
   assign enq_startpc[1]       = enq1_startpc;
   assign enq_target[1]        = enq1_target;
   assign enq_snap[1]          = enq1_snap;
   assign enq_meta0[1]         = enq1_meta0;
   assign enq_meta1[1]         = enq1_meta1;
 
-  assign update1_valid        = update_valid[1];
+  assign update1_valid        = update_valid[1] & ~rst;
   assign update_ready[1]      = update1_ready;
   assign update1_qidx         = update_qidx[1];
   assign update1_startpc      = update_startpc[1];
@@ -622,7 +622,7 @@ module pistachio_dru
     .event_count_dropped (event_count_dropped)
   );
 
-  assign decode_flush_valid = flush_valid;
+  assign decode_flush_valid = flush_valid & ~rst;
   assign decode_flush_qidx  = winner_qidx;
   assign decode_flush_slot  = winner_slot;
 
