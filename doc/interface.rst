@@ -329,8 +329,11 @@ execute redirect that does not become the winner in its arbitration cycle is
 dropped and counted.
 
 A registered winner that redirect_ready holds back stays in the arbiter and
-is compared with every later candidate. An older candidate replaces it; a
-younger one, or one at the same position, is dropped. Age is measured from
+is compared with every later candidate. A candidate that is older by the
+order of section 1, which ranks execute before decode at one position,
+replaces it, and any other candidate is dropped. In the cycle after a
+replacing winner is registered, the replaced offer is withdrawn from the
+redirect port, so it can never transfer. Age is measured from
 the age base at every comparison, so a redirecting block may commit while
 its redirect is held: its distance becomes 0.
 
@@ -374,6 +377,10 @@ take the same state in the cycle before the repair is offered.
   base, slot s): a return pops, a call pushes, and a return and call
   replaces the top. The kind of a decode redirect comes from predecode; that
   of an execute redirect from ``execN_kind``.
+- A repaired pop takes its new top from the entry below the snapshot's top in
+  the block's own stack. Only the snapshot's pointer and top are saved, so
+  that entry holds whatever was last written there, by a block that was later
+  dropped too, as in any return stack repaired from a pointer and top.
 
 A repair that the predictor has not taken is replaced by the repair of the
 next redirect.
