@@ -1,0 +1,121 @@
+# ===========================================================================
+# Makefile : lint, synthesis, layout and early checks
+# ===========================================================================
+
+SHELL     := /bin/bash
+BUILD     := build
+DESIGN    := pistachio_dru
+
+FLOW_HOME ?= /opt/orfs/flow
+PLATFORM  := $(FLOW_HOME)/platforms/asap7
+export FLOW_HOME
+
+# LANES=8 selects the 8-lane build
+LANES       ?= 16
+RTL_DEFINES := $(if $(filter 8,$(LANES)),DRU_LANES_8)
+
+# ---------------------------------------------------------------------------
+# Sources
+# ---------------------------------------------------------------------------
+
+RTL_FILES   := rtl/dru_pkg.sv $(filter-out rtl/dru_pkg.sv,$(sort $(wildcard rtl/*.sv)))
+SDC_FILES   := $(sort $(wildcard constraints/*.sdc))
+FUNC_SDC    := constraints/func.sdc
+SHIFT_SDC   := constraints/shift.sdc
+
+KIT_CELL_MODEL := $(PLATFORM)/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v
+MACRO_MODEL    := models/fakeregfile_64x64.sv
+KIT_MACRO_LIB  := $(PLATFORM)/lib/NLDM/fakeregfile_64x64.lib
+
+# ---------------------------------------------------------------------------
+# Results
+# ---------------------------------------------------------------------------
+
+LINT_DIR      := $(BUILD)/lint
+VIEW_DIR      := $(BUILD)/views
+SYNTH_DIR     := $(BUILD)/synth
+MACRO_LIB     := $(VIEW_DIR)/fakeregfile_64x64.lib
+SYNTH_NETLIST := $(SYNTH_DIR)/$(DESIGN).v
+SIGNOFF_CONFIG := signoff/$(DESIGN).toml
+
+CI_TARGETS    := lint synth
+CLEAN_DIRS    := $(LINT_DIR) $(VIEW_DIR) $(SYNTH_DIR)
+
+# ---------------------------------------------------------------------------
+# Content stamps
+# ---------------------------------------------------------------------------
+
+# $(call content_stamp,FILES,WORDS) rewrites the stamp only when the files'
+# contents or the words change, so a fresh clone or a touch redoes nothing.
+define content_stamp
+	@mkdir -p $(@D)
+	@{ printf '%s\n' '$(2)'; sha256sum $(1); } > $@.new
+	@if cmp -s $@.new $@; then rm -f $@.new; else mv -f $@.new $@; fi
+endef
+
+.PHONY: all lint synth floorplan place early ci clean FORCE
+all: synth
+
+include tools/tools.mk
+-include tb/bench.mk
+-include flow/layout.mk
+
+# ---------------------------------------------------------------------------
+# Lint
+# ---------------------------------------------------------------------------
+
+# The kit's cell models carry a timescale and specify blocks that the RTL
+# lacks, so a default timescale is set and their specify warning is off.
+LINT_CMD = verilator --lint-only --timescale 1ps/1ps -Wno-SPECIFYIGN --top-module $(DESIGN)
+LINT_SOURCES = $(RTL_FILES) $(MACRO_MODEL) -v $(KIT_CELL_MODEL)
+
+lint: $(LINT_DIR)/lanes16.log $(LINT_DIR)/lanes8.log
+
+$(LINT_DIR)/inputs.sha256: FORCE
+	$(call content_stamp,$(RTL_FILES) $(MACRO_MODEL),$(LINT_CMD) $(KIT_CELL_MODEL))
+
+$(LINT_DIR)/lanes16.log: $(LINT_DIR)/inputs.sha256
+	$(LINT_CMD) $(LINT_SOURCES) > $@.tmp 2>&1 || { cat $@.tmp; exit 1; }
+	@mv $@.tmp $@
+
+$(LINT_DIR)/lanes8.log: $(LINT_DIR)/inputs.sha256
+	$(LINT_CMD) -DDRU_LANES_8 $(LINT_SOURCES) > $@.tmp 2>&1 || { cat $@.tmp; exit 1; }
+	@mv $@.tmp $@
+
+# ---------------------------------------------------------------------------
+# Macro view
+# ---------------------------------------------------------------------------
+
+$(VIEW_DIR)/inputs.sha256: FORCE
+	$(call content_stamp,scripts/macro_lib.tcl $(KIT_MACRO_LIB),$(KIT_MACRO_LIB))
+
+$(MACRO_LIB): $(VIEW_DIR)/inputs.sha256
+	tclsh scripts/macro_lib.tcl $(KIT_MACRO_LIB) $@
+
+# ---------------------------------------------------------------------------
+# Synthesis
+# ---------------------------------------------------------------------------
+
+synth: $(SYNTH_NETLIST)
+
+# ---------------------------------------------------------------------------
+# Layout
+# ---------------------------------------------------------------------------
+
+# flow/layout.mk gives the floorplan and place rules and sets PLACED_DEF.
+# Without a placed design the early check reads the synthesized netlist.
+EARLY_INPUT = $(or $(PLACED_DEF),$(SYNTH_NETLIST))
+
+early: $(EARLY_INPUT)
+	signoff run $(SIGNOFF_CONFIG) --early $(EARLY_INPUT)
+
+# ---------------------------------------------------------------------------
+# Housekeeping
+# ---------------------------------------------------------------------------
+
+ci: $(CI_TARGETS)
+
+clean:
+	rm -rf $(CLEAN_DIRS)
+
+.DELETE_ON_ERROR:
