@@ -5,11 +5,14 @@
 BENCH_DIR      ?= build/tb
 BENCH_THREADS  ?= 4
 BENCH_PERIOD   ?= 0.847
-BENCH_CELLS    ?= $(BENCH_DIR)/kit_cells.sv
 
 BENCH_RTL      := rtl/dru_pkg.sv $(filter-out rtl/dru_pkg.sv,$(sort $(wildcard rtl/*.sv))) models/fakeregfile_64x64.sv
 BENCH_TB       := tb/dru_ref_model.sv tb/dru_stimulus.sv tb/pistachio_dru_tb.sv
 BENCH_BIN      := $(BENCH_DIR)/obj/Vpistachio_dru_tb
+
+# Cells come from the kit, except the set/reset flop whose UDP model races
+BENCH_CELLS    := tb/dru_bench_cells.sv
+BENCH_KIT      := $(KIT_CELL_MODEL)
 
 # One line per run, plusargs separated by spaces
 BENCH_RUNS     := \
@@ -28,11 +31,11 @@ BENCH_RUNS     := \
 # Build
 # ---------------------------------------------------------------------------
 
-$(BENCH_BIN): $(BENCH_RTL) $(BENCH_TB) $(BENCH_CELLS)
+$(BENCH_BIN): $(BENCH_RTL) $(BENCH_TB) $(BENCH_CELLS) $(BENCH_KIT)
 	mkdir -p $(BENCH_DIR)/obj
-	verilator --binary --timing -j $(BENCH_THREADS) -Wno-fatal -Wno-lint -Wno-style \
+	verilator --binary --timing -j $(BENCH_THREADS) --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -Wno-MODDUP \
 	  --top-module pistachio_dru_tb --Mdir $(BENCH_DIR)/obj \
-	  $(BENCH_RTL) $(BENCH_CELLS) $(BENCH_TB) > $(BENCH_DIR)/build.log 2>&1 \
+	  $(BENCH_RTL) $(BENCH_CELLS) $(BENCH_TB) -v $(BENCH_KIT) > $(BENCH_DIR)/build.log 2>&1 \
 	  || (tail -30 $(BENCH_DIR)/build.log; false)
 
 # ---------------------------------------------------------------------------
