@@ -1,0 +1,74 @@
+# ===========================================================================
+# layout.mk : floorplan and placement rules
+# ===========================================================================
+
+LAYOUT_DIR  := $(BUILD)/layout
+PLACED_DEF  := $(LAYOUT_DIR)/10_detail_place.def
+PICTURE_CMD ?= QT_QPA_PLATFORM=offscreen openroad -no_init -exit
+
+CLEAN_DIRS  += $(LAYOUT_DIR)
+CI_TARGETS  += place check-floorplan-damaged
+
+LAYOUT_ENV = LAYOUT_DIR=$(abspath $(LAYOUT_DIR)) \
+             NETLIST=$(abspath $(SYNTH_NETLIST)) \
+             SDC_FILE=$(abspath $(FUNC_SDC)) \
+             MACRO_LIB=$(abspath $(MACRO_LIB))
+
+# ---------------------------------------------------------------------------
+# Stages
+# ---------------------------------------------------------------------------
+
+# Each stage reads the database of the one before and writes its own with a
+# DEF. A stage's stamp holds its script, the shared settings, the
+# constraints and the DEF of the stage before, so a run starts again from
+# the first stage whose inputs changed.
+define layout_stage
+$(LAYOUT_DIR)/$(1).sha256: $(3) FORCE
+	$$(call content_stamp,flow/setup.tcl flow/$(2).tcl $$(SDC_FILES) $$(MACRO_LIB) $(3),$$(PNR_CMD) $$(PNR_VERSION))
+
+$(LAYOUT_DIR)/$(1).def: $(LAYOUT_DIR)/$(1).sha256
+	@echo "layout: $(1)"
+	@start=$$$$(date +%s); \
+	$$(LAYOUT_ENV) $$(PNR_CMD) flow/$(2).tcl > $(LAYOUT_DIR)/$(1).log 2>&1 \
+	    || { tail -30 $(LAYOUT_DIR)/$(1).log; exit 1; }; \
+	echo "layout: $(1) took $$$$(( $$$$(date +%s) - start )) s"
+endef
+
+$(eval $(call layout_stage,1_floorplan,floorplan,$(SYNTH_NETLIST)))
+$(eval $(call layout_stage,2_pins,pins,$(LAYOUT_DIR)/1_floorplan.def))
+$(eval $(call layout_stage,3_macros,macros,$(LAYOUT_DIR)/2_pins.def))
+$(eval $(call layout_stage,4_taps,taps,$(LAYOUT_DIR)/3_macros.def))
+$(eval $(call layout_stage,5_power_grid,power_grid,$(LAYOUT_DIR)/4_taps.def))
+$(eval $(call layout_stage,6_scan_swap,scan_swap,$(LAYOUT_DIR)/5_power_grid.def))
+$(eval $(call layout_stage,7_global_place,global_place,$(LAYOUT_DIR)/6_scan_swap.def))
+$(eval $(call layout_stage,8_scan_stitch,scan_stitch,$(LAYOUT_DIR)/7_global_place.def))
+$(eval $(call layout_stage,9_repair,repair,$(LAYOUT_DIR)/8_scan_stitch.def))
+$(eval $(call layout_stage,10_detail_place,detail_place,$(LAYOUT_DIR)/9_repair.def))
+
+# ---------------------------------------------------------------------------
+# Targets
+# ---------------------------------------------------------------------------
+
+.PHONY: bumps check-floorplan check-floorplan-damaged
+
+floorplan: $(LAYOUT_DIR)/6_scan_swap.def
+
+place: $(PLACED_DEF) $(LAYOUT_DIR)/placed.png check-floorplan
+
+$(LAYOUT_DIR)/placed.png: $(PLACED_DEF) flow/picture.tcl
+	PICTURE_DEF=$(PLACED_DEF) PICTURE_FILE=$(abspath $@) $(PICTURE_CMD) flow/picture.tcl > $(LAYOUT_DIR)/picture.log 2>&1
+
+bumps: $(LAYOUT_DIR)/5_power_grid.def scripts/bump_map.py
+	python3 scripts/bump_map.py $< --map $(LAYOUT_DIR)/bump_map.csv --sources $(LAYOUT_DIR)/bump_sources.toml
+
+check-floorplan: $(LAYOUT_DIR)/6_scan_swap.def $(PLACED_DEF)
+	python3 scripts/check_floorplan.py --floorplan $(LAYOUT_DIR)/6_scan_swap.def \
+	    --placed $(PLACED_DEF) --setup flow/setup.tcl
+
+# The first macro is moved against the west die edge, which must fail the
+# channel and edge items, so this target passes only if the check fails.
+check-floorplan-damaged: $(LAYOUT_DIR)/6_scan_swap.def $(PLACED_DEF)
+	awk '/fakeregfile_64x64/ && !moved { sub(/\( [0-9]+ /, "( 0 "); moved = 1 } { print }' \
+	    $(PLACED_DEF) > $(LAYOUT_DIR)/damaged.def
+	! python3 scripts/check_floorplan.py --floorplan $(LAYOUT_DIR)/6_scan_swap.def \
+	    --placed $(LAYOUT_DIR)/damaged.def --setup flow/setup.tcl
