@@ -18,41 +18,41 @@ passes.
 ===== ======== ================================================== ================================================== ======================================
 ID    Severity Failing case                                       Fix                                                Test or run
 ===== ======== ================================================== ================================================== ======================================
-R1    high     Age taken from the live commit pointer flips when  Age is the 8-bit distance from the block before    open
+R1    high     Age taken from the live commit pointer flips when  Age is the 8-bit distance from the block before    runs redirects and random
                the redirecting block commits: a held redirect on  the commit pointer, for held and issued redirects
                block 20 falls to distance 255 and loses to a      alike, so every position lies at 0 to 128.
                wrong-path candidate on block 26.
-R2    high     A correctly predicted bctr in a PLT stub is        Predecode treats b, bc, bclr, bcctr and bctar as   open
+R2    high     A correctly predicted bctr in a PLT stub is        Predecode treats b, bc, bclr, bcctr and bctar as   run errors
                flagged as a predicted-taken non-branch, and       branches. Targets are checked for b and bc only,
                bcctrl pushes nothing.                             the stack for bclr.
-R3    medium   Pushing on every LK = 1 and popping on every bclr  One stack operation per block, at the branch where  open
+R3    medium   Pushing on every LK = 1 and popping on every bclr  One stack operation per block, at the branch where  runs errors and random
                corrupts the stack on a not-taken beqlr or a bl    the block leaves.
                after the predicted-taken slot.
-R4    medium   A decode stall of three or more cycles freezes D0  D0 to D2 run on every accepted pair, with a buffer  open
+R4    medium   A decode stall of three or more cycles freezes D0  D0 to D2 run on every accepted pair, with a buffer  run stalls (latency assertion)
                to D2 and a decode redirect leaves after 7 or 8    of four pairs ahead of the east port and fetch
                cycles.                                            ready from its free space.
-R5    medium   Dropping "ports with suffix 1" at 8 lanes also     The 8-lane build drops fetch1, enq1, update1 and    open
+R5    medium   Dropping "ports with suffix 1" at 8 lanes also     The 8-lane build drops fetch1, enq1, update1 and    make lint, 8-lane build, in CI
                removes exec1.                                     decode1 only.
-R6    high     Wrong-path pairs leave the east port in the two    A flush with queue index and slot goes to decode    open
+R6    high     Wrong-path pairs leave the east port in the two    A flush with queue index and slot goes to decode    every run (flush monitor)
                cycles between an execute redirect's capture and   when a winner is registered, and younger pairs are
                its issue.                                         dropped in the block.
-R7    medium   Sampling a free-running count invents events       The AXI side reloads its sample without adding      open
+R7    medium   Sampling a free-running count invents events       The AXI side reloads its sample without adding      runs core_reset and axi_reset
                across a reset of either domain.                   while either domain is in reset.
-R8    medium   The planned synchronizer cell does not exist in    Synchronizers use DFFASRHQNx1 and stay off the      open
+R8    medium   The planned synchronizer cell does not exist in    Synchronizers use DFFASRHQNx1 and stay off the      synth-4; crossings open
                the ASAP7 libraries.                               chains.
-R9    medium   Replacing or withdrawing a redirect or east offer  The datasheet allows it on these ports, and their   open
+R9    medium   Replacing or withdrawing a redirect or east offer  The datasheet allows it on these ports, and their   runs random and redirects
                breaks the stable-offer rule of valid/ready.       receivers sample only on a transfer.
-R10   medium   In shift the divided clock would shift the AXI     Both clock ports carry the shift clock, the chip    open
+R10   medium   In shift the divided clock would shift the AXI     Both clock ports carry the shift clock, the chip    open (scan shift simulation)
                flops at half rate and lose bits.                  bypasses the divider, and a lockup latch sits
                                                                   where a chain changes clock.
-R11   high     The stock macro view counts about 7 mW per macro,  Power and IR use a copy of the view with internal   open
+R11   high     The stock macro view counts about 7 mW per macro,  Power and IR use a copy of the view with internal   open (signoff power and ir)
                so IR would be judged at 2.5 to 3 times the        power zeroed, and signoff adds 1.6 mW per macro.
                specified current.
-R12   medium   Stage budgets of 700 and 550 ps miss by about      Budgets of 650 ps between flops and 510 ps after a  open
+R12   medium   Stage budgets of 700 and 550 ps miss by about      Budgets of 650 ps between flops and 510 ps after a  place-3 (-41.1 ps)
                50 ps at SS with scan flops and derated clocks.    macro read.
-R13   medium   A synthesis change can push the cell count past    Lane count nearest 80,000 cells and never above     open
+R13   medium   A synthesis change can push the cell count past    Lane count nearest 80,000 cells and never above     synth-1 to synth-4
                what signoff fits on the machine.                  110,000, recounted at every synthesis change.
-R14   medium   The top row of bump windows sticks out of the      Windows are clipped to the outline and listed in    open
+R14   medium   The top row of bump windows sticks out of the      Windows are clipped to the outline and listed in    bump map script; ir open
                outline.                                           the bump map.
 ===== ======== ================================================== ================================================== ======================================
 
@@ -65,21 +65,21 @@ as it stood, and each fix is now in the interface datasheet.
 ===== ======== ================================================== ================================================== ======================================
 ID    Severity Failing case                                       Fix                                                Test or run
 ===== ======== ================================================== ================================================== ======================================
-S1    high     Enqueues accepted between the trim and the         Every enqueue accepted in the redirect window is   open
+S1    high     Enqueues accepted between the trim and the         Every enqueue accepted in the redirect window is   run redirects (case 1)
                redirect's transfer shift every later queue index  dropped, and the first block enqueued after the
                by the wrong-path blocks.                          transfer is k + 1.
-S2    high     Fetch bundles accepted after the flush but before  Every fetch bundle accepted in the redirect window  open
+S2    high     Fetch bundles accepted after the flush but before  Every fetch bundle accepted in the redirect window  runs redirects and random
                the transfer reach decode behind the flush.        is dropped before it changes any state.
-S3    high     A branch after the predicted-taken slot, or before Only slots from the entry slot through the          open
+S3    high     A branch after the predicted-taken slot, or before Only slots from the entry slot through the          run errors
                the entry slot, raises an error and redirects a    predicted-taken slot can raise errors, change the
                correct path.                                      stack or history, or reach decode.
-S4    medium   An asynchronously asserted reset reaches flops of  Two plain flops follow each synchronizer, so reset  open
+S4    medium   An asynchronously asserted reset reaches flops of  Two plain flops follow each synchronizer, so reset  runs core_reset, axi_reset
                the other, running domain at any time, so a        assertion is synchronous in both domains.
                counter can capture half an update.
-S5    high     A repair left on the port by a replaced redirect   A repair is offered only after its redirect's       open
+S5    high     A repair left on the port by a replaced redirect   A repair is offered only after its redirect's       run redirects (case 5)
                is taken as the repair of the replacing one.       transfer, carries the queue index and slot, and a
                                                                   later repair replaces an untaken one.
-S6    medium   The history update rule is missing, and with one   One history bit per fetch block, written at the     open
+S6    medium   The history update rule is missing, and with one   One history bit per fetch block, written at the     runs redirects and errors
                bit per branch the ring can wrap within 128        snapshot pointer. The repair gives the pointer
                blocks.                                            plus one and the newest 64 bits.
 ===== ======== ================================================== ================================================== ======================================

@@ -3,3 +3,6 @@ synth-1,2026-12-20,c132778,synthesis,-249,,,,,12849,59927,first full RTL; medium
 synth-2,2026-12-20,c132778,synthesis,-110,,,,,12878,59940,clock latency 0 so port budgets count from the registers as in sign-off
 synth-3,2026-12-20,c132778,synthesis,-87,,,,,12625,56898,as synth-2 at high effort
 synth-4,2026-12-20,c6129b6,synthesis,42,,,,,13010,59433,free period with a floor of 805 ps and trade-off 3 at high effort; adopted
+place-1,2026-12-20,c132778,placement,-332,-324000,,,,,,first netlist; macro tiers spread evenly; one repair round
+place-2,2026-12-20,c6129b6,placement,-48.3,-1400,,,,,,synth-4 netlist; tiers packed above a 10 um south band; one repair round at high effort
+place-3,2026-12-20,e470f54,placement,-41.1,-751.5,,,,23146,70226,synth-4 netlist; three repair rounds; adopted (62.03% at the floorplan; die area)

@@ -24,6 +24,20 @@ name = "shift"
 sdc  = ["constraints/shift.sdc"]
 
 # ---------------------------------------------------------------------------
+# Ports
+# ---------------------------------------------------------------------------
+
+# Scan chain ends in functional mode, at the shift mode's share, so that the
+# first and last register of each chain stay constrained there too
+[[timing.port]]
+name       = "scan_*"
+modes      = ["func"]
+input_pct  = [0, 50]
+output_pct = [0, 50]
+driver     = "BUFx2_ASAP7_75t_R"
+load_ff    = 10
+
+# ---------------------------------------------------------------------------
 # Macros
 # ---------------------------------------------------------------------------
 
