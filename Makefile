@@ -105,9 +105,25 @@ synth: $(SYNTH_NETLIST)
 # flow/layout.mk gives the floorplan and place rules and sets PLACED_DEF.
 # Without a placed design the early check reads the synthesized netlist.
 EARLY_INPUT = $(or $(PLACED_DEF),$(SYNTH_NETLIST))
+PLACED_LOG  = $(PLACED_DEF:.def=.log)
 
 early: $(EARLY_INPUT)
-	signoff run $(SIGNOFF_CONFIG) --early $(EARLY_INPUT)
+	signoff run $(SIGNOFF_CONFIG) --early $(EARLY_INPUT) --out $(BUILD)/signoff/early
+
+# ---------------------------------------------------------------------------
+# Sign-off groups run in CI
+# ---------------------------------------------------------------------------
+
+# Each run empties its own folder, so every group gets one.
+.PHONY: signoff-function placed-slack
+signoff-function:
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants --out $(BUILD)/signoff/function
+
+# Negative slack of the last stage passes only while signoff/pending lists it.
+placed-slack: $(PLACED_DEF)
+	python3 scripts/check_slack.py $(PLACED_LOG) signoff/pending $(DESIGN):slack:setup/func/SS
+
+CI_TARGETS += signoff-function early placed-slack
 
 # ---------------------------------------------------------------------------
 # Housekeeping

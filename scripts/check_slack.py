@@ -1,0 +1,49 @@
+#!/usr/bin/env python3
+# ===========================================================================
+# check_slack.py : negative stage slack must be listed as pending
+# ===========================================================================
+"""Usage: check_slack.py STAGE_LOG PENDING KEY
+
+Reads the last 'worst slack max' figure of a layout stage log. A negative
+slack passes only while the pending list holds KEY.
+"""
+
+import re
+import sys
+
+
+def main():
+    if len(sys.argv) != 4:
+        print("usage: check_slack.py STAGE_LOG PENDING KEY")
+        return 2
+    log_path, pending_path, key = sys.argv[1:]
+
+    try:
+        text = open(log_path).read()
+    except OSError as error:
+        print(f"FAIL  slack: cannot read {log_path}: {error}")
+        return 1
+    figures = re.findall(r"^worst slack max (-?[0-9.]+)\s*$", text, re.MULTILINE)
+    if not figures:
+        print(f"FAIL  slack: no 'worst slack max' line in {log_path}")
+        return 1
+    slack = float(figures[-1])
+
+    if slack >= 0:
+        print(f"PASS  slack: worst setup slack {slack} ps in {log_path}")
+        return 0
+
+    try:
+        rows = [line.split()[0] for line in open(pending_path)
+                if line.strip() and not line.startswith("#")]
+    except OSError:
+        rows = []
+    if key in rows:
+        print(f"PASS  slack: worst setup slack {slack} ps, listed as {key}")
+        return 0
+    print(f"FAIL  slack: worst setup slack {slack} ps and no pending row {key}")
+    return 1
+
+
+if __name__ == "__main__":
+    sys.exit(main())
