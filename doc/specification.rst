@@ -115,8 +115,14 @@ consecutive, so they never meet in one bank. The execute reader reads the
 winner's block in the cycle after the winner is registered and in every
 cycle while it is held, so its data is ready when the redirect transfers.
 The predictor-update reader follows the commit pointer, up to two blocks a
-cycle, one per bank. A read of a block that is written in the same cycle or
-the cycle before returns the new data from the enqueue registers.
+cycle, one per bank. It reads ahead of the blocks arriving from the macros as
+if the update output registers take all of them, so the read address and
+enable come from registers and update ready only selects among words already
+read. A block that finds no room is dropped together with the read issued
+behind it and is read again. This costs one cycle after each update stall,
+and two blocks a cycle still leave while both update ready inputs stay high.
+A read of a block that is written in the same cycle or the cycle before
+returns the new data from the enqueue registers.
 
 The macro Liberty is one typical view (clock to output 218 ps, setup and
 hold 50 ps), timed with a 10% derate. Its internal power tables count about

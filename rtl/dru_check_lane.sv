@@ -96,6 +96,18 @@ module dru_check_lane
   assign target_base   = absolute ? '0 : word_address;
   assign direct_target = target_base + displacement;
 
+  // The target error tests A + B == C without waiting for the carry chain.
+  // The sum matches exactly when every bit of A ^ B ^ C equals the carry that
+  // A, B and C imply from the bit below.
+  logic [PC_W-1:0]  target_sum;
+  logic [PC_W-1:0]  target_carry;
+  logic             target_match;
+
+  assign target_sum   = target_base ^ displacement ^ pred_target;
+  assign target_carry = ((target_base & displacement)
+                         | ((target_base | displacement) & ~pred_target)) << 1;
+  assign target_match = (target_sum == target_carry);
+
   // The last slot carries into the block base; the others only set the slot bits.
   if (SLOT == 3'd7) begin : g_link_carry
     assign link_address = {pc[PC_W-1:3] + 1'b1, 3'd0};
@@ -115,7 +127,7 @@ module dru_check_lane
   assign error_unconditional = check_enable[ERR_UNCOND] && slot_valid && unconditional
                                && !slot_predicted;
   assign error_target        = check_enable[ERR_TARGET] && slot_predicted && is_direct
-                               && (direct_target != pred_target);
+                               && !target_match;
   assign error_return        = check_enable[ERR_RETURN] && slot_predicted && is_bclr
                                && (stack_top != pred_target);
   assign error_not_branch    = check_enable[ERR_NONBRANCH] && slot_predicted && !is_branch;

@@ -64,16 +64,19 @@ module dru_decode_out
   // Flush drop
   // ---------------------------------------------------------------------------
 
-  logic [QIDX_W-1:0]  flush_distance;
+  // Ages are compared on the ring cut at the age base, without subtracting
+  // the base, which keeps the flush drop to a single compare.
+  logic  flush_wrapped;
 
-  assign flush_distance = flush_qidx - age_base;
+  assign flush_wrapped = flush_qidx < age_base;
 
   function automatic logic kept(input logic [QIDX_W-1:0] qidx, input logic [2:0] entry);
-    logic [QIDX_W-1:0]  distance;
-    logic               younger;
-    distance = qidx - age_base;
-    younger  = (distance > flush_distance)
-               || (distance == flush_distance && entry > flush_slot);
+    logic  wrapped;
+    logic  later;
+    logic  younger;
+    wrapped = qidx < age_base;
+    later   = (wrapped == flush_wrapped) ? (qidx > flush_qidx) : wrapped;
+    younger = later || (qidx == flush_qidx && entry > flush_slot);
     return !(flush_valid && younger);
   endfunction
 

@@ -27,11 +27,12 @@ module dru_exec_in
   output logic [3:0]             port_taken,
   output logic [3:0][PC_W-1:0]   port_target,
   output logic [3:0][1:0]        port_kind,
+  output logic [3:0][QIDX_W-1:0] port_distance,
+  output logic [3:0][QIDX_W-1:0] port_distance_prev,
 
-  // Commit pointer and age bases
+  // Commit pointer and age base
   output logic [QIDX_W-1:0]      commit_ptr,
-  output logic [QIDX_W-1:0]      age_base,
-  output logic [QIDX_W-1:0]      age_base_prev
+  output logic [QIDX_W-1:0]      age_base
 );
 
   assign exec_ready   = ~rst;
@@ -58,20 +59,33 @@ module dru_exec_in
     end
   end
 
+  // Candidate distances
+  // Each block is aged here from the base of the cycle in which it is a
+  // candidate and from the base of its transfer cycle, so the arbiter needs
+  // no subtractor. The second distance tells a redirect on an already
+  // committed block from one that met the commit in the same cycle.
+  logic [QIDX_W-1:0]  age_base_next;
+
+  assign age_base_next = commit_valid ? commit_qidx - 1'b1 : age_base;
+
+  always_ff @(posedge clk) begin
+    for (int port = 0; port < 4; port++) begin
+      if (exec_valid[port]) begin
+        port_distance[port]      <= exec_qidx[port] - age_base_next;
+        port_distance_prev[port] <= exec_qidx[port] - age_base;
+      end
+    end
+  end
+
   // Commit pointer
-  // age_base_prev is the age base of the cycle in which the registered
-  // candidates transferred, which tells a redirect on an already committed
-  // block from one that met the commit in the same cycle.
   always_ff @(posedge clk) begin
     if (rst) begin
-      commit_ptr    <= '0;
-      age_base      <= '1;
-      age_base_prev <= '1;
+      commit_ptr <= '0;
+      age_base   <= '1;
     end else begin
-      age_base_prev <= age_base;
       if (commit_valid) begin
         commit_ptr <= commit_qidx;
-        age_base   <= commit_qidx - 1'b1;
+        age_base   <= age_base_next;
       end
     end
   end

@@ -80,17 +80,20 @@ module dru_fetch_in
   // Flush drop
   // ---------------------------------------------------------------------------
 
-  logic [QIDX_W-1:0]  flush_distance;
+  // Ages are compared on the ring cut at the age base, without subtracting
+  // the base, which keeps the flush drop to a single compare.
+  logic  flush_wrapped;
 
-  assign flush_distance = flush_qidx - age_base;
+  assign flush_wrapped = flush_qidx < age_base;
 
   for (genvar b = 0; b < BLOCKS; b++) begin : g_keep
-    logic [QIDX_W-1:0]  distance;
-    logic               younger;
+    logic  wrapped;
+    logic  later;
+    logic  younger;
 
-    assign distance   = d1_qidx[b] - age_base;
-    assign younger    = (distance > flush_distance)
-                        || (distance == flush_distance && d1_pc[b][2:0] > flush_slot);
+    assign wrapped    = d1_qidx[b] < age_base;
+    assign later      = (wrapped == flush_wrapped) ? (d1_qidx[b] > flush_qidx) : wrapped;
+    assign younger    = later || (d1_qidx[b] == flush_qidx && d1_pc[b][2:0] > flush_slot);
     assign d1_keep[b] = d1_valid[b] && !(flush_valid && younger);
   end
 

@@ -533,7 +533,9 @@ module dru_ftq
   logic [QIDX_W-1:0]   read_ptr_next;
   logic [COUNT_W-1:0]  read_count;
   logic [COUNT_W-1:0]  read_count_next;
-  logic [QIDX_W-1:0]   read_room;
+  logic [QIDX_W-1:0]   fetch_base;
+  logic [QIDX_W-1:0]   fetch_room;
+  logic [COUNT_W-1:0]  fetch_count;
   logic [BLOCKS-1:0]   transfer;
   logic [COUNT_W-1:0]  held_count;
   logic [COUNT_W-1:0]  kept_count;
@@ -549,6 +551,29 @@ module dru_ftq
     end
   end
 
+  // Macro reads
+  // The reads run ahead of the blocks arriving now, as if all of them were
+  // taken, so that the read address and enable come from registers only.
+  assign fetch_base = read_ptr + QIDX_W'(read_count);
+  assign fetch_room = commit_seen - fetch_base;
+
+  always_comb begin
+    if (fetch_room < QIDX_W'(BLOCKS)) begin
+      fetch_count = COUNT_W'(fetch_room);
+    end else begin
+      fetch_count = COUNT_W'(BLOCKS);
+    end
+    u_read = '0;
+    u_addr = '0;
+    for (int m = 0; m < BLOCKS; m++) begin
+      logic [INDEX_W-1:0] block;
+      block = fetch_base[INDEX_W-1:0] + INDEX_W'(m);
+      u_read[block[0]] = ~rst && (COUNT_W'(m) < fetch_count);
+      u_addr[block[0]] = block[6:1];
+    end
+  end
+
+  // Transfers and room
   always_comb begin
     transfer = update_valid & update_ready;
     for (int b = 1; b < BLOCKS; b++) begin
@@ -568,24 +593,16 @@ module dru_ftq
     end
   end
 
-  // Blocks read now arrive next cycle and are dropped there when the output
-  // registers have no room, so the read pointer follows the accepted blocks.
+  // Blocks that find no room in the output registers are dropped. The read
+  // issued in the same cycle is then discarded on arrival, and the read
+  // pointer stops at the first dropped block so that it is read again.
   assign read_ptr_next = read_ptr + QIDX_W'(accept_count);
-  assign read_room     = commit_seen - read_ptr_next;
 
   always_comb begin
-    if (read_room < QIDX_W'(BLOCKS)) begin
-      read_count_next = COUNT_W'(read_room);
+    if (accept_count == read_count) begin
+      read_count_next = fetch_count;
     end else begin
-      read_count_next = COUNT_W'(BLOCKS);
-    end
-    u_read = '0;
-    u_addr = '0;
-    for (int m = 0; m < BLOCKS; m++) begin
-      logic [INDEX_W-1:0] block;
-      block = read_ptr_next[INDEX_W-1:0] + INDEX_W'(m);
-      u_read[block[0]] = ~rst && (COUNT_W'(m) < read_count_next);
-      u_addr[block[0]] = block[6:1];
+      read_count_next = '0;
     end
   end
 
@@ -596,6 +613,36 @@ module dru_ftq
     end else begin
       read_ptr   <= read_ptr_next;
       read_count <= read_count_next;
+    end
+  end
+
+  // Arriving blocks
+  logic [BLOCKS-1:0][QIDX_W-1:0]     arrive_qidx;
+  logic [BLOCKS-1:0][WORD_W-1:0]     arrive_startpc;
+  logic [BLOCKS-1:0][WORD_W-1:0]     arrive_target;
+  logic [BLOCKS-1:0][WORD_W-1:0]     arrive_snap;
+  logic [BLOCKS-1:0][WORD_W-1:0]     arrive_meta0;
+  logic [BLOCKS-1:0][WORD_W-1:0]     arrive_meta1;
+  logic [BLOCKS-1:0]                 arrive_mispredict;
+  logic [BLOCKS-1:0][2:0]            arrive_exit_slot;
+  logic [BLOCKS-1:0]                 arrive_exit_taken;
+
+  always_comb begin
+    for (int m = 0; m < BLOCKS; m++) begin
+      logic [INDEX_W-1:0] index;
+      logic               bank;
+
+      arrive_qidx[m]       = read_ptr + QIDX_W'(m);
+      index                = arrive_qidx[m][INDEX_W-1:0];
+      bank                 = index[0];
+      arrive_startpc[m]    = u_startpc_data[bank];
+      arrive_target[m]     = u_target_data[bank];
+      arrive_snap[m]       = u_snap_data[bank];
+      arrive_meta0[m]      = u_meta0_data[bank];
+      arrive_meta1[m]      = u_meta1_data[bank];
+      arrive_mispredict[m] = outcome_mispredict[index];
+      arrive_exit_slot[m]  = outcome_slot[index];
+      arrive_exit_taken[m] = outcome_taken[index];
     end
   end
 
@@ -614,14 +661,10 @@ module dru_ftq
   logic [BLOCKS-1:0]                 slot_exit_taken;
 
   // A kept block moves down only when port 0 alone transfers, which leaves
-  // the block of port 1 as the oldest.
+  // the block of port 1 as the oldest. The ready inputs only pick among
+  // words that are already read.
   always_comb begin
     for (int s = 0; s < BLOCKS; s++) begin
-      logic [QIDX_W-1:0] block;
-      logic              bank;
-
-      block              = read_ptr + QIDX_W'(s) - QIDX_W'(kept_count);
-      bank               = block[0];
       slot_load[s]       = 1'b0;
       slot_valid_next[s] = 1'b0;
       slot_qidx[s]       = '0;
@@ -651,15 +694,19 @@ module dru_ftq
       end else if (COUNT_W'(s) < kept_count + accept_count) begin
         slot_valid_next[s] = 1'b1;
         slot_load[s]       = 1'b1;
-        slot_qidx[s]       = block;
-        slot_startpc[s]    = u_startpc_data[bank];
-        slot_target[s]     = u_target_data[bank];
-        slot_snap[s]       = u_snap_data[bank];
-        slot_meta0[s]      = u_meta0_data[bank];
-        slot_meta1[s]      = u_meta1_data[bank];
-        slot_mispredict[s] = outcome_mispredict[block[INDEX_W-1:0]];
-        slot_exit_slot[s]  = outcome_slot[block[INDEX_W-1:0]];
-        slot_exit_taken[s] = outcome_taken[block[INDEX_W-1:0]];
+        for (int m = 0; m <= s; m++) begin
+          if (COUNT_W'(s - m) == kept_count) begin
+            slot_qidx[s]       = arrive_qidx[m];
+            slot_startpc[s]    = arrive_startpc[m];
+            slot_target[s]     = arrive_target[m];
+            slot_snap[s]       = arrive_snap[m];
+            slot_meta0[s]      = arrive_meta0[m];
+            slot_meta1[s]      = arrive_meta1[m];
+            slot_mispredict[s] = arrive_mispredict[m];
+            slot_exit_slot[s]  = arrive_exit_slot[m];
+            slot_exit_taken[s] = arrive_exit_taken[m];
+          end
+        end
       end
     end
   end

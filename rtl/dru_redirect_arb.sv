@@ -8,7 +8,6 @@ module dru_redirect_arb
   input  logic                   clk,
   input  logic                   rst,
   input  logic [QIDX_W-1:0]      age_base,
-  input  logic [QIDX_W-1:0]      age_base_prev,
 
   // Decode candidate
   input  logic                   dcand_valid,
@@ -25,6 +24,8 @@ module dru_redirect_arb
   input  logic [3:0]             port_taken,
   input  logic [3:0][PC_W-1:0]   port_target,
   input  logic [3:0][1:0]        port_kind,
+  input  logic [3:0][QIDX_W-1:0] port_distance,
+  input  logic [3:0][QIDX_W-1:0] port_distance_prev,
 
   // FTQ entry state of each execute candidate
   input  logic [3:0]             check_in_queue,
@@ -89,8 +90,8 @@ module dru_redirect_arb
       logic [QIDX_W-1:0] distance_prev;
       logic              cut;
 
-      distance      = port_qidx[port] - age_base;
-      distance_prev = port_qidx[port] - age_base_prev;
+      distance      = port_distance[port];
+      distance_prev = port_distance_prev[port];
       cut = check_recorded[port]
           & ((check_slot[port] < port_slot[port])
            | ((check_slot[port] == port_slot[port]) & check_by_exec[port]));

@@ -77,18 +77,21 @@ module dru_slot_select
   // Flush drop
   // ---------------------------------------------------------------------------
 
-  logic [QIDX_W-1:0]  flush_distance;
+  // Ages are compared on the ring cut at the age base, without subtracting
+  // the base, which keeps the flush drop to a single compare.
+  logic               flush_wrapped;
   logic [BLOCKS-1:0]  block_keep;
 
-  assign flush_distance = flush_qidx - age_base;
+  assign flush_wrapped = flush_qidx < age_base;
 
   for (genvar b = 0; b < BLOCKS; b++) begin : g_keep
-    logic [QIDX_W-1:0]  distance;
-    logic               younger;
+    logic  wrapped;
+    logic  later;
+    logic  younger;
 
-    assign distance      = pair_qidx[b] - age_base;
-    assign younger       = (distance > flush_distance)
-                           || (distance == flush_distance && pair_pc[b][2:0] > flush_slot);
+    assign wrapped       = pair_qidx[b] < age_base;
+    assign later         = (wrapped == flush_wrapped) ? (pair_qidx[b] > flush_qidx) : wrapped;
+    assign younger       = later || (pair_qidx[b] == flush_qidx && pair_pc[b][2:0] > flush_slot);
     assign block_keep[b] = block_valid[b] && !(flush_valid && younger);
   end
 

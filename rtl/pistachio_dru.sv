@@ -336,7 +336,6 @@ module pistachio_dru
   logic                               path_hold;
   logic                               flush_valid;
   logic [QIDX_W-1:0]                  age_base;
-  logic [QIDX_W-1:0]                  age_base_prev;
   logic [QIDX_W-1:0]                  commit_ptr;
 
   // Registered winner
@@ -358,6 +357,8 @@ module pistachio_dru
   logic [3:0]                         port_taken;
   logic [3:0][PC_W-1:0]               port_target;
   logic [3:0][1:0]                    port_kind;
+  logic [3:0][QIDX_W-1:0]             port_distance;
+  logic [3:0][QIDX_W-1:0]             port_distance_prev;
   logic [3:0]                         check_in_queue;
   logic [3:0]                         check_decoded;
   logic [3:0]                         check_recorded;
@@ -560,34 +561,34 @@ module pistachio_dru
   // ===========================================================================
 
   dru_exec_in u_exec_in (
-    .clk           (core_clk),
-    .rst           (rst),
-    .exec_valid    (exec_valid),
-    .exec_ready    (exec_ready),
-    .exec_qidx     (exec_qidx),
-    .exec_slot     (exec_slot),
-    .exec_taken    (exec_taken),
-    .exec_target   (exec_target),
-    .exec_kind     (exec_kind),
-    .commit_valid  (commit_valid),
-    .commit_ready  (commit_ready),
-    .commit_qidx   (commit_qidx),
-    .port_valid    (port_valid),
-    .port_qidx     (port_qidx),
-    .port_slot     (port_slot),
-    .port_taken    (port_taken),
-    .port_target   (port_target),
-    .port_kind     (port_kind),
-    .commit_ptr    (commit_ptr),
-    .age_base      (age_base),
-    .age_base_prev (age_base_prev)
+    .clk                (core_clk),
+    .rst                (rst),
+    .exec_valid         (exec_valid),
+    .exec_ready         (exec_ready),
+    .exec_qidx          (exec_qidx),
+    .exec_slot          (exec_slot),
+    .exec_taken         (exec_taken),
+    .exec_target        (exec_target),
+    .exec_kind          (exec_kind),
+    .commit_valid       (commit_valid),
+    .commit_ready       (commit_ready),
+    .commit_qidx        (commit_qidx),
+    .port_valid         (port_valid),
+    .port_qidx          (port_qidx),
+    .port_slot          (port_slot),
+    .port_taken         (port_taken),
+    .port_target        (port_target),
+    .port_kind          (port_kind),
+    .port_distance      (port_distance),
+    .port_distance_prev (port_distance_prev),
+    .commit_ptr         (commit_ptr),
+    .age_base           (age_base)
   );
 
   dru_redirect_arb u_redirect_arb (
     .clk                 (core_clk),
     .rst                 (rst),
     .age_base            (age_base),
-    .age_base_prev       (age_base_prev),
     .dcand_valid         (dcand_valid),
     .dcand_qidx          (dcand_qidx),
     .dcand_slot          (dcand_slot),
@@ -600,6 +601,8 @@ module pistachio_dru
     .port_taken          (port_taken),
     .port_target         (port_target),
     .port_kind           (port_kind),
+    .port_distance       (port_distance),
+    .port_distance_prev  (port_distance_prev),
     .check_in_queue      (check_in_queue),
     .check_decoded       (check_decoded),
     .check_recorded      (check_recorded),
