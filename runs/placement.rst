@@ -63,7 +63,25 @@ place-2  synth-4 netlist, tiers packed, one round     -48.3    -1.40
 place-3  three repair rounds (adopted)                -41.1    -0.75
 ======== ============================================ ======== ==========
 
-The adopted placement meets the 5% target (-42 ps) by 0.9 ps, which is too
-little to carry into the clock tree, so the update reader is read ahead from
-registers in the RTL. Global routing of this placement, tried once outside
-the flow, ended without overflow at 32% usage.
+Placement place-3 met the 5% target (-42 ps) by only 0.9 ps, which is too
+little to carry into the clock tree, so the RTL was changed at the four
+causes: the update reader now reads ahead from registers, the lane target
+error uses a carry-free sum compare, the flush drops use parallel compares,
+and the execute ports register their distances. With that netlist (synth-5,
+61,239 cells) placement place-4 has no failing endpoint:
+
+::
+
+   worst slack max 4.2
+   tns max 0.0
+
+======== ============================================ ======== ==========
+Run      Change                                       WNS ps   TNS ns
+======== ============================================ ======== ==========
+place-4  RTL fixes of commit 2e1b206 (adopted)        +4.2     0
+======== ============================================ ======== ==========
+
+The worst placed paths are now the arbiter's winner index into the east
+buffer (+4.2 to +7.5 ps), the east buffer head into the port registers
+(+7.4 ps) and the ``enq0_ready`` output (+10.8 ps). Global routing of
+place-3, tried once outside the flow, ended without overflow at 32% usage.

@@ -6,3 +6,5 @@ synth-4,2026-12-20,c6129b6,synthesis,42,,,,,13010,59433,free period with a floor
 place-1,2026-12-20,c132778,placement,-332,-324000,,,,,,first netlist; macro tiers spread evenly; one repair round
 place-2,2026-12-20,c6129b6,placement,-48.3,-1400,,,,,,synth-4 netlist; tiers packed above a 10 um south band; one repair round at high effort
 place-3,2026-12-20,e470f54,placement,-41.1,-751.5,,,,23146,70226,synth-4 netlist; three repair rounds; adopted (62.03% at the floorplan; die area)
+synth-5,2026-12-20,2e1b206,synthesis,6.9,,,,,13316,61239,update reader reads ahead; carry-free target compare; parallel flush compares; registered execute distances
+place-4,2026-12-20,2e1b206,placement,4.2,0,,,,23146,,synth-5 netlist; no failing endpoint at SS (ideal clocks)
