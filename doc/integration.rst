@@ -40,8 +40,9 @@ The ones that the block relies on without checking are repeated here.
 - Execution sends a redirect only for a block that decode has taken, and
   stops sending wrong-path redirects before the new block of the same queue
   index reaches decode.
-- The commit pointer never moves back, never passes the tail, and never
-  passes k + 1 while a redirect on block k is held or in flight.
+- The commit pointer never moves back, never passes the tail, never passes
+  a block that decode has not taken, and never passes k + 1 while a redirect
+  on block k is held or in flight.
 - Decode discards every block younger than a flush point when
   ``decode_flush_valid`` is high, and takes no block on port 1 without the one
   on port 0.

@@ -418,8 +418,8 @@ The update ports offer committed blocks (blocks before the commit pointer)
 in order, up to two a cycle. The outcome of block k includes every redirect
 on block k that was accepted no later than the cycle in which the commit
 pointer passed k. The commit pointer never moves back, never passes the
-tail, and never passes k + 1 while a redirect on block k is held or in
-flight.
+tail, never passes a block that decode has not taken, and never passes k + 1
+while a redirect on block k is held or in flight.
 
 5.2 Requests that meet
 ----------------------

@@ -51,18 +51,28 @@ Line coverage                  100%       90%
 Branch coverage                100%       90%
 ============================== ========== ============
 
-Four mutants survive. None was proved equivalent by the tool, so each is
-listed as a weakness with the reason no short test reaches it:
+Four mutants survive on the RTL of commit 2e1b206 (run ``--only mutants``
+with the testbench of the next commit). None was proved equivalent by the
+tool, so each is listed as a weakness with the reason no input sequence that
+the interface datasheet allows reaches it:
 
 ====== ================================================ ===================================================
 Mutant Change                                           Reason
 ====== ================================================ ===================================================
-20     slot select counts block 0 as younger than the   every block in slot select was fetched after the
-       flush point                                      flushing block, so the compare is always true
-22     bit 1 of the decode event difference stuck at 0  two decode redirects never transfer in one
-                                                        axi_clk cycle, so the difference is at most 1
+24     bit 2 of the age base inverted in the flush      it changes the drop only for a block in the north
+       drop of the north port registers                 port registers at or behind the flush point or the
+                                                        commit pointer, which needs commit to pass a block
+                                                        that decode has not taken
+28     bit 1 of the decode event difference stuck at 0  two redirect transfers are at least two core
+                                                        cycles apart, so one axi_clk cycle sees at most one
 93     the port 1 queue-index register always loads     its value is used only behind the port's valid bit
-104    a decode candidate never replaces a held winner  a decode candidate is never older than a held
+106    a decode candidate never replaces a held winner  a decode candidate is never older than a held
                                                         winner, since the pipeline behind a winner is
                                                         flushed and the window drops new bundles
 ====== ================================================ ===================================================
+
+A directed section of run redirects places execute redirects on the block
+just committed, with the next pair in the north port registers, across a
+wrap of the age base, and a section of run ftq stalls the update ports
+against the read-ahead; every run ends by checking that each committed block
+was sent on the update ports.
