@@ -59,6 +59,7 @@ all: synth
 include tools/tools.mk
 -include tb/bench.mk
 -include flow/layout.mk
+-include tests/tests.mk
 
 # ---------------------------------------------------------------------------
 # Lint

@@ -1,0 +1,112 @@
+.. ===========================================================================
+.. netlist_checks.rst : equivalence, scan shift and four-state reset runs
+.. ===========================================================================
+
+=============================================
+Equivalence, scan shift and four-state reset
+=============================================
+
+1. Runs
+=======
+
+Three checks hold the netlists to the RTL and the chains to the scan target.
+The equivalence check proves the synthesized netlist and the netlist of the
+last layout stage equal to the RTL in functional mode (``make equiv``). The
+scan shift simulation loads a pattern through all 16 chains of the stitched
+netlist and unloads it (``make scan-sim``). The four-state simulation starts
+every flop and macro word unknown, applies both resets for two edges of their
+own clocks, and checks every ready and valid output of a domain from the edge
+on which it leaves reset (``make xprop-sim``). Each check has a damaged input
+that it must reject with exit code 1, which ``scan-sim-damaged`` and
+``xprop-sim-damaged`` run. All of them are CI targets.
+
+The checks ran on two builds. The first took the synth-4 netlist (RTL of
+c6129b6) and its placed and stitched design. The second was a clean build of
+commit 2e1b206 (synth-5) in an empty build folder, through synthesis,
+placement and every check, in 3 min 32 s on 4 threads.
+
+2. Results
+==========
+
+The results of the clean build of 2e1b206 are listed below. The last stage
+is ``10_detail_place``, the placed and stitched design.
+
+====================== ================================================== ======== ========
+Check                  Result                                             Verdict  Time
+====================== ================================================== ======== ========
+equiv-synth            equivalent, 18 macros compared at their pins       PASS     36 s
+equiv-final            equivalent, 5,789 tap cells dropped                PASS     42 s
+scan-sim               16 chains of 737 or 738, all 11,801 scan flops,    PASS     4 s
+                       12,855 bits unloaded and matched
+xprop-sim, RTL         3,648 core and 1,115 AXI samples, none unknown     PASS     1 s
+xprop-sim, synthesis   3,648 core and 1,115 AXI samples, none unknown     PASS     2 s
+====================== ================================================== ======== ========
+
+The synth-4 build gave the same verdicts, with 16 chains of 734 or 735 over
+11,745 scan flops, and proofs in 28 s and 30 s. Each proof peaked at 2.2 GB.
+The checker's passing line, which names the assumptions of the proof, is
+quoted in the tools folder.
+
+The chains of odd length invert and the others do not, as every SDFH stage
+inverts and the lockup latches and port buffers do not. Chains 8 to 15 pass
+through a lockup latch.
+
+3. Damaged inputs
+=================
+
+Each damaged input and the way its check failed in the build of 2e1b206 are
+listed below.
+
+=============================================== =========================================================
+Damage                                          Failure
+=============================================== =========================================================
+One flop left out of a chain (its successor     chain 9 measured 736 flops, and the chains held 11,800
+takes the flop's own scan input)                of 11,801, with every bit matched (exit 1)
+One scan input in mid-chain tied low            chain 9 gave known output after 91 edges, with 700
+                                                mismatches in either polarity (exit 1)
+RTL copy with the reset of ``redirect_held``    ``redirect_valid`` unknown from 5.252 ns and
+removed                                         ``repair_valid`` from 6.946 ns, 22 samples (exit 1)
+=============================================== =========================================================
+
+The equivalence rule was also given, once and by hand, a copy of the placed
+synth-4 netlist with one AND2x2 in the middle of the netlist changed to an
+OR2x2. The checker found registers that differ but no trace to a port, and
+ended with no answer (exit 2) after 13 min 50 s. The rule fails on that exit
+as on a difference. This run is not a make target, as it is too long for CI.
+
+4. Cause and fix
+================
+
+The first equivalence run failed (exit 1) after 213 s, with the read address
+of one FTQ macro (``u_ftq.u_b0_u_startpc``) differing 18 cycles in. Its reference had
+been written while the RTL of the work tree was being changed for timing,
+and the netlist came from the committed RTL. With the reference written from
+the committed RTL, the same netlist passed in 33 s. In the make rules the
+reference and the netlist are both rebuilt from the RTL files whose contents
+the stamps hold, so they cannot drift apart there.
+
+A first damaged RTL, with the reset of the AXI read response removed, passed
+the RTL run. Before the synchronizer first asserts the domain reset, the
+reset is unknown, and the RTL's ``if`` takes its else branch, which clears
+the register because ``s_axi_rready`` is high. The damaged input was moved to
+``redirect_held``, which holds its value when idle. The synthesized netlist
+run does not have this optimism.
+
+5. Not checked
+==============
+
+- Only shift is simulated. Capture, and hold in shift with real delays, are
+  left to static timing in the shift mode. With both clock ports on one
+  clock and cells without delay, the lockup latches' margin is not tested.
+- The proofs hold ``scan_en`` at 0, take no account of glitches or
+  crossings, let an x of the reference take either value, and take library
+  clock gates as enables. The scan path is covered by the shift simulation
+  alone.
+- LVT and SLVT cells are simulated with the models of their RVT twins, the
+  only Verilog models in the kit.
+- The four-state run drives one short directed sequence (enqueues, fetches
+  with a decode redirect, an execute redirect, a commit and three AXI
+  accesses) and checks control outputs only. It runs on the 16-lane build,
+  on RTL and the synthesized netlist, not on the placed netlist.
+- The netlist of the last stage is the placed one until routing joins the
+  checked flow.
