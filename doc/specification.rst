@@ -126,9 +126,9 @@ returns the new data from the enqueue registers.
 
 The macro Liberty is one typical view (clock to output 218 ps, setup and
 hold 50 ps), timed with a 10% derate. Its internal power tables count about
-7 mW per macro at this clock, so power and IR use a run-time copy of the
-view, made by script, with the internal power set to zero and the timing
-unchanged, and signoff adds the specified 1.6 mW per macro. Every figure that
+7 mW per macro at this clock and its leakage 0.13 mW, so power and IR use a
+run-time copy of the view, made by script, with both set to zero and the
+timing unchanged, and signoff adds the specified 1.6 mW per macro. Every figure that
 rests on the macro model is an estimate.
 
 4. Clocks, resets and modes
@@ -140,14 +140,14 @@ port carries its own clock at the boundary. Its rising edges are aligned with
 every other rising edge of ``core_clk``, and the two clocks are timed
 together.
 
-============ ================================ ============================= =============
-Port         Role                             Period                        Domain reset
-============ ================================ ============================= =============
+============ ================================ ============================== =============
+Port         Role                             Period                         Domain reset
+============ ================================ ============================== =============
 core_clk     core clock, every macro          0.847 ns (func), 10 ns (shift) core_rst_n
 axi_clk      AXI4-Lite clock                  1.694 ns (func), 10 ns (shift) axi_rst_n
 core_rst_n   core reset, active low           asynchronous assertion
 axi_rst_n    AXI reset (ARESETn), active low  asynchronous assertion
-============ ================================ ============================= =============
+============ ================================ ============================== =============
 
 Each reset pin feeds ``dru_reset_sync``: two DFFASRHQNx1 cells that assert
 asynchronously and release synchronously, followed by two plain flops on the
@@ -277,17 +277,74 @@ into 18 macros, and the macro read into the repair and update outputs.
 
 The targets and the check that measures each are listed below.
 
-==================== ============================================ ==================================================
-Target               Value                                        Measured by
-==================== ============================================ ==================================================
-core_clk             1.18 GHz at SS with OCV, hold at FF too      signoff timing, both modes
-uncertainty          setup 25 ps, hold 8 ps                       signoff timing
+==================== ============================================= ==================================================
+Target               Value                                         Measured by
+==================== ============================================= ==================================================
+core_clk             1.18 GHz at SS with OCV, hold at FF too       signoff timing, both modes
+uncertainty          setup 25 ps, hold 8 ps                        signoff timing
 cells                about 80,000 at 16 lanes, never above 110,000 signoff size (ceiling 160,000), synthesis record
-throughput           2 blocks a cycle at 16 lanes, 1 at 8         goal on the workload run's figures
-IR drop              3% per rail at 1.25 times peak               signoff ir at 2.4%, goal ir_drop_at_125_pct
-signal layers        M1 to M7, a third of M7 left free            signoff routing, floorplan check script
-utilization          62% at the floorplan                         floorplan check script
-SLVT share           at most 35% of cells                         floorplan check script
-scan                 16 chains, balanced within one flop          floorplan check script, shift simulation
-latencies            1, 3, 6 and 3 cycles                         testbench assertions
-==================== ============================================ ==================================================
+throughput           2 blocks a cycle at 16 lanes, 1 at 8          goal on the workload run's figures
+IR drop              3% per rail at 1.25 times peak                signoff ir at 2.4%, goal ir_drop_at_125_pct
+signal layers        M1 to M7, a third of M7 left free             signoff routing, floorplan check script
+utilization          62% at the floorplan                          floorplan check script
+SLVT share           at most 35% of cells                          floorplan check script
+scan                 16 chains, balanced within one flop           floorplan check script, shift simulation
+latencies            1, 3, 6 and 3 cycles                          testbench assertions
+==================== ============================================= ==================================================
+
+10. Clock trees
+===============
+
+``core_clk`` and ``axi_clk`` each get a buffered tree from their port,
+built at the slow corner after placement. Every tree buffer is a BUFx12f in
+SLVT, because the lower insertion delay cuts the part of the tree that OCV
+derates on port paths. Clock wires are estimated on M5 while the tree is
+built (the platform's default estimate is nearly three times M5's
+resistance) and are routed on M4 to M7. The figures that the tree is built
+to and what the routed layouts of the last two netlists reached are listed
+below. Latencies are late arrivals at the clock pins with the 5% derate,
+from extracted wires.
+
+=============================== ====================== ==========================
+Item                            Setting                Routed result
+=============================== ====================== ==========================
+Buffer, root and branches       BUFx12f_ASAP7_75t_SL   about 1,430 on core_clk,
+                                                       52 on axi_clk, 18 macro
+                                                       leaves
+Wire estimate, routing layers   M5, M4 to M7
+Leaf cluster                    24 sinks, 40 um
+Slew at register clock pins     55 ps at SS            46 ps at SS
+Skew bound                      35 ps at SS            25 to 28 ps at SS and FF
+core_clk insertion, registers   about 250 ps at SS     237 to 269 ps (SS),
+                                                       147 to 177 ps (FF)
+core_clk insertion, macros      register leaf depth    256 to 290 ps (SS),
+                                                       163 to 192 ps (FF)
+axi_clk insertion               about 150 ps at SS     125 to 155 ps (SS),
+                                                       74 to 96 ps (FF)
+=============================== ====================== ==========================
+
+The slew aim is the 60 ps limit on clock pins at the typical corner less
+the growth from typical to slow. The skew bound keeps every register on a
+port path within the 42 ps (5% of the period) of the mean arrival that the
+port budgets assume.
+
+The 18 macros are not given a tree of their own. The tree builder would put
+their 36 clock pins on a separate macro tree, balanced apart from the
+registers, so the pins are taken off ``core_clk`` before the tree is built.
+Afterwards every macro gets one BUFx12f leaf of its own, placed at its clock
+pins and driven from the net that feeds the nearest register leaf. Both
+macro clocks then sit at the depth of the register leaves. A separate leaf
+is needed because a macro clock pin loads 25 fF, as much as fifty register
+clock pins. The macros come out 10 to 40 ps after the register mean. This
+helps hold into their inputs and costs setup on their read paths, which are
+timed with the derated 240 ps clock to output.
+
+About 6,700 of the 11,550 ``core_clk`` registers sit behind 977 clock
+gates, mostly in groups of six or seven, and 93 of the 209 ``axi_clk``
+registers sit behind 15 gates. The tree
+builder treats each gated branch as a subtree, times the gate into it and
+balances it against the free branches, so gated and free registers end
+within the same skew bound. Gates are never copied. After the tree, the
+constraints are read again with the tree marked as built, so the port
+budgets count from the registers' mean arrival, and setup and hold are
+repaired with the slow and fast corners loaded together.

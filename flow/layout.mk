@@ -4,6 +4,9 @@
 
 LAYOUT_DIR  := $(BUILD)/layout
 PLACED_DEF  := $(LAYOUT_DIR)/10_detail_place.def
+ROUTED_DEF  := $(LAYOUT_DIR)/15_finish.def
+FINAL_GDS   := $(LAYOUT_DIR)/$(DESIGN).gds
+LAYOUT_MACROS := fakeregfile_64x64
 PICTURE_CMD ?= QT_QPA_PLATFORM=offscreen openroad -no_init -exit
 
 CLEAN_DIRS  += $(LAYOUT_DIR)
@@ -12,7 +15,8 @@ CI_TARGETS  += place check-floorplan-damaged
 LAYOUT_ENV = LAYOUT_DIR=$(abspath $(LAYOUT_DIR)) \
              NETLIST=$(abspath $(SYNTH_NETLIST)) \
              SDC_FILE=$(abspath $(FUNC_SDC)) \
-             MACRO_LIB=$(abspath $(MACRO_LIB))
+             MACRO_LIB=$(abspath $(MACRO_LIB)) \
+             HOOK_DIR=$(abspath $(PNR_HOOK_DIR))
 
 # ---------------------------------------------------------------------------
 # Stages
@@ -24,7 +28,7 @@ LAYOUT_ENV = LAYOUT_DIR=$(abspath $(LAYOUT_DIR)) \
 # the first stage whose inputs changed.
 define layout_stage
 $(LAYOUT_DIR)/$(1).sha256: $(3) FORCE
-	$$(call content_stamp,flow/setup.tcl flow/$(2).tcl $$(SDC_FILES) $$(MACRO_LIB) $(3),$$(PNR_CMD) $$(PNR_VERSION))
+	$$(call content_stamp,flow/setup.tcl flow/$(2).tcl $$(wildcard $$(PNR_HOOK_DIR)/$(2).tcl) $$(SDC_FILES) $$(MACRO_LIB) $(3),$$(PNR_CMD) $$(PNR_VERSION))
 
 $(LAYOUT_DIR)/$(1).def: $(LAYOUT_DIR)/$(1).sha256
 	@echo "layout: $(1)"
@@ -44,12 +48,17 @@ $(eval $(call layout_stage,7_global_place,global_place,$(LAYOUT_DIR)/6_scan_swap
 $(eval $(call layout_stage,8_scan_stitch,scan_stitch,$(LAYOUT_DIR)/7_global_place.def))
 $(eval $(call layout_stage,9_repair,repair,$(LAYOUT_DIR)/8_scan_stitch.def))
 $(eval $(call layout_stage,10_detail_place,detail_place,$(LAYOUT_DIR)/9_repair.def))
+$(eval $(call layout_stage,11_clock_tree,clock_tree,$(LAYOUT_DIR)/10_detail_place.def))
+$(eval $(call layout_stage,12_tree_repair,tree_repair,$(LAYOUT_DIR)/11_clock_tree.def))
+$(eval $(call layout_stage,13_global_route,global_route,$(LAYOUT_DIR)/12_tree_repair.def))
+$(eval $(call layout_stage,14_detail_route,detail_route,$(LAYOUT_DIR)/13_global_route.def))
+$(eval $(call layout_stage,15_finish,finish,$(LAYOUT_DIR)/14_detail_route.def))
 
 # ---------------------------------------------------------------------------
 # Targets
 # ---------------------------------------------------------------------------
 
-.PHONY: bumps check-floorplan check-floorplan-damaged
+.PHONY: bumps check-floorplan check-floorplan-damaged clock-tree route gds
 
 floorplan: $(LAYOUT_DIR)/6_scan_swap.def
 
@@ -58,8 +67,34 @@ place: $(PLACED_DEF) $(LAYOUT_DIR)/placed.png check-floorplan
 $(LAYOUT_DIR)/placed.png: $(PLACED_DEF) flow/picture.tcl
 	PICTURE_DEF=$(PLACED_DEF) PICTURE_FILE=$(abspath $@) $(PICTURE_CMD) flow/picture.tcl > $(LAYOUT_DIR)/picture.log 2>&1
 
-bumps: $(LAYOUT_DIR)/5_power_grid.def scripts/bump_map.py
-	python3 scripts/bump_map.py $< --map $(LAYOUT_DIR)/bump_map.csv --sources $(LAYOUT_DIR)/bump_sources.toml
+clock-tree: $(LAYOUT_DIR)/12_tree_repair.def
+
+route: $(ROUTED_DEF) $(LAYOUT_DIR)/routed.png $(BUMP_SOURCES)
+
+$(LAYOUT_DIR)/routed.png: $(ROUTED_DEF) flow/picture.tcl
+	PICTURE_DEF=$(ROUTED_DEF) PICTURE_FILE=$(abspath $@) $(PICTURE_CMD) flow/picture.tcl > $(LAYOUT_DIR)/routed_picture.log 2>&1
+
+# The cells come from the kit's GDS. The register-file macros have none and
+# stay empty cells, which sign-off takes as black boxes.
+gds: $(FINAL_GDS)
+
+$(FINAL_GDS): $(ROUTED_DEF) flow/merge_gds.py
+	@echo "layout: GDS merge"
+	@start=$$(date +%s); \
+	klayout -zz -r flow/merge_gds.py \
+	    -rd def_file=$(ROUTED_DEF) -rd gds_file=$@ -rd platform=$(PLATFORM) -rd macros=$(LAYOUT_MACROS) \
+	    > $(LAYOUT_DIR)/merge_gds.log 2>&1 || { tail -20 $(LAYOUT_DIR)/merge_gds.log; exit 1; }; \
+	echo "layout: GDS merge took $$(( $$(date +%s) - start )) s"
+
+# The feed points are a committed include of the sign-off configuration.
+# The outline follows the netlist, so every route writes them again and a
+# new outline shows as a change of the file.
+BUMP_SOURCES := signoff/$(DESIGN).bumps.toml
+
+bumps: $(BUMP_SOURCES)
+
+$(BUMP_SOURCES): $(LAYOUT_DIR)/5_power_grid.def scripts/bump_map.py
+	python3 scripts/bump_map.py $< --map $(LAYOUT_DIR)/bump_map.csv --sources $@
 
 check-floorplan: $(LAYOUT_DIR)/6_scan_swap.def $(PLACED_DEF)
 	python3 scripts/check_floorplan.py --floorplan $(LAYOUT_DIR)/6_scan_swap.def \

@@ -41,11 +41,25 @@ proc read_timing {} {
     }
 }
 
+# Behind the clock tree the SDC counts port budgets from the registers' mean
+# clock arrival, so the wires are estimated before it is read.
 proc read_constraints {} {
     global platform
-    read_sdc $::env(SDC_FILE)
     source $platform/setRC.tcl
     set_wire_rc -clock -layer M5
+    if {[info exists ::clock_tree_built] && $::clock_tree_built} {
+        estimate_parasitics -placement
+    }
+    read_sdc $::env(SDC_FILE)
+}
+
+# A stage may take options that only the router of tools/ knows from a hook
+# file of the same name there.
+proc run_hook {name} {
+    set hook [file join $::env(HOOK_DIR) $name.tcl]
+    if {[file exists $hook]} {
+        uplevel #0 [list source $hook]
+    }
 }
 
 # ---------------------------------------------------------------------------

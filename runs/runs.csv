@@ -8,3 +8,6 @@ place-2,2026-12-20,c6129b6,placement,-48.3,-1400,,,,,,synth-4 netlist; tiers pac
 place-3,2026-12-20,e470f54,placement,-41.1,-751.5,,,,23146,70226,synth-4 netlist; three repair rounds; adopted (62.03% at the floorplan; die area)
 synth-5,2026-12-20,2e1b206,synthesis,6.9,,,,,13316,61239,update reader reads ahead; carry-free target compare; parallel flush compares; registered execute distances
 place-4,2026-12-20,2e1b206,placement,4.2,0,,,,23146,,synth-5 netlist; no failing endpoint at SS (ideal clocks)
+tree-1,2026-12-20,7e57e6b,clock tree,-117.9,-114579,-145.0,,,23146,,synth-4 netlist; macro clock pins on the nearest clock net; 324 ps between macro and register latency
+route-1,2026-12-20,7e57e6b,routed,-38.9,-534,9.2,0,0,23146,78458,synth-4 netlist; a leaf buffer per macro; -42.2 behind the tree and -52.1 at global route; sign-off func SS -29.1
+route-2,2026-12-20,7e57e6b,routed,14.7,0,6.5,0,0,23515,79251,synth-5 netlist in a scratch folder; +11.7 behind the tree and +1.9 at global route; sign-off slack +13.5 setup and +6.4 hold

@@ -1,12 +1,13 @@
 #!/usr/bin/env tclsh
 # ===========================================================================
-# macro_lib.tcl : macro Liberty copy without internal power
+# macro_lib.tcl : macro Liberty copy without internal or leakage power
 # ===========================================================================
 
 # Usage: tclsh scripts/macro_lib.tcl SOURCE.lib OUTPUT.lib
 #
-# Every value table inside an internal_power group is set to zero. Timing,
-# capacitance and leakage are copied unchanged.
+# Every value table inside an internal_power group and the cell leakage are
+# set to zero, because the specified macro power is the whole of it. Timing
+# and capacitance are copied unchanged.
 
 lassign $argv source output
 
@@ -27,6 +28,9 @@ while {[gets $in line] >= 0} {
         set body [regsub -all {[-+]?[0-9]*\.?[0-9]+([eE][-+]?[0-9]+)?} $body 0]
         set line "$head$body$tail"
         incr zeroed
+    }
+    if {[regexp {^(\s*cell_leakage_power\s*:\s*)[-+0-9.eE]+(\s*;.*)$} $line -> head tail]} {
+        set line "${head}0$tail"
     }
     incr depth [expr {[regexp -all {\{} $line] - [regexp -all {\}} $line]}]
     if {$power_at >= 0 && $depth <= $power_at} {

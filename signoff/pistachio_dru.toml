@@ -2,14 +2,21 @@
 # pistachio_dru.toml : sign-off configuration of the block
 # ===========================================================================
 
-include = "signoff/pistachio_dru.limits.toml"
+# The bump feed points are generated from the power grid by make bumps.
+include = ["signoff/pistachio_dru.limits.toml", "signoff/pistachio_dru.bumps.toml"]
 design  = "design.json"
 
 # core_clk and axi_clk come from one source with aligned rising edges
 related_clocks = [["core_clk", "axi_clk"]]
 
+# The constraint audit walks the 3,350 ports one by one and took over an
+# hour at SS, past the default time-out.
+patience = 3
+
 [files]
 synth = "build/synth/pistachio_dru.v"
+def   = "build/layout/15_finish.def"
+gds   = "build/layout/pistachio_dru.gds"
 
 # ---------------------------------------------------------------------------
 # Modes
@@ -56,6 +63,25 @@ hold   = { scan_en = 0 }
 ports  = ["scan_in*", "scan_out*"]
 stage  = "layout"
 reason = "scan chains are stitched after global placement"
+
+[[allow]]
+what   = "latch"
+names  = ["scan_lockup_*"]
+reason = "DLLx1 lockup latches where a scan chain passes from axi_clk to core_clk flops"
+
+# ---------------------------------------------------------------------------
+# Resets
+# ---------------------------------------------------------------------------
+
+[[crossing]]
+scheme = "reset"
+from   = ["core_rst_n"]
+reason = "asynchronous assertion, released through the two DFFASRHQNx1 stages of u_core_reset"
+
+[[crossing]]
+scheme = "reset"
+from   = ["axi_rst_n"]
+reason = "asynchronous assertion, released through the two DFFASRHQNx1 stages of u_axi_reset"
 
 # ---------------------------------------------------------------------------
 # Power
