@@ -60,6 +60,7 @@ include tools/tools.mk
 -include tb/bench.mk
 -include flow/layout.mk
 -include tests/tests.mk
+-include flow/checks.mk
 
 # ---------------------------------------------------------------------------
 # Lint
@@ -106,7 +107,6 @@ synth: $(SYNTH_NETLIST)
 # flow/layout.mk gives the floorplan and place rules and sets PLACED_DEF.
 # Without a placed design the early check reads the synthesized netlist.
 EARLY_INPUT = $(or $(PLACED_DEF),$(SYNTH_NETLIST))
-PLACED_LOG  = $(PLACED_DEF:.def=.log)
 
 early: $(EARLY_INPUT)
 	signoff run $(SIGNOFF_CONFIG) --early $(EARLY_INPUT) --out $(BUILD)/signoff/early
@@ -115,16 +115,27 @@ early: $(EARLY_INPUT)
 # Sign-off groups run in CI
 # ---------------------------------------------------------------------------
 
-# Each run empties its own folder, so every group gets one.
-.PHONY: signoff-function placed-slack
+# Each run empties its own folder, so every group gets one. Coverage joins
+# the function group from RTL freeze on.
+.PHONY: signoff-function stage-slack signoff
 signoff-function:
-	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants --out $(BUILD)/signoff/function
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff/function
 
-# Negative slack of the last stage passes only while signoff/pending lists it.
-placed-slack: $(PLACED_DEF)
-	python3 scripts/check_slack.py $(PLACED_LOG) signoff/pending $(DESIGN):slack:setup/func/SS
+# Negative slack of the last routed stage passes only while signoff/pending
+# lists it.
+ROUTED_LOG = $(ROUTED_DEF:.def=.log)
 
-CI_TARGETS += signoff-function early placed-slack
+stage-slack: $(ROUTED_DEF)
+	python3 scripts/check_slack.py $(ROUTED_LOG) signoff/pending $(DESIGN):slack:setup/func/SS max
+	python3 scripts/check_slack.py $(ROUTED_LOG) signoff/pending $(DESIGN):slack:hold/func/FF min
+
+CI_TARGETS += signoff-function early stage-slack
+
+# The whole sign-off, then the project's own checks of what it does not
+# measure. It runs outside CI.
+signoff: route gds
+	signoff run $(SIGNOFF_CONFIG) --out $(BUILD)/signoff/full
+	$(MAKE) check-floorplan port-clocks scan-sim xprop-sim equiv
 
 # ---------------------------------------------------------------------------
 # Housekeeping

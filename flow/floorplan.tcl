@@ -1,5 +1,5 @@
 # ===========================================================================
-# floorplan.tcl : outline from the netlist, rows, tracks, M7 reservation
+# floorplan.tcl : frozen outline, rows, tracks, M7 reservation
 # ===========================================================================
 
 source [file join [file dirname [info script]] setup.tcl]
@@ -39,22 +39,16 @@ foreach inst [$block getInsts] {
 # Outline
 # ---------------------------------------------------------------------------
 
-set utilization 0.62
-set aspect      1.2
 set core_margin 1.08
 set site_width  0.054
 set row_height  0.270
-
-# Solve (W - 2m)(aspect W - 2m) = area / utilization for the die width W,
-# then round the core to whole sites and rows.
-set core_target [expr {($cell_area + $macro_area) / $utilization}]
 set m           $core_margin
-set b           [expr {-2.0 * $m * (1.0 + $aspect)}]
-set c           [expr {4.0 * $m * $m - $core_target}]
-set die_width   [expr {(-$b + sqrt($b * $b - 4.0 * $aspect * $c)) / (2.0 * $aspect)}]
 
-set sites       [expr {round(($die_width - 2 * $m) / $site_width)}]
-set rows        [expr {round(($aspect * $die_width - 2 * $m) / $row_height)}]
+# Outline frozen at RTL freeze. It was sized at 62% from the frozen netlist
+# with scan flops: (W - 2m)(aspect W - 2m) = area / utilization, with the
+# core rounded to whole sites and rows.
+set sites       2553
+set rows        614
 set core_width  [expr {$sites * $site_width}]
 set core_height [expr {$rows * $row_height}]
 set die_width   [expr {$core_width + 2 * $m}]

@@ -10,7 +10,7 @@ LAYOUT_MACROS := fakeregfile_64x64
 PICTURE_CMD ?= QT_QPA_PLATFORM=offscreen openroad -no_init -exit
 
 CLEAN_DIRS  += $(LAYOUT_DIR)
-CI_TARGETS  += place check-floorplan-damaged
+CI_TARGETS  += place check-floorplan-damaged route
 
 LAYOUT_ENV = LAYOUT_DIR=$(abspath $(LAYOUT_DIR)) \
              NETLIST=$(abspath $(SYNTH_NETLIST)) \

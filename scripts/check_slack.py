@@ -2,10 +2,11 @@
 # ===========================================================================
 # check_slack.py : negative stage slack must be listed as pending
 # ===========================================================================
-"""Usage: check_slack.py STAGE_LOG PENDING KEY
+"""Usage: check_slack.py STAGE_LOG PENDING KEY [max|min]
 
-Reads the last 'worst slack max' figure of a layout stage log. A negative
-slack passes only while the pending list holds KEY.
+Reads the last 'worst slack max' (setup) or 'worst slack min' (hold) figure
+of a layout stage log. A negative slack passes only while the pending list
+holds KEY.
 """
 
 import re
@@ -13,24 +14,29 @@ import sys
 
 
 def main():
-    if len(sys.argv) != 4:
-        print("usage: check_slack.py STAGE_LOG PENDING KEY")
+    if len(sys.argv) not in (4, 5):
+        print("usage: check_slack.py STAGE_LOG PENDING KEY [max|min]")
         return 2
-    log_path, pending_path, key = sys.argv[1:]
+    log_path, pending_path, key = sys.argv[1:4]
+    side = sys.argv[4] if len(sys.argv) == 5 else "max"
+    if side not in ("max", "min"):
+        print(f"FAIL  slack: unknown side {side}")
+        return 2
+    check = "setup" if side == "max" else "hold"
 
     try:
         text = open(log_path).read()
     except OSError as error:
         print(f"FAIL  slack: cannot read {log_path}: {error}")
         return 1
-    figures = re.findall(r"^worst slack max (-?[0-9.]+)\s*$", text, re.MULTILINE)
+    figures = re.findall(rf"^worst slack {side} (-?[0-9.]+)\s*$", text, re.MULTILINE)
     if not figures:
-        print(f"FAIL  slack: no 'worst slack max' line in {log_path}")
+        print(f"FAIL  slack: no 'worst slack {side}' line in {log_path}")
         return 1
     slack = float(figures[-1])
 
     if slack >= 0:
-        print(f"PASS  slack: worst setup slack {slack} ps in {log_path}")
+        print(f"PASS  slack: worst {check} slack {slack} ps in {log_path}")
         return 0
 
     try:
@@ -39,9 +45,9 @@ def main():
     except OSError:
         rows = []
     if key in rows:
-        print(f"PASS  slack: worst setup slack {slack} ps, listed as {key}")
+        print(f"PASS  slack: worst {check} slack {slack} ps, listed as {key}")
         return 0
-    print(f"FAIL  slack: worst setup slack {slack} ps and no pending row {key}")
+    print(f"FAIL  slack: worst {check} slack {slack} ps and no pending row {key}")
     return 1
 
 

@@ -16,8 +16,8 @@ CI_TARGETS  += equiv scan-sim scan-sim-damaged xprop-sim xprop-sim-damaged
 # Netlist of the last layout stage
 # ---------------------------------------------------------------------------
 
-# The placed and stitched design until routing joins the checked flow
-LAST_STAGE_DEF ?= $(PLACED_DEF)
+# The routed and filled design
+LAST_STAGE_DEF ?= $(ROUTED_DEF)
 FINAL_NETLIST  := $(VERIF_DIR)/final/$(DESIGN).v
 
 $(FINAL_NETLIST): $(LAST_STAGE_DEF) flow/netlist.tcl
