@@ -203,9 +203,20 @@ With 8 lanes the interfaces ``fetch1_``, ``enq1_``, ``update1_`` and
 ============
 
 The outline is a 1.2:1 rectangle, taller than wide so that the west edge,
-which carries the most pins, is the long side. It is sized at 62%
-utilization from the synthesized cell area with scan flops plus the macro
-area, and is fixed at RTL freeze. The die origin is (0, 0).
+which carries the most pins, is the long side. It was sized at 62%
+utilization from the synthesized cell area with scan flops (9,962.8 um2)
+plus the macro area (4,213.4 um2) of the frozen netlist, and is fixed at RTL
+freeze as listed below. The die origin is (0, 0).
+
+============== ==============================================
+Item           Frozen value
+============== ==============================================
+Die            140.022 x 167.940 um, 23,515.3 um2
+Core           137.862 x 165.780 um (2,553 sites by 614 rows)
+Core margin    1.08 um on every side
+Aspect         1.199 (height over width)
+Utilization    62.03% at the floorplan
+============== ==============================================
 
 The data flows from north to east through the lanes and from west through
 the FTQ, and the layout follows it:
@@ -290,6 +301,9 @@ utilization          62% at the floorplan                          floorplan che
 SLVT share           at most 35% of cells                          floorplan check script
 scan                 16 chains, balanced within one flop           floorplan check script, shift simulation
 latencies            1, 3, 6 and 3 cycles                          testbench assertions
+port clocks          port registers within 30 ps of the mean       port clock check script, signoff clocks
+equivalence          every netlist equal to the RTL                equivalence check
+reset                no unknown control output after reset         four-state simulation
 ==================== ============================================= ==================================================
 
 10. Clock trees

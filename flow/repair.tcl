@@ -17,6 +17,13 @@ estimate_parasitics -placement
 # repair_design also builds the buffer tree of scan_en, which reaches every
 # scan flop and clock gate.
 buffer_ports -inputs -outputs
+
+# Later repairs must keep every port behind its buffer, or they can hang a
+# load on the port net itself. Clock ports stay free for the tree.
+foreach port [concat [all_inputs -no_clocks] [all_outputs]] {
+    set_dont_touch [get_nets -of_objects $port]
+}
+
 repair_design
 
 # ---------------------------------------------------------------------------
