@@ -11,7 +11,7 @@ related_clocks = [["core_clk", "axi_clk"]]
 
 # The constraint audit walks the 3,350 ports one by one and took over an
 # hour at SS, past the default time-out.
-patience = 3
+patience = 5
 
 [files]
 synth = "build/synth/pistachio_dru.v"
