@@ -154,3 +154,29 @@ The other checks were not run on this layout. The floorplan sizes the
 outline from the netlist, and synth-5 grows it to 140.02 x 167.94 um, so the
 bump feed points must be written again (``make bumps``) with the next layout
 in ``build/layout``.
+
+6. Routed layout of the frozen netlist
+======================================
+
+The synth-6 netlist (the synth-5 RTL with the macro leakage zeroed in the
+run-time view) was taken through the whole flow in ``build/layout`` (run
+route-3), and the outline of that run was frozen. The sign-off then found
+one input port whose load setup repair had moved onto the port net ahead of
+its buffer:
+
+::
+
+   fail port_buffers: 1 ports meet logic with no buffer or pad between:
+   exec1_qidx[0]
+
+The port nets are now held untouched after ``buffer_ports``, so later repairs
+buffer behind the port buffer instead. Run route-4 is the adopted layout.
+
+======== ======================================== ======== ======== =========
+Run      Change                                   WNS ps   TNS ps   Hold ps
+======== ======================================== ======== ======== =========
+route-3  synth-6 netlist, frozen outline          +18.0    0        +3.7
+route-4  port nets held after their buffers       +17.7    0        +8.1
+======== ======================================== ======== ======== =========
+
+Its sign-off is recorded in the sign-off record.

@@ -11,3 +11,6 @@ place-4,2026-12-20,2e1b206,placement,4.2,0,,,,23146,,synth-5 netlist; no failing
 tree-1,2026-12-20,7e57e6b,clock tree,-117.9,-114579,-145.0,,,23146,,synth-4 netlist; macro clock pins on the nearest clock net; 324 ps between macro and register latency
 route-1,2026-12-20,7e57e6b,routed,-38.9,-534,9.2,0,0,23146,78458,synth-4 netlist; a leaf buffer per macro; -42.2 behind the tree and -52.1 at global route; sign-off func SS -29.1
 route-2,2026-12-20,7e57e6b,routed,14.7,0,6.5,0,0,23515,79251,synth-5 netlist in a scratch folder; +11.7 behind the tree and +1.9 at global route; sign-off slack +13.5 setup and +6.4 hold
+synth-6,2026-12-20,a28cc88,synthesis,,,,,,13316,61239,macro view with leakage zeroed; same netlist size as synth-5
+route-3,2026-12-20,a28cc88,routed,18.0,0,3.7,0,0,23515,,synth-6 netlist in build/layout; outline 140.022 x 167.940 um; sign-off found exec1_qidx[0] unbuffered
+route-4,2026-12-20,9141597,routed,17.7,0,8.1,0,0,23515,78544,port nets held untouched after their buffers; sign-off setup +19.5 func SS and hold +7.0 FF; adopted
