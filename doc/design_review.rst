@@ -38,21 +38,21 @@ R6    high     Wrong-path pairs leave the east port in the two    A flush with q
                its issue.                                         dropped in the block.
 R7    medium   Sampling a free-running count invents events       The AXI side reloads its sample without adding      runs core_reset and axi_reset
                across a reset of either domain.                   while either domain is in reset.
-R8    medium   The planned synchronizer cell does not exist in    Synchronizers use DFFASRHQNx1 and stay off the      synth-4; crossings open
+R8    medium   The planned synchronizer cell does not exist in    Synchronizers use DFFASRHQNx1 and stay off the      synth-4; sign-off crossings
                the ASAP7 libraries.                               chains.
 R9    medium   Replacing or withdrawing a redirect or east offer  The datasheet allows it on these ports, and their   runs random and redirects
                breaks the stable-offer rule of valid/ready.       receivers sample only on a transfer.
-R10   medium   In shift the divided clock would shift the AXI     Both clock ports carry the shift clock, the chip    open (scan shift simulation)
+R10   medium   In shift the divided clock would shift the AXI     Both clock ports carry the shift clock, the chip    scan shift simulation (CI)
                flops at half rate and lose bits.                  bypasses the divider, and a lockup latch sits
                                                                   where a chain changes clock.
-R11   high     The stock macro view counts about 7 mW per macro,  Power and IR use a copy of the view with internal   open (signoff power and ir)
+R11   high     The stock macro view counts about 7 mW per macro,  Power and IR use a copy of the view with internal   sign-off power, 29.34 mW
                so IR would be judged at 2.5 to 3 times the        power zeroed, and signoff adds 1.6 mW per macro.
                specified current.
-R12   medium   Stage budgets of 700 and 550 ps miss by about      Budgets of 650 ps between flops and 510 ps after a  place-3 (-41.1 ps)
+R12   medium   Stage budgets of 700 and 550 ps miss by about      Budgets of 650 ps between flops and 510 ps after a  place-3 (-41.1 ps), route-4
                50 ps at SS with scan flops and derated clocks.    macro read.
 R13   medium   A synthesis change can push the cell count past    Lane count nearest 80,000 cells and never above     synth-1 to synth-4
                what signoff fits on the machine.                  110,000, recounted at every synthesis change.
-R14   medium   The top row of bump windows sticks out of the      Windows are clipped to the outline and listed in    bump map script; ir open
+R14   medium   The top row of bump windows sticks out of the      Windows are clipped to the outline and listed in    bump map, sign-off ir 1.96%
                outline.                                           the bump map.
 ===== ======== ================================================== ================================================== ======================================
 
@@ -83,3 +83,7 @@ S6    medium   The history update rule is missing, and with one   One history bi
                bit per branch the ring can wrap within 128        snapshot pointer. The repair gives the pointer
                blocks.                                            plus one and the newest 64 bits.
 ===== ======== ================================================== ================================================== ======================================
+
+The macro power of finding R11 reads 29.34 mW in the sign-off of the routed
+block: the 18 x 1.6 mW that the configuration adds, plus 0.54 mW of
+switching on the read-data nets that the macros drive.
