@@ -61,6 +61,7 @@ include tools/tools.mk
 -include flow/layout.mk
 -include tests/tests.mk
 -include flow/checks.mk
+-include flow/views.mk
 
 # ---------------------------------------------------------------------------
 # Lint
@@ -135,7 +136,7 @@ CI_TARGETS += signoff-function early stage-slack
 # measure. It runs outside CI.
 signoff: route gds
 	signoff run $(SIGNOFF_CONFIG) --out $(BUILD)/signoff/full
-	$(MAKE) check-floorplan port-clocks scan-sim xprop-sim equiv
+	$(MAKE) check-floorplan port-clocks scan-sim xprop-sim equiv views check-views
 
 # ---------------------------------------------------------------------------
 # Housekeeping
