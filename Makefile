@@ -136,7 +136,7 @@ CI_TARGETS += signoff-function early stage-slack
 # measure. It runs outside CI.
 signoff: route gds
 	signoff run $(SIGNOFF_CONFIG) --out $(BUILD)/signoff/full
-	$(MAKE) check-floorplan port-clocks scan-sim xprop-sim equiv views check-views
+	$(MAKE) check-floorplan check-routed port-clocks scan-sim xprop-sim equiv views check-views
 
 # ---------------------------------------------------------------------------
 # Housekeeping

@@ -10,7 +10,7 @@ LAYOUT_MACROS := fakeregfile_64x64
 PICTURE_CMD ?= QT_QPA_PLATFORM=offscreen openroad -no_init -exit
 
 CLEAN_DIRS  += $(LAYOUT_DIR)
-CI_TARGETS  += place check-floorplan-damaged route
+CI_TARGETS  += place check-floorplan-damaged route check-routed
 
 LAYOUT_ENV = LAYOUT_DIR=$(abspath $(LAYOUT_DIR)) \
              NETLIST=$(abspath $(SYNTH_NETLIST)) \
@@ -58,7 +58,7 @@ $(eval $(call layout_stage,15_finish,finish,$(LAYOUT_DIR)/14_detail_route.def))
 # Targets
 # ---------------------------------------------------------------------------
 
-.PHONY: bumps check-floorplan check-floorplan-damaged clock-tree route gds
+.PHONY: bumps check-floorplan check-routed check-floorplan-damaged clock-tree route gds
 
 floorplan: $(LAYOUT_DIR)/6_scan_swap.def
 
@@ -99,6 +99,12 @@ $(BUMP_SOURCES): $(LAYOUT_DIR)/5_power_grid.def scripts/bump_map.py
 check-floorplan: $(LAYOUT_DIR)/6_scan_swap.def $(PLACED_DEF)
 	python3 scripts/check_floorplan.py --floorplan $(LAYOUT_DIR)/6_scan_swap.def \
 	    --placed $(PLACED_DEF) --setup flow/setup.tcl
+
+# The same check with the routed figures added: utilization and the SLVT
+# share after hold buffers and post-route repair.
+check-routed: $(LAYOUT_DIR)/6_scan_swap.def $(PLACED_DEF) $(ROUTED_DEF)
+	python3 scripts/check_floorplan.py --floorplan $(LAYOUT_DIR)/6_scan_swap.def \
+	    --placed $(PLACED_DEF) --setup flow/setup.tcl --routed $(ROUTED_DEF)
 
 # The first macro is moved against the west die edge, which must fail the
 # channel and edge items, so this target passes only if the check fails.

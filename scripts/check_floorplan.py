@@ -42,6 +42,10 @@ def report(item, figure, passed):
         failures += 1
 
 
+def figure(item, value):
+    print(f"{item:<44} {value}")
+
+
 def read_lef_sizes():
     platform = os.path.join(os.environ.get("FLOW_HOME", "/opt/orfs/flow"), "platforms", "asap7", "lef")
     sizes = {}
@@ -375,11 +379,44 @@ def check_scan(design):
     off = [n for n in enables if n not in reached]
     report("scan_en buffer tree to every SE pin", f"{len(enables) - len(off)} of {len(enables)}", not off)
 
-    cells = [m for m, *_rest in components.values()
+    check_slvt(design, "placed")
+
+
+def check_slvt(design, stage):
+    cells = [m for m, *_rest in design["components"].values()
              if not m.startswith(("fakeregfile", "TAPCELL", "FILLER", "DECAP"))]
+    if not cells:
+        raise CheckError(f"no cells in the {stage} design")
     slvt = sum(1 for m in cells if m.endswith("_SL"))
     share = slvt / len(cells)
-    report("SLVT share of cells", f"{100 * share:.1f}% of {len(cells)}", share <= SLVT_SHARE)
+    report(f"SLVT share of {stage} cells", f"{100 * share:.1f}% of {len(cells)}", share <= SLVT_SHARE)
+
+
+# ---------------------------------------------------------------------------
+# Routed design
+# ---------------------------------------------------------------------------
+
+# Hold buffers and post-route repair change the mix and the area after
+# placement. Fill, decap and tap cells are left out of both figures.
+def check_routed(routed, sizes):
+    macro_area = cell_area = 0.0
+    for master, *_ in routed["components"].values():
+        if master.startswith(("TAPCELL", "FILLER", "DECAP")):
+            continue
+        if master not in sizes:
+            raise CheckError(f"no size for {master}")
+        width, height = sizes[master]
+        if master.startswith("fakeregfile"):
+            macro_area += width * height
+        else:
+            cell_area += width * height
+    die = routed["die"]
+    llx, lly = core_box(routed)
+    core_area = (die[2] - 2 * llx) * (die[3] - 2 * lly)
+    figure("utilization of the routed design",
+           f"{100.0 * (cell_area + macro_area) / core_area:.2f}% "
+           f"({cell_area:.0f} um2 of cells, {macro_area:.0f} um2 of macros)")
+    check_slvt(routed, "routed")
 
 
 def main():
@@ -387,6 +424,7 @@ def main():
     parser.add_argument("--floorplan", required=True, help="DEF after the scan swap")
     parser.add_argument("--placed", required=True, help="DEF after detailed placement")
     parser.add_argument("--setup", required=True, help="flow settings (setup.tcl)")
+    parser.add_argument("--routed", help="DEF of the finished stage")
     args = parser.parse_args()
     try:
         sizes = read_lef_sizes()
@@ -397,6 +435,8 @@ def main():
         check_pins(placed)
         check_layers(placed, args.setup)
         check_scan(placed)
+        if args.routed:
+            check_routed(read_def(args.routed), sizes)
     except (CheckError, OSError, ValueError, KeyError, IndexError) as error:
         report("inputs", str(error)[:40], False)
     print(f"check_floorplan: {'FAIL' if failures else 'PASS'} ({failures} failed)")
