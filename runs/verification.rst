@@ -71,6 +71,20 @@ Mutant Change                                           Reason
                                                         flushed and the window drops new bundles
 ====== ================================================ ===================================================
 
+Mutants 28 and 106 point at logic that no allowed sequence reaches, and
+they stay listed for that reason. The second bit of the decode event
+difference is a margin of the design, not a case of the interface: the
+arbiter transfers at most one redirect in two core cycles, and axi_clk is
+core_clk divided by two, so the difference is never above one. It is a
+weakness that a later release may remove by narrowing the difference to one
+bit. The decode replacement of mutant 106 implements the general rule of
+section 4.1 of the interface datasheet, under which any older candidate
+replaces a held winner. A decode candidate is never older than a held winner,
+because an execute redirect names a block that decode has already taken and
+every block behind a winner is flushed. The comparison is therefore a
+weakness that a later release may remove, with the rule of section 4.1
+narrowed to execute candidates.
+
 A directed section of run redirects places execute redirects on the block
 just committed, with the next pair in the north port registers, across a
 wrap of the age base, and a section of run ftq stalls the update ports
