@@ -3,8 +3,12 @@
 # ===========================================================================
 
 PORT_CLOCK_DIR     := $(BUILD)/portclk
-PORT_CLOCK_CORNERS := ss ff
+PORT_CLOCK_CORNERS := ss tt ff
 PORT_CLOCK_SCRIPT  := scripts/check_port_clocks.tcl
+
+PORT_CLOCK_ENV = $(LAYOUT_ENV) \
+                 ROUTED_ODB=$(abspath $(ROUTED_DEF:.def=.odb)) \
+                 ROUTED_SPEF=$(abspath $(ROUTED_DEF:.def=.spef))
 
 CI_TARGETS  += port-clocks port-clocks-damaged
 
@@ -13,41 +17,61 @@ CLEAN_DIRS += $(PORT_CLOCK_DIR)
 .PHONY: port-clocks port-clocks-damaged
 
 # ---------------------------------------------------------------------------
-# Port register clocks
+# Clock trees and port register clocks
 # ---------------------------------------------------------------------------
 
-# $(call port_clock_run,CORNER,LOG,SETTINGS) times the routed stage with its
-# extracted wires at one corner, prints the check's table and leaves the
-# exit code in the shell variable status.
+# $(call port_clock_run,CORNER,LOG,SETTINGS) checks the routed stage with its
+# extracted wires at one corner and leaves the exit code in the shell
+# variable status.
 define port_clock_run
-$(LAYOUT_ENV) PORT_CLOCK_CORNER=$(1) $(3) $(PNR_CMD) $(PORT_CLOCK_SCRIPT) > $(2) 2>&1; \
+$(PORT_CLOCK_ENV) PORT_CLOCK_CORNER=$(1) $(3) $(PNR_CMD) $(PORT_CLOCK_SCRIPT) > $(2) 2>&1; \
 status=$$?; \
-sed -n '/^Port clocks: corner/,$$p' $(2); \
 grep -q '^Port clocks: corner' $(2) || tail -20 $(2)
 endef
 
-# Both corners run before the verdict, so one failing corner still shows the
-# other's figures.
+# Every corner runs before the verdict, so one failing corner still shows
+# the others' figures.
 port-clocks: $(ROUTED_DEF) $(PORT_CLOCK_SCRIPT)
 	@mkdir -p $(PORT_CLOCK_DIR)
 	@failed=0; \
 	for corner in $(PORT_CLOCK_CORNERS); do \
 	    start=$$(date +%s); \
 	    $(call port_clock_run,$$corner,$(PORT_CLOCK_DIR)/$$corner.log); \
+	    sed -n '/^Port clocks: corner/,$$p' $(PORT_CLOCK_DIR)/$$corner.log; \
 	    echo "port clocks: $$corner exit $$status in $$(( $$(date +%s) - start )) s"; \
 	    [ $$status -eq 0 ] || failed=1; \
 	done; \
 	exit $$failed
 
-# One core_clk port register is clocked straight from the clock port, ahead
-# of the tree. The target passes only if the check fails on that register.
+# ---------------------------------------------------------------------------
+# Damaged copies
+# ---------------------------------------------------------------------------
+
+# $(call port_clock_damage,DAMAGE,CORNER,ROW) checks one damaged copy. It
+# passes only if the check fails in ROW on the victim that the copy names.
+define port_clock_damage
+log=$(PORT_CLOCK_DIR)/damaged_$(1).log; \
+start=$$(date +%s); \
+$(call port_clock_run,$(2),$$log,PORT_CLOCK_DAMAGE=$(1)); \
+victim=$$(sed -n 's/^Port clocks: damaged, \(\S*\) .*/\1/p' $$log); \
+grep -h '^Port clocks: damaged\| FAIL ' $$log; \
+if [ $$status -eq 1 ] && [ -n "$$victim" ] && \
+    grep -F ' FAIL ' $$log | grep -F '$(3)' | grep -qF -- "$$victim"; then \
+    echo "port clocks: $(1) damage fails on $$victim at $(2), as it must ($$(( $$(date +%s) - start )) s)"; \
+else \
+    echo "port clocks: $(1) damage was not caught at $(2) (exit $$status)"; failed=1; \
+fi
+endef
+
+# port: a core_clk port register clocked from the port, ahead of the tree
+# tree: a macro read clock moved onto the port net
+# ideal: the clock pins of one register leaf given an ideal latency
+# slew: the buffer of that leaf swapped for a BUFx2
 port-clocks-damaged: $(ROUTED_DEF) $(PORT_CLOCK_SCRIPT)
 	@mkdir -p $(PORT_CLOCK_DIR)
-	@$(call port_clock_run,ss,$(PORT_CLOCK_DIR)/damaged.log,PORT_CLOCK_DAMAGE=1); \
-	victim=$$(sed -n 's/^Port clocks: damaged, \(\S*\) moved.*/\1/p' $(PORT_CLOCK_DIR)/damaged.log); \
-	if [ $$status -ne 0 ] && [ -n "$$victim" ] && \
-	    grep -qF "FAIL   $$victim" $(PORT_CLOCK_DIR)/damaged.log; then \
-	    echo "port clocks: damaged copy fails on $$victim, as it must"; \
-	else \
-	    echo "port clocks: damaged copy was not caught (exit $$status)"; exit 1; \
-	fi
+	@failed=0; \
+	$(call port_clock_damage,port,ss,port spread around mean); \
+	$(call port_clock_damage,tree,tt,pins without a buffer); \
+	$(call port_clock_damage,ideal,tt,pins with ideal latency); \
+	$(call port_clock_damage,slew,tt,clock pin slew); \
+	exit $$failed
