@@ -5,7 +5,7 @@
 source [file join [file dirname [info script]] setup.tcl]
 
 set ::clock_tree_built 1
-load_stage 14_detail_route
+load_stage 15_eco
 set_propagated_clock [all_clocks]
 
 # ---------------------------------------------------------------------------
@@ -29,16 +29,16 @@ foreach net {VDD VSS} {
 
 # Extraction drops the router's patches, so the database and the DEF are
 # written first.
-save_stage 15_finish
+save_stage 16_finish
 
 # ---------------------------------------------------------------------------
 # Routed timing
 # ---------------------------------------------------------------------------
 
 extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-write_spef $layout_dir/15_finish.spef
+write_spef $layout_dir/16_finish.spef
 foreach corner {ss ff} {
-    read_spef -corner $corner $layout_dir/15_finish.spef
+    read_spef -corner $corner $layout_dir/16_finish.spef
 }
 
 foreach corner {ss ff} {

@@ -4,12 +4,18 @@
 
 LAYOUT_DIR  := $(BUILD)/layout
 PLACED_DEF  := $(LAYOUT_DIR)/10_detail_place.def
-ROUTED_DEF  := $(LAYOUT_DIR)/15_finish.def
+ROUTED_DEF  := $(LAYOUT_DIR)/16_finish.def
 FINAL_GDS   := $(LAYOUT_DIR)/$(DESIGN).gds
 LAYOUT_MACROS := fakeregfile_64x64
 PICTURE_CMD ?= QT_QPA_PLATFORM=offscreen openroad -no_init -exit
 
 CLEAN_DIRS  += $(LAYOUT_DIR)
+
+# The feed points are a committed include of the sign-off configuration.
+# The outline follows the netlist, so every route writes them again and a
+# new outline shows as a change of the file.
+BUMP_SOURCES := signoff/$(DESIGN).bumps.toml
+
 CI_TARGETS  += place check-floorplan-damaged route check-routed
 
 LAYOUT_ENV = LAYOUT_DIR=$(abspath $(LAYOUT_DIR)) \
@@ -52,7 +58,8 @@ $(eval $(call layout_stage,11_clock_tree,clock_tree,$(LAYOUT_DIR)/10_detail_plac
 $(eval $(call layout_stage,12_tree_repair,tree_repair,$(LAYOUT_DIR)/11_clock_tree.def))
 $(eval $(call layout_stage,13_global_route,global_route,$(LAYOUT_DIR)/12_tree_repair.def))
 $(eval $(call layout_stage,14_detail_route,detail_route,$(LAYOUT_DIR)/13_global_route.def))
-$(eval $(call layout_stage,15_finish,finish,$(LAYOUT_DIR)/14_detail_route.def))
+$(eval $(call layout_stage,15_eco,eco,$(LAYOUT_DIR)/14_detail_route.def))
+$(eval $(call layout_stage,16_finish,finish,$(LAYOUT_DIR)/15_eco.def))
 
 # ---------------------------------------------------------------------------
 # Targets
@@ -85,11 +92,6 @@ $(FINAL_GDS): $(ROUTED_DEF) flow/merge_gds.py
 	    -rd def_file=$(ROUTED_DEF) -rd gds_file=$@ -rd platform=$(PLATFORM) -rd macros=$(LAYOUT_MACROS) \
 	    > $(LAYOUT_DIR)/merge_gds.log 2>&1 || { tail -20 $(LAYOUT_DIR)/merge_gds.log; exit 1; }; \
 	echo "layout: GDS merge took $$(( $$(date +%s) - start )) s"
-
-# The feed points are a committed include of the sign-off configuration.
-# The outline follows the netlist, so every route writes them again and a
-# new outline shows as a change of the file.
-BUMP_SOURCES := signoff/$(DESIGN).bumps.toml
 
 bumps: $(BUMP_SOURCES)
 

@@ -15,7 +15,7 @@ patience = 5
 
 [files]
 synth = "build/synth/pistachio_dru.v"
-def   = "build/layout/15_finish.def"
+def   = "build/layout/16_finish.def"
 gds   = "build/layout/pistachio_dru.gds"
 
 # ---------------------------------------------------------------------------
