@@ -180,3 +180,61 @@ route-4  port nets held after their buffers       +17.7    0        +8.1
 ======== ======================================== ======== ======== =========
 
 Its sign-off is recorded in the sign-off record.
+
+7. Post-route ECO stage
+=======================
+
+Stage ``15_eco`` (``flow/eco.tcl``) runs between detailed routing and
+finish. It extracts the routed wires, repairs slew, capacitance, fanout,
+setup and hold at the flow's derates and uncertainty with the port nets held,
+legalizes only new and resized cells, destroys the wires of every changed
+net and reroutes them incrementally. The setup margin is 5 ps and the hold
+margin 3 ps, because sign-off read setup up to 1.2 ps and hold up to 1.3 ps
+worse than the flow's extracted figures on routes 1, 2 and 4.
+
+The stage was first run on the routed synth-4 layout of route-1 (run eco-1),
+rebuilt from the RTL before the timing fixes of 2e1b206 with the current
+routing scripts. The rebuild matched route-1 (59,433 cells, -42.2 ps behind
+the tree, -52.1 ps at global route). The results are listed below.
+
+=================== ============ =========== ============ ================
+Figure              Before ECO   After ECO   Sign-off,    Sign-off,
+                                             route-1      after ECO
+=================== ============ =========== ============ ================
+Setup WNS, SS       -38.8 ps     -37.8 ps    -29.1 ps     -27.2 ps
+Setup TNS, SS       -527.5 ps    -520.5 ps   -224 ps      -220.3 ps
+Hold WNS, FF        +9.2 ps      +9.2 ps     +7.9 ps      +7.9 ps
+Slew, cap, fanout   0, 0, 0      0, 0, 0                  pass
+Cells changed                    7 resized,
+                                 0 added
+Nets rerouted                    23
+Router violations   0            0
+=================== ============ =========== ============ ================
+
+The stage ran in 26 s. It cannot close this layout: the failing path runs
+from ``update0_ready`` through 17 gates that are already SLVT, and repair on
+extracted wires only resizes a few cells. Downsizing was tried and gained
+0.5 ps of worst slack for 45 ps more total negative slack, so the stage does
+not size down. The sign-off figures come from ``--only slack,electrical`` on
+the ECO'd layout in a scratch folder.
+
+To exercise the insertion and reroute path, one scratch run raised the hold
+margin to 15 ps on the same layout. It added 369 hold buffers, rerouted 957
+nets and ended with 0 router violations (66 before the last pass), hold
+rising from +9.2 to +14.4 ps, in 29 s. That run is not part of the flow.
+
+On the frozen netlist (run eco-2, commit 78e0819) the stage finds nothing to
+repair and changes nothing, in 22 s:
+
+::
+
+   eco before: setup_wns_ps 17.7
+   eco before: hold_wns_ps 8.1
+   eco: cells_added 0
+   eco: nets_rerouted 0
+   eco: route_violations 0
+   eco after: setup_wns_ps 17.7
+
+Finish writes the same DEF as route-4, byte for byte. Not exercised so far:
+the retry after a pin without an access point (DRT-1231), and slew,
+capacitance and fanout repair, since neither layout had such violations.
