@@ -133,10 +133,13 @@ stage-slack: $(ROUTED_DEF)
 CI_TARGETS += signoff-function early stage-slack
 
 # The whole sign-off, then the project's own checks of what it does not
-# measure. It runs outside CI.
+# measure and the hand-off set. It runs outside CI. A release run records
+# its figures with SIGNOFF_ARGS=--record.
+SIGNOFF_ARGS ?=
+
 signoff: route gds
-	signoff run $(SIGNOFF_CONFIG) --out $(BUILD)/signoff/full
-	$(MAKE) check-floorplan check-routed port-clocks scan-sim xprop-sim equiv views check-views
+	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_ARGS) --out $(BUILD)/signoff/full
+	$(MAKE) check-floorplan check-routed port-clocks scan-sim xprop-sim equiv handoff IR_RUN_DIR=$(BUILD)/signoff/full
 
 # ---------------------------------------------------------------------------
 # Housekeeping

@@ -2,36 +2,495 @@
 .. integration.rst : what the chip must provide around the block
 .. ===========================================================================
 
-===========================
-Integration notes
-===========================
+===============================
+Pistachio-DRU integration notes
+===============================
 
-1. Clocks
+Pistachio-DRU is delivered as one hard ASAP7 block, ``pistachio_dru``, with
+an outline of 140.022 x 167.940 um and its origin at the lower left corner.
+It has 3,350 signal pins on its four edges, no supply pins, and is fed by 12
+bumps on its own M9 grid. Signals use M1 to M7, and a third of the M7 tracks
+over the block is left to the chip. The interface datasheet
+(``doc/interface.rst``) remains the reference for ports, registers and
+protocol, and is not repeated here.
+
+Unless a figure names another run, it comes from ``make route gds`` and
+``make handoff`` on the commit of main at 32a0375. Every figure that rests on
+the register-file macros, whose view is abstract and typical only, is an
+estimate. This covers macro paths, power and IR drop.
+
+1. Hand-off set
+===============
+
+``make handoff`` builds the set below into ``build/handoff/`` from a clean
+checkout, reads every view back, and then writes ``manifest.csv`` with the
+size and SHA-256 of each file. ``make views`` builds the files without the
+read-back.
+
+============================ ========= ===================================================
+File                         Size      Content
+============================ ========= ===================================================
+``pistachio_dru.odb``        180.1 MB  database of the finished stage, behind the
+                                       post-route ECO, in the router's own format
+``pistachio_dru.def``        101.6 MB  the same layout as DEF, for tools that cannot
+                                       read that database
+``pistachio_dru.gds``        119.9 MB  merged layout, with the 18 register-file macros
+                                       as empty cells at their placements
+``pistachio_dru.lef``        0.54 MB   abstract with pins on their edges and layers,
+                                       M1 to M6, M8 and M9 blocked, M7 in stripes
+``pistachio_dru.v``          9.9 MB    routed netlist without taps, fillers and decaps
+                                       (78,562 instances)
+``pistachio_dru_ss.lib``     9.1 MB    timing model at SS, 0.63 V, 100 C
+``pistachio_dru_tt.lib``     9.2 MB    timing model at TT, 0.70 V, 25 C
+``pistachio_dru_ff.lib``     9.3 MB    timing model at FF, 0.77 V, 0 C
+``pistachio_dru.spef``       118.3 MB  routed extraction, one file for every corner
+``pistachio_dru_func.sdc``   1.5 MB    functional constraints, every value resolved
+``pistachio_dru_shift.sdc``  1.5 MB    scan shift constraints, every value resolved
+``pistachio_dru_bumps.csv``  803 B     net, centre and window of every bump
+``grid/power_grid.tcl``      4.4 kB    script that builds the grid (section 3.1)
+``grid/bump_map.py``         4.2 kB    script that writes the bump map and feed points
+``pistachio_dru_ir.csv``     394 B     IR drop per rail at peak and 1.25 x peak, with the
+                                       worst point (estimate)
+``ir_drop_125.png``          73 kB     drop map at 1.25 x peak (estimate), also
+                                       ``runs/ir_drop_125.png``
+``manifest.csv``                       file, size in bytes and SHA-256 of each file above
+============================ ========= ===================================================
+
+ASAP7 has one set of extraction rules, so the single SPEF serves every corner
+and no copies under corner names are delivered. The SPEF carries the routed
+stage's extraction. Its only unannotated drivers are 217 outputs that load
+nothing, such as unread macro read data and adder carries.
+
+The IR files are drawn from the voltage files of a sign-off output folder,
+which the make variable ``IR_RUN_DIR`` names. It defaults to
+``build/signoff/ir``, which a standalone ``make handoff`` fills with a run
+of the sign-off's ir check alone (``signoff run signoff/pistachio_dru.toml
+--only ir``, 9 to 13 minutes). After a whole sign-off the variable is set to
+``build/signoff/full``, so that no second IR run is needed.
+
+1.1 Read-back
+-------------
+
+Each view is read back in a fresh session, as listed below. The targets
+marked for CI run there after ``route``. The times are on four threads.
+
+====================== =================================================== ======== ====
+Target                 Result                                              Time     CI
+====================== =================================================== ======== ====
+``check-abstract``     3,350 signal pins, each on a track of an allowed    2 s      yes
+                       layer of its edge, no supply pin, M1 to M6 and M8
+                       to M9 blocked over the whole die, 729 of 2,188 M7
+                       tracks free
+``check-netlist``      78,562 instances, no tap, filler or decap           1 s      yes
+``check-gds``          one top cell of the abstract's outline, 18 empty    6 s      no
+                       macro instances
+``check-timing-views`` every model against the flat netlist and SPEF at    3.4 min  no
+                       its corner, section 7
+``check-sdc``          each SDC read on the netlist and SPEF at SS         2.1 min  yes
+                       without a message, func setup +18.0 ps and hold
+                       +15.3 ps, shift +823.6 ps and +30.6 ps
+``check-sdc-damaged``  a copy with ``redirect_valid`` misspelt fails on    26 s     yes
+                       ``port 'redirect_vaild' not found``
+``check-bumps``        all 146 feed points that sign-off uses lie on       1 s      yes
+                       routed M9 straps inside their windows
+====================== =================================================== ======== ====
+
+The SDC read-back fails on any warning or error of ``read_sdc``, so a name
+that matches nothing fails it. The setup slack that it reports at SS agrees
+to within 1.5 ps with the +19.5 ps that sign-off measured on route-4
+(``runs/signoff.rst``), whose finished DEF equals this one.
+
+2. Physical interface
+=====================
+
+2.1 Placement
+-------------
+
+Every pin lies on a track of the ASAP7 platform's grid, counted from the
+block's origin, which ``check-abstract`` confirms. The block must be placed in R0, because the outline is no
+whole number of track pitches and any mirror takes the M4 and M6 pins or the
+M7 reservation off the chip's tracks. For a chip that uses the platform's
+track offsets, the origin must lie on a multiple of 0.576 um in x (the least
+common multiple of the M3, M5 and M7 pitches) and of 0.192 um in y (M4 and
+M6). The bump windows of section 3.2 must also land on the chip's bump grid.
+
+2.2 Pins
+--------
+
+The pins are listed below by edge and layer. Every bus lies whole on one
+layer. Pin shapes are 0.018 x 0.037 um on M3, 0.084 x 0.024 um on M4,
+0.024 x 0.084 um on M5 and 0.069 x 0.032 um on M6, each touching its edge.
+
+====== ====== ===== ===========================================================
+Edge   Layer  Pins  Buses (single bits aside)
+====== ====== ===== ===========================================================
+West   M4     762   enq0_startpc, enq0_snap, enq0_meta0, enq1_startpc,
+                    enq1_target, update0_startpc, update0_target, update1_snap,
+                    update1_meta0, repair_hist_bits, redirect_target,
+                    repair_stack_top, redirect_qidx, update1_qidx,
+                    update1_exit_slot
+West   M6     801   enq0_target, enq0_meta1, enq1_snap, enq1_meta0, enq1_meta1,
+                    update0_snap, update0_meta0, update0_meta1, update1_startpc,
+                    update1_target, update1_meta1, repair_pred_target,
+                    repair_hist_ptr, repair_qidx, update0_qidx,
+                    repair_stack_ptr, redirect_slot, redirect_source,
+                    repair_slot, update0_exit_slot
+East   M4     575   decode0_instr, decode1_instr, decode0_pc, decode0_qidx,
+                    decode_flush_qidx
+East   M6     79    decode1_pc, decode0_mask, decode1_mask, decode1_qidx,
+                    decode_flush_slot
+North  M3     656   fetch0_instr, fetch1_instr, fetch0_pc, fetch1_pc,
+                    fetch1_pred_target
+North  M5     72    fetch0_pred_target, fetch0_qidx, fetch1_qidx,
+                    fetch0_pred_slot, fetch1_pred_slot
+South  M3     290   exec0_target to exec3_target, scan_in, scan_out,
+                    s_axi_awaddr, s_axi_araddr, commit_qidx, exec2_qidx,
+                    exec3_qidx, exec0_kind, exec2_kind, exec3_kind
+South  M5     115   s_axi_wdata, s_axi_rdata, s_axi_wstrb, exec0_qidx,
+                    exec1_qidx, exec0_slot to exec3_slot, exec1_kind,
+                    s_axi_bresp, s_axi_rresp
+====== ====== ===== ===========================================================
+
+The interfaces occupy the stretches of each edge listed below, as pin
+centres measured from the south end of the side edges and from the west end
+of the north and south edges.
+
+====== ================================================================
+Edge   Interfaces and their stretch in um
+====== ================================================================
+West   repair 8.7 to 21.4, redirect 21.5 to 28.0, update1 37.0 to 63.2,
+       update0 63.3 to 98.3, enq1 98.4 to 132.1, enq0 132.2 to 150.5
+East   decode_flush 4.3 to 5.0, decode1 61.0 to 85.5, decode0 85.5 to
+       126.5
+North  fetch0 47.7 to 70.0, fetch1 74.9 to 116.8
+South  exec0 17.1 to 23.1, exec1 29.2 to 44.3, exec2 52.3 to 65.5, exec3
+       65.5 to 86.6, commit 86.7 to 87.6, core_clk and core_rst_n 90.0
+       to 90.1, scan 90.7 to 93.8, axi_clk and axi_rst_n 101.8 to 102.4,
+       s_axi 102.5 to 119.4
+====== ================================================================
+
+2.3 M7 reservation
+------------------
+
+M7 is vertical with a 0.064 um pitch, and its tracks lie at x = 0.016 +
+0.064 k um from the block's origin, 2,188 tracks in all. The block keeps 64
+tracks of every 96 (6.144 um) and leaves 32 to the chip, over the full
+height of the die. The first reserved stripe holds the tracks at x = 3.280
+to 5.264 um, and the stripes repeat every 6.144 um. The last stripe, at
+x = 138.448 to 139.984 um, holds 25 tracks, so 729 tracks (33.3%) are the
+chip's. The phase of the pattern was chosen at the floorplan so that the
+part periods at the two edges keep the share at a third.
+
+The abstract blocks each kept band from the wire edge of its first track to
+that of its last, and its M7 obstruction carries ``DESIGNRULEWIDTH 0.032``.
+The chip can therefore route every reserved track at minimum width and
+spacing. The block's own M7 straps sit in every second kept band, 0.770 um
+clear of the reserved tracks. M6 and M8 are blocked over the whole die, so a
+chip wire on M7 must cross the block from edge to edge and change layer
+outside it.
+
+2.4 M8 and M9
+-------------
+
+M8 and M9 carry the block's grid and nothing else, and the abstract blocks
+both over the whole die. The bumps land on the block's own M9 inside the
+windows of section 3.2, which is the only supply connection. The block
+therefore has no supply pins, and the chip must not route signals or its
+own grid over it on M8 and M9.
+
+3. Power
+========
+
+3.1 Grid
+--------
+
+The block has one supply pair, VDD and VSS, at 0.70 V (TT). The grid is
+built by ``flow/power_grid.tcl`` at the power grid stage and is listed
+below. Positions are strap centres from the block's origin.
+
+===== ========== ========= ========= ========= ================================
+Layer Direction  Width um  Pitch um  Set by    Positions
+===== ========== ========= ========= ========= ================================
+M1    horizontal 0.018     0.270     rails     on every cell row
+M2    horizontal 0.018     0.270     rails     over the M1 rails
+M5    vertical   0.120     5.400     straps    VSS 1.380, VDD 1.572, then every
+                                               5.400
+M6    horizontal 0.288     5.400     straps    VSS 1.593, VDD 1.977, then every
+                                               5.400
+M7    vertical   0.544     12.288    straps    VSS 6.322, VDD 8.366, then every
+                                               12.288 (11 pairs)
+M8    horizontal 1.600     8.000     mesh      VSS 2.080, VDD 6.080, then every
+                                               8.000
+M9    vertical   1.600     8.000     mesh      VSS 2.080, VDD 6.080, then every
+                                               8.000
+===== ========== ========= ========= ========= ================================
+
+The M7 pitch is twice the reservation period, so each pair fits one kept
+band. Each macro's supply bars on M4 are reached by four M5 strap pairs of
+0.120 um at a 1.920 um pitch over the macro, inside a 1.0 um halo. The vias
+from M6 to M7 and from M7 to M8 use a cut pitch of 0.078 um and those from M8
+to M9 one of 0.114 um, as the cut spacing rules of V6 to V8 require.
+
+3.2 Bumps
+---------
+
+The bumps form a checkerboard on a 45 um pitch with centres at (22.5 + 45 i,
+22.5 + 45 j) um from the block's origin, VDD where i + j is even. Each bump
+has a 20 um square landing window on M9. ``scripts/bump_map.py`` writes the
+map below from the routed DEF, and with it the M9 feed points that sign-off
+uses. All positions are in um from the block's origin.
+
+=== === ===== ========= ========= ================ ================ ===========
+i   j   Net   Centre x  Centre y  Window x         Window y         Feed points
+=== === ===== ========= ========= ================ ================ ===========
+0   0   VDD   22.5      22.5      12.5 to 32.5     12.5 to 32.5     18
+0   1   VSS   22.5      67.5      12.5 to 32.5     57.5 to 77.5     12
+0   2   VDD   22.5      112.5     12.5 to 32.5     102.5 to 122.5   18
+0   3   VSS   22.5      157.5     12.5 to 32.5     147.5 to 167.5   8
+1   0   VSS   67.5      22.5      57.5 to 77.5     12.5 to 32.5     12
+1   1   VDD   67.5      67.5      57.5 to 77.5     57.5 to 77.5     12
+1   2   VSS   67.5      112.5     57.5 to 77.5     102.5 to 122.5   12
+1   3   VDD   67.5      157.5     57.5 to 77.5     147.5 to 167.5   10
+2   0   VDD   112.5     22.5      102.5 to 122.5   12.5 to 32.5     12
+2   1   VSS   112.5     67.5      102.5 to 122.5   57.5 to 77.5     12
+2   2   VDD   112.5     112.5     102.5 to 122.5   102.5 to 122.5   12
+2   3   VSS   112.5     157.5     102.5 to 122.5   147.5 to 167.5   8
+=== === ===== ========= ========= ================ ================ ===========
+
+The feed points are points on the M9 straps of the bump's own net inside its
+window, about 3.3 um apart. They stand for the bump in the sign-off's IR
+run, and ``check-bumps`` confirms that every point of the committed set
+(``signoff/pistachio_dru.bumps.toml``) lies on a routed strap of its
+window.
+
+3.3 IR drop
+-----------
+
+The limit is a static drop of 3% per rail at 1.25 times the peak power. This
+3% is the block's own share, and the chip's drop from its bumps and package
+adds to it. The grid is a linear resistive network with fixed load currents,
+so the drop scales exactly with the current. The figures at 1.25 x peak are
+therefore the sign-off's IR run (``--only ir``, the default input of ``make
+handoff``) scaled by 1.25. The run drew an estimated 73.9 mW at the peak
+workload, of which 28.8 mW are the specified 1.6 mW of each macro. Every
+figure in the table below is an estimate.
+
+===== ===================== ===================== =========================================
+Rail  Drop at peak          Drop at 1.25 x peak   Worst point (um)
+===== ===================== ===================== =========================================
+VDD   13.68 mV (1.954%)     17.10 mV (2.443%)     (9.666, 68.310), ``_070942_`` on M1,
+                                                  between the west edge and the macros
+VSS   13.28 mV (1.897%)     16.60 mV (2.371%)     (9.612, 130.140), the macro clock leaf
+                                                  ``clkbuf_macro_1_core_clk`` on M1
+===== ===================== ===================== =========================================
+
+.. image:: ../runs/ir_drop_125.png
+   :width: 640
+   :alt: drop maps of VDD and VSS at 1.25 times peak power
+
+The picture shows the worst drop of the rail pins in each 1 um square at
+1.25 x peak, an estimate, with the bump windows of the rail outlined and the
+worst point in red. The macros have no rail pins and are left blank.
+
+4. Clocks
 =========
 
-``axi_clk`` must be ``core_clk`` divided by two, with its rising edges
-aligned to every other rising edge of ``core_clk``. The two clocks are timed
-together, so the divider and the clock distribution ahead of the block must
-keep that phase within the chip's skew budget. In scan shift both clock ports
-must carry the same 100 MHz shift clock: the chip's clock controller must
-bypass the AXI clock divider while ``scan_en`` is high, or the chains that
-pass through the AXI flops lose bits.
+4.1 Clock ports
+---------------
 
-2. Resets
+The clocks are listed below by mode. The block has no clock divider, no
+clock multiplexer and no test mode pin. ``axi_clk`` enters on its own port in
+both modes, and the chip makes it from ``core_clk``.
+
+======== ======================= ================================================
+Mode     core_clk                axi_clk
+======== ======================= ================================================
+func     847 ps (1.18 GHz)       1,694 ps, core_clk divided by two, rising with
+                                 every other core_clk rise
+shift    10 ns (100 MHz)         10 ns, the same shift clock, rising with
+                                 core_clk
+======== ======================= ================================================
+
+Both SDCs create the two clocks at their ports with their first rise at 0 and
+time every path between them, so the block assumes the two port edges to be
+aligned. In functional mode at FF the paths from ``axi_clk`` to ``core_clk``
+have 30.8 ps of hold slack and those the other way 49.2 ps (at SS the least
+crossing slack is 78.6 ps, for setup). A rising edge of ``axi_clk`` at its
+pin must therefore arrive no more than 30 ps before and no more than 49 ps
+after the coincident ``core_clk`` edge, with the block's 8 ps hold
+uncertainty already counted.
+
+The insertion delays of the models are listed below. They are each model's
+minimum and maximum clock tree paths for a sharp edge at the pin, and the
+chip's tree must allow for them.
+
+======== ===================== =====================
+Corner   core_clk, min to max  axi_clk, min to max
+======== ===================== =====================
+SS       193 to 253 ps         96 to 113 ps
+TT       147 to 197 ps         73 to 83 ps
+FF       121 to 169 ps         60 to 71 ps
+======== ===================== =====================
+
+4.2 Scan shift
+--------------
+
+In scan shift both clock ports must carry the same 100 MHz clock, rising
+together, which is what the shift SDC times. The chip's clock controller
+must bypass its AXI clock divider for the whole shift. The nine chains that
+hold ``axi_clk`` flops (chains 7 to 15, section 6) would otherwise shift
+their AXI part at half the rate and lose bits. The crossings of the shift
+mode have more hold slack at FF than those of the functional mode, so the
+window of section 4.1 covers both modes.
+
+5. Resets
 =========
 
-Both resets may be asserted at any time without regard to the clocks. Each
-domain enters reset on the second rising edge of its own clock after its pin
-falls and leaves it on the fourth edge after its pin rises, so the pin must
-stay low for at least two clock edges. The domains can be reset alone. A core
-reset alone restarts the queue at block 0 and the commit pointer at 0, so the
-predictor, fetch and execute must be reset with it.
+The two resets are listed below. Each enters the ``dru_reset_sync`` of its
+domain, two DFFASRHQNx1 cells that assert at once and release on the clock,
+followed by two plain flops whose output is the domain's reset. These four
+cells are the only flops with an asynchronous pin, and they are not on the
+scan chains.
 
-3. Neighbours
-=============
+============ ========= ========================================================
+Pin          Domain    Timing
+============ ========= ========================================================
+core_rst_n   core_clk  enters reset on the 2nd rising edge after the pin falls,
+                       leaves it on the 4th after it rises
+axi_rst_n    axi_clk   the same on axi_clk edges
+============ ========= ========================================================
 
-The interface datasheet gives every rule that the neighbours must follow.
-The ones that the block relies on without checking are repeated here.
+A reset may be asserted and released at any time, without regard to the
+clocks, and must stay low for at least two edges of its domain's clock. The
+block bounds the path from each reset pin to its synchronizer to 847 ps and
+has no hold check on it. A core reset alone restarts the queue at block 0
+and the commit pointer at 0, so the predictor, fetch and execute must be
+reset with it. During scan shift both resets are held high, as the shift
+simulation does.
+
+6. Scan
+=======
+
+The block has 16 scan chains between ``scan_in[15:0]`` and
+``scan_out[15:0]``, with ``scan_en`` as the shift enable and as the test
+enable of every clock gate (1,000 ICGx1 cells). All three ports sit on the
+south edge at x = 90.7 to 93.8 um. ``scan_en`` is high for the whole shift.
+Every scan flop is an SDFH, which passes scan data on its inverting output,
+so a chain of odd length inverts. Within a chain the ``axi_clk`` flops come
+first, and a DLLx1 lockup latch on ``axi_clk``, open while the clock is low,
+sits where the chain passes to ``core_clk`` flops. The chains are listed
+below from ``make scan-sim``, which loaded and unloaded every one.
+
+========= ====== ================= ============================ =========
+Chains    Flops  axi_clk flops     Lockup latch after flop      Inverting
+========= ====== ================= ============================ =========
+0 to 6    738    none              none                         no
+7         738    3                 3                            no
+8         738    1                 1                            no
+9         737    15                15                           yes
+10        737    19                19                           yes
+11        737    37                37                           yes
+12        737    31                31                           yes
+13        737    30                30                           yes
+14        737    28                28                           yes
+15        737    35                35                           yes
+========= ====== ================= ============================ =========
+
+The 11,801 scan flops take 738 shift cycles to load and unload. The latch
+adds no cycle. No capture mode has constraints of its own.
+
+7. Timing model
+===============
+
+7.1 Accuracy
+------------
+
+Each model is written from the functional SDC without its driving cells, one
+corner to a session, so that the fast model keeps its own clock-to-output.
+``check-timing-views`` compares each with the flat hand-off netlist and SPEF
+at the same corner and constraints. The tolerance is 3% of the flat figure
+or 3 ps, whichever is larger. The table below gives, for each corner, the
+largest difference among the 16 figures of eight ports (an output's late
+and early arrival, an input's latest and earliest arrival that meet setup
+and hold). The figures of ``update0_startpc[0]`` and ``enq0_startpc[0]`` run
+to or from the macros and are estimates.
+
+======== ================================== ===================== ===========
+Corner   Largest difference                 Other 15 figures      redirect_valid
+                                                                  clock-to-output
+======== ================================== ===================== ===========
+SS       -8.0 ps, decode0_valid early       within 1.9 ps         544.1 ps
+TT       -5.0 ps, decode0_valid early       within 0.8 ps         394.9 ps
+FF       -5.8 ps, decode0_valid early       within 0.5 ps         317.6 ps
+======== ================================== ===================== ===========
+
+Where the model differs, it gives the earlier arrival, which is the
+pessimistic side for the chip's hold checks.
+
+7.2 Limits
+----------
+
+The models hold the functional mode only. Shift timing at the chip must use
+the netlist, the SPEF and ``pistachio_dru_shift.sdc``.
+
+The arcs of a model are written without the block's 5% on-chip derate,
+while its setup and hold values include it. The chip must therefore derate
+the model's cell delays, and not its checks, by 1.05 late and 0.95 early, as
+the block's SDC does for every cell. The figures of section 7.1 were taken
+with that derate.
+
+Each model carries the block's clock tree as clock tree paths on its clock
+pins, so the chip must time it with propagated clocks, or the insertion
+delay is taken off every arc.
+
+The models were written without a driving cell on the inputs and tabulate
+input slews up to 320 ps and output loads up to 92 fF. The block is timed
+with a BUFx2_ASAP7_75t_R driving each input and 10 fF on each output,
+and the chip must keep within the tables.
+
+Every path into or out of the register-file macros rests on their typical
+view with a 10% derate at every corner, so those arcs are estimates, and the
+models carry no power.
+
+8. Constraints
+==============
+
+The two SDCs were written from a session on the routed database with both
+corners loaded and the extracted wires read, and need nothing else to be
+read: no helper file, no variable and no procedure of this repository. They
+hold the clocks, uncertainty (25 ps setup, 8 ps hold), derates, case
+analysis, the bound on the reset paths, loads, driving cells and the port
+budgets of every interface.
+Each port delay counts from the clock arrival at one register's clock pin
+(``-reference_pin``), the register that lies nearest the mean arrival at
+every corner, so the budgets hold at any corner but only with propagated
+clocks on the hand-off netlist. The driving cells name no library, so the
+files read at any corner.
+
+9. Rules for the chip
+=====================
+
+The block relies on the rules below and checks none of them.
+
+Physical rules:
+
+- The block is placed in R0, on the grid of section 2.1, with its bump
+  windows on the chip's bump grid.
+- The chip routes over the block only on the reserved M7 tracks, from edge to
+  edge, and never on M1 to M6, M8 or M9.
+- Each bump of section 3.2 is placed on its window with the listed net, and
+  the chip's own drop is budgeted on top of the block's 3%.
+
+Clock and reset rules:
+
+- ``axi_clk`` is ``core_clk`` divided by two, rising with every other
+  ``core_clk`` rise, within the window of section 4.1 at the pins.
+- In scan shift both clock ports carry the same shift clock, the divider is
+  bypassed, ``scan_en`` is high and both resets are held high.
+- A core reset is applied together with the resets of the predictor, fetch
+  and execute.
+
+Protocol rules from the interface datasheet:
 
 - Fetch offers a block no earlier than the cycle in which its enqueue
   transfers, and only new-path blocks after a redirect's transfer.
@@ -40,21 +499,9 @@ The ones that the block relies on without checking are repeated here.
 - Execution sends a redirect only for a block that decode has taken, and
   stops sending wrong-path redirects before the new block of the same queue
   index reaches decode.
-- The commit pointer never moves back, never passes the tail, never passes
-  a block that decode has not taken, and never passes k + 1 while a redirect
+- The commit pointer never moves back, never passes the tail, never passes a
+  block that decode has not taken, and never passes k + 1 while a redirect
   on block k is held or in flight.
 - Decode discards every block younger than a flush point when
-  ``decode_flush_valid`` is high, and takes no block on port 1 without the one
-  on port 0.
-
-4. Physical
-===========
-
-The block reserves one third of the M7 tracks over its whole area for the
-top level, as routing obstructions in regular vertical stripes. M8 and M9
-carry the block's power grid and no signals. The block has no supply pins:
-it is fed only through the bumps of its bump map, which the top must place
-as listed. The static IR limit of 3% per rail at 1.25 times peak power is the
-block's own share; the top's drop adds to it. The register-file macros are
-abstract views without layout, so the block's GDS holds them as empty
-boxes.
+  ``decode_flush_valid`` is high, and takes no block on port 1 without the
+  one on port 0.

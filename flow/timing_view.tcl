@@ -27,8 +27,8 @@ read_liberty -corner $corner $::env(MACRO_LIB)
 # Routed block
 # ---------------------------------------------------------------------------
 
-read_db $layout_dir/15_finish.odb
-read_spef -corner $corner $layout_dir/15_finish.spef
+read_db $::env(ROUTED_ODB)
+read_spef -corner $corner $::env(ROUTED_SPEF)
 
 # The SDC is a run-time copy without set_driving_cell, which the model
 # would otherwise add to every arc from an input.

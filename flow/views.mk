@@ -1,27 +1,42 @@
 # ===========================================================================
-# views.mk : hand-off views of the routed block
+# views.mk : hand-off set of the routed block
 # ===========================================================================
 
 HANDOFF_DIR     := $(BUILD)/handoff
 HANDOFF_SCRATCH := $(BUILD)/handoff_scratch
 HANDOFF_SDC_DIR := $(HANDOFF_SCRATCH)/sdc
 HANDOFF_CORNERS := ss tt ff
+HANDOFF_MODES   := func shift
 
-ROUTED_ODB      := $(ROUTED_DEF:.def=.odb)
-ROUTED_SPEF     := $(ROUTED_DEF:.def=.spef)
+# flow/layout.mk may name these itself
+ROUTED_ODB      ?= $(ROUTED_DEF:.def=.odb)
+ROUTED_SPEF     ?= $(ROUTED_DEF:.def=.spef)
 
-HANDOFF_LEF     := $(HANDOFF_DIR)/$(DESIGN).lef
-HANDOFF_NETLIST := $(HANDOFF_DIR)/$(DESIGN).v
-HANDOFF_LIBS    := $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_DIR)/$(DESIGN)_$(corner).lib)
-HANDOFF_SPEFS   := $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_DIR)/$(DESIGN)_$(corner).spef)
-HANDOFF_SDCS    := $(addprefix $(HANDOFF_DIR)/,$(notdir $(SDC_FILES)))
-HANDOFF_FILES   := $(HANDOFF_LEF) $(HANDOFF_NETLIST) $(HANDOFF_LIBS) $(HANDOFF_SPEFS) $(HANDOFF_SDCS)
+HANDOFF_ODB      := $(HANDOFF_DIR)/$(DESIGN).odb
+HANDOFF_DEF      := $(HANDOFF_DIR)/$(DESIGN).def
+HANDOFF_GDS      := $(HANDOFF_DIR)/$(DESIGN).gds
+HANDOFF_LEF      := $(HANDOFF_DIR)/$(DESIGN).lef
+HANDOFF_NETLIST  := $(HANDOFF_DIR)/$(DESIGN).v
+HANDOFF_LIBS     := $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_DIR)/$(DESIGN)_$(corner).lib)
+HANDOFF_SPEF     := $(HANDOFF_DIR)/$(DESIGN).spef
+HANDOFF_SDCS     := $(foreach mode,$(HANDOFF_MODES),$(HANDOFF_DIR)/$(DESIGN)_$(mode).sdc)
+HANDOFF_BUMPS    := $(HANDOFF_DIR)/$(DESIGN)_bumps.csv
+HANDOFF_GRID     := $(HANDOFF_DIR)/grid/power_grid.tcl $(HANDOFF_DIR)/grid/bump_map.py
+HANDOFF_IR       := $(HANDOFF_DIR)/$(DESIGN)_ir.csv
+HANDOFF_IR_MAP   := $(HANDOFF_DIR)/ir_drop_125.png
+HANDOFF_MANIFEST := $(HANDOFF_DIR)/manifest.csv
+HANDOFF_FILES    := $(HANDOFF_ODB) $(HANDOFF_DEF) $(HANDOFF_GDS) $(HANDOFF_LEF) $(HANDOFF_NETLIST) \
+                    $(HANDOFF_LIBS) $(HANDOFF_SPEF) $(HANDOFF_SDCS) $(HANDOFF_BUMPS) $(HANDOFF_GRID) \
+                    $(HANDOFF_IR) $(HANDOFF_IR_MAP)
 
-HANDOFF_ENV = $(LAYOUT_ENV) HANDOFF_DIR=$(abspath $(HANDOFF_DIR))
+HANDOFF_ENV = $(LAYOUT_ENV) HANDOFF_DIR=$(abspath $(HANDOFF_DIR)) \
+              ROUTED_ODB=$(abspath $(ROUTED_ODB)) ROUTED_SPEF=$(abspath $(ROUTED_SPEF))
 
 CLEAN_DIRS += $(HANDOFF_DIR) $(HANDOFF_SCRATCH)
+CI_TARGETS += check-abstract check-netlist check-sdc check-sdc-damaged check-bumps
 
-.PHONY: views check-views
+.PHONY: handoff views check-views check-abstract check-netlist check-timing-views
+.PHONY: check-sdc check-sdc-damaged check-bumps check-gds
 
 # ---------------------------------------------------------------------------
 # Inputs
@@ -31,7 +46,7 @@ CLEAN_DIRS += $(HANDOFF_DIR) $(HANDOFF_SCRATCH)
 $(ROUTED_ODB) $(ROUTED_SPEF): $(ROUTED_DEF) ;
 
 $(HANDOFF_SCRATCH)/inputs.sha256: $(ROUTED_ODB) $(ROUTED_SPEF) $(MACRO_LIB) FORCE
-	$(call content_stamp,flow/setup.tcl flow/views.tcl flow/timing_view.tcl $(SDC_FILES) $(MACRO_LIB) $(ROUTED_ODB) $(ROUTED_SPEF),$(PNR_CMD) $(PNR_VERSION))
+	$(call content_stamp,flow/setup.tcl flow/views.tcl flow/timing_view.tcl flow/sdc_view.tcl $(SDC_FILES) $(MACRO_LIB) $(ROUTED_ODB) $(ROUTED_SPEF),$(PNR_CMD) $(PNR_VERSION))
 
 # The models are written from copies of the constraints without
 # set_driving_cell, which the model would count into every input arc.
@@ -43,8 +58,21 @@ $(HANDOFF_SDC_DIR)/func.sdc: $(SDC_FILES)
 	@! grep -l 'set_driving_cell' $(@D)/*.sdc
 
 # ---------------------------------------------------------------------------
-# Views
+# Layout
 # ---------------------------------------------------------------------------
+
+$(HANDOFF_ODB): $(ROUTED_ODB)
+	@mkdir -p $(@D)
+	cp $< $@
+
+$(HANDOFF_DEF): $(ROUTED_DEF)
+	@mkdir -p $(@D)
+	cp $< $@
+
+# The register-file macros have no layout and stay empty cells in the GDS.
+$(HANDOFF_GDS): $(FINAL_GDS)
+	@mkdir -p $(@D)
+	cp $< $@
 
 $(HANDOFF_LEF) $(HANDOFF_NETLIST) &: $(HANDOFF_SCRATCH)/inputs.sha256
 	@echo "views: abstract and netlist"
@@ -53,6 +81,10 @@ $(HANDOFF_LEF) $(HANDOFF_NETLIST) &: $(HANDOFF_SCRATCH)/inputs.sha256
 	$(HANDOFF_ENV) $(PNR_CMD) flow/views.tcl > $(HANDOFF_SCRATCH)/views.log 2>&1 \
 	    || { tail -30 $(HANDOFF_SCRATCH)/views.log; exit 1; }; \
 	echo "views: abstract and netlist took $$(( $$(date +%s) - start )) s"
+
+# ---------------------------------------------------------------------------
+# Timing
+# ---------------------------------------------------------------------------
 
 # Each corner runs in a session of its own. With two corners loaded, the
 # fast model would get the slow clock-to-output.
@@ -65,50 +97,165 @@ $(HANDOFF_DIR)/$(DESIGN)_%.lib: $(HANDOFF_SCRATCH)/inputs.sha256 $(HANDOFF_SDC_D
 	    || { tail -30 $(HANDOFF_SCRATCH)/timing_view_$*.log; exit 1; }; \
 	echo "views: timing model $* took $$(( $$(date +%s) - start )) s"
 
-# The extraction rules hold a single process model, so every corner's SPEF
-# is the routed stage's one extraction.
-$(HANDOFF_DIR)/$(DESIGN)_%.spef: $(HANDOFF_SCRATCH)/inputs.sha256
-	@mkdir -p $(@D)
-	cp $(ROUTED_SPEF) $@
-
-$(HANDOFF_DIR)/%.sdc: constraints/%.sdc
+# ASAP7 has one set of extraction rules, so one SPEF serves every corner.
+$(HANDOFF_SPEF): $(ROUTED_SPEF)
 	@mkdir -p $(@D)
 	cp $< $@
 
+$(HANDOFF_DIR)/$(DESIGN)_%.sdc: $(HANDOFF_SCRATCH)/inputs.sha256 constraints/%.sdc
+	@echo "views: constraints $*"
+	@mkdir -p $(HANDOFF_DIR)
+	@start=$$(date +%s); \
+	$(HANDOFF_ENV) SDC_FILE=$(abspath constraints/$*.sdc) VIEW_MODE=$* SDC_VIEW=$(abspath $@) \
+	    $(PNR_CMD) flow/sdc_view.tcl > $(HANDOFF_SCRATCH)/sdc_view_$*.log 2>&1 \
+	    || { tail -30 $(HANDOFF_SCRATCH)/sdc_view_$*.log; exit 1; }; \
+	echo "views: constraints $* took $$(( $$(date +%s) - start )) s"
+
+# ---------------------------------------------------------------------------
+# Power
+# ---------------------------------------------------------------------------
+
+# The map is taken from the routed DEF, so it shows the straps of the
+# layout that is handed off.
+$(HANDOFF_BUMPS): $(ROUTED_DEF) scripts/bump_map.py
+	@mkdir -p $(@D) $(HANDOFF_SCRATCH)
+	python3 scripts/bump_map.py $(ROUTED_DEF) --map $@ --sources $(HANDOFF_SCRATCH)/bumps.toml
+
+$(HANDOFF_DIR)/grid/%: flow/%
+	@mkdir -p $(@D)
+	cp $< $@
+
+$(HANDOFF_DIR)/grid/%: scripts/%
+	@mkdir -p $(@D)
+	cp $< $@
+
+# The IR view reads the voltage files of a sign-off output folder. By
+# default that is a run of the ir check alone, 9 to 13 minutes long, and
+# make signoff passes its whole run as IR_RUN_DIR instead.
+IR_OWN_DIR := $(BUILD)/signoff/ir
+IR_RUN_DIR ?= $(IR_OWN_DIR)
+IR_FACTOR  := 1.25
+
+ifeq ($(IR_RUN_DIR),$(IR_OWN_DIR))
+$(IR_OWN_DIR)/report.json: $(ROUTED_DEF) $(MACRO_LIB)
+	signoff run $(SIGNOFF_CONFIG) --only ir --out $(IR_OWN_DIR)
+endif
+
+# The grid is linear with fixed load currents, so the drop at 1.25 times
+# the peak power is the sign-off's drop times 1.25.
+$(HANDOFF_IR) $(HANDOFF_IR_MAP) &: $(IR_RUN_DIR)/report.json $(HANDOFF_BUMPS) scripts/ir_view.py
+	@mkdir -p $(HANDOFF_DIR)
+	python3 scripts/ir_view.py $(IR_RUN_DIR) --def $(ROUTED_DEF) --bumps $(HANDOFF_BUMPS) \
+	    --factor $(IR_FACTOR) --table $(HANDOFF_IR) --picture $(HANDOFF_IR_MAP)
+
+# ---------------------------------------------------------------------------
+# Set and manifest
+# ---------------------------------------------------------------------------
+
 views: $(HANDOFF_FILES)
-	@echo "views: $(HANDOFF_DIR)"
-	@for file in $(HANDOFF_FILES); do \
-	    printf '  %-26s %10s\n' $$(basename $$file) $$(du -h --apparent-size $$file | cut -f1); \
-	done
+
+# The manifest is written only once every read-back has passed.
+handoff: $(HANDOFF_MANIFEST)
+	@echo "handoff: $(HANDOFF_DIR)"
+	@column -t -s, $(HANDOFF_MANIFEST) | cut -c1-100
+
+$(HANDOFF_MANIFEST): $(HANDOFF_FILES) check-views
+	@{ echo "file,bytes,sha256"; \
+	  for file in $(HANDOFF_FILES); do \
+	    printf '%s,%s,%s\n' $${file#$(HANDOFF_DIR)/} $$(stat -c %s $$file) $$(sha256sum $$file | cut -d' ' -f1); \
+	  done; } > $@.tmp
+	@mv $@.tmp $@
 
 # ---------------------------------------------------------------------------
 # Read-back checks
 # ---------------------------------------------------------------------------
 
-CHECK_LEF_CMD  ?= openroad -no_init -no_splash -exit
-CHECK_STA_CMD  ?= sta -no_init -no_splash -exit
-CHECK_PORT     := redirect_valid
+CHECK_LEF_CMD ?= openroad -no_init -no_splash -exit
+CHECK_STA_CMD ?= sta -no_init -no_splash -threads $(THREADS) -exit
+CHECK_ENV      = DESIGN=$(DESIGN) MACRO_LIB=$(abspath $(MACRO_LIB)) \
+                 HANDOFF_NETLIST=$(abspath $(HANDOFF_NETLIST)) HANDOFF_SPEF=$(abspath $(HANDOFF_SPEF))
+ROUTED_PORTS   = $$(sed -n '/^PINS /{s/^PINS \([0-9]*\) ;.*/\1/p;q}' $(ROUTED_DEF))
 
-# The abstract is read with the technology LEF alone, and each model in a
-# session of its own. The port count is that of the routed DEF.
-check-views: views
-	@ports=$$(sed -n '/^PINS /{s/^PINS \([0-9]*\) ;.*/\1/p;q}' $(ROUTED_DEF)); \
-	failed=0; \
-	DESIGN=$(DESIGN) EXPECTED_PORTS=$$ports ABSTRACT_LEF=$(HANDOFF_LEF) \
-	    $(CHECK_LEF_CMD) scripts/check_abstract.tcl > $(HANDOFF_SCRATCH)/check_abstract.log 2>&1 || failed=1; \
+check-views: check-abstract check-netlist check-gds check-timing-views check-sdc check-sdc-damaged check-bumps
+
+# The abstract is read with the technology LEF alone.
+check-abstract: $(HANDOFF_LEF)
+	@DESIGN=$(DESIGN) EXPECTED_PORTS=$(ROUTED_PORTS) ABSTRACT_LEF=$(HANDOFF_LEF) \
+	    $(CHECK_LEF_CMD) scripts/check_abstract.tcl > $(HANDOFF_SCRATCH)/check_abstract.log 2>&1; \
+	status=$$?; \
 	grep '^Abstract:' $(HANDOFF_SCRATCH)/check_abstract.log || tail -20 $(HANDOFF_SCRATCH)/check_abstract.log; \
+	exit $$status
+
+# The macros have no layout, so they must come out as empty cells.
+check-gds: $(HANDOFF_GDS) $(HANDOFF_LEF)
+	@masters=$$(echo $(LAYOUT_MACROS) | tr ' ' '|'); \
+	python3 scripts/check_gds.py $(HANDOFF_GDS) --top $(DESIGN) --lef $(HANDOFF_LEF) --macros $(LAYOUT_MACROS) \
+	    --count $$(grep -cE "^\s*- \S+ ($$masters) " $(ROUTED_DEF))
+
+check-netlist: $(HANDOFF_NETLIST)
+	@if grep -qE '^\s*(TAPCELL|FILLER|DECAP)' $<; then \
+	    echo "netlist: FAIL, $< holds tap, filler or decap cells"; exit 1; \
+	fi
+	@echo "netlist: $$(grep -cE '^\s+[A-Za-z][A-Za-z0-9_]* +\S+ +\(' $<) instances, no taps, fillers or decaps  PASS"
+
+# Each model is compared with the flat hand-off netlist at its corner, timed
+# with the hand-off SDC less its driving cells, as the model was written.
+$(HANDOFF_SCRATCH)/func_flat.sdc: $(HANDOFF_DIR)/$(DESIGN)_func.sdc
+	sed '/^set_driving_cell/d' $< > $@
+
+$(HANDOFF_SCRATCH)/flat_%.txt: $(HANDOFF_NETLIST) $(HANDOFF_SPEF) $(HANDOFF_SCRATCH)/func_flat.sdc \
+                               scripts/flat_port_timing.tcl scripts/port_timing.tcl
+	@$(CHECK_ENV) VIEW_CORNER=$* SDC_FILE=$(HANDOFF_SCRATCH)/func_flat.sdc FIGURES_FILE=$@.tmp \
+	    $(CHECK_STA_CMD) scripts/flat_port_timing.tcl > $(HANDOFF_SCRATCH)/flat_$*.log 2>&1 \
+	    || { tail -20 $(HANDOFF_SCRATCH)/flat_$*.log; exit 1; }
+	@mv $@.tmp $@
+
+check-timing-views: $(HANDOFF_LIBS) $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_SCRATCH)/flat_$(corner).txt)
+	@failed=0; \
 	for corner in $(HANDOFF_CORNERS); do \
 	    log=$(HANDOFF_SCRATCH)/check_timing_view_$$corner.log; \
-	    DESIGN=$(DESIGN) VIEW_CORNER=$$corner EXPECTED_PORTS=$$ports CHECK_PORT=$(CHECK_PORT) \
+	    DESIGN=$(DESIGN) VIEW_CORNER=$$corner EXPECTED_PORTS=$(ROUTED_PORTS) \
 	        TIMING_VIEW=$(HANDOFF_DIR)/$(DESIGN)_$$corner.lib CHECK_DIR=$(HANDOFF_SCRATCH) \
+	        FLAT_FIGURES=$(HANDOFF_SCRATCH)/flat_$$corner.txt \
 	        $(CHECK_STA_CMD) scripts/check_timing_view.tcl > $$log 2>&1 || failed=1; \
 	    grep '^Timing view' $$log || tail -20 $$log; \
 	done; \
-	slow=$$(sed -n 's/.* late \([0-9.]*\) ps.*/\1/p' $(HANDOFF_SCRATCH)/check_timing_view_ss.log); \
-	fast=$$(sed -n 's/.* late \([0-9.]*\) ps.*/\1/p' $(HANDOFF_SCRATCH)/check_timing_view_ff.log); \
+	slow=$$(sed -n 's/.* clock-to-output \([0-9.]*\) ps$$/\1/p' $(HANDOFF_SCRATCH)/check_timing_view_ss.log); \
+	fast=$$(sed -n 's/.* clock-to-output \([0-9.]*\) ps$$/\1/p' $(HANDOFF_SCRATCH)/check_timing_view_ff.log); \
 	if awk -v slow="$$slow" -v fast="$$fast" 'BEGIN { exit !(fast > 0 && fast < slow) }'; then \
-	    echo "views: $(CHECK_PORT) clock-to-output $$fast ps at FF against $$slow ps at SS"; \
+	    echo "views: redirect_valid clock-to-output $$fast ps at FF against $$slow ps at SS"; \
 	else \
-	    echo "views: FAIL, $(CHECK_PORT) clock-to-output at FF ($$fast ps) is not below SS ($$slow ps)"; failed=1; \
+	    echo "views: FAIL, redirect_valid clock-to-output at FF ($$fast ps) is not below SS ($$slow ps)"; failed=1; \
 	fi; \
 	exit $$failed
+
+# Each SDC is read in a fresh session on the hand-off netlist and SPEF.
+check-sdc: $(HANDOFF_SDCS) $(HANDOFF_NETLIST) $(HANDOFF_SPEF)
+	@failed=0; \
+	for mode in $(HANDOFF_MODES); do \
+	    log=$(HANDOFF_SCRATCH)/check_sdc_$$mode.log; \
+	    $(CHECK_ENV) VIEW_MODE=$$mode SDC_FILE=$(HANDOFF_DIR)/$(DESIGN)_$$mode.sdc \
+	        $(CHECK_STA_CMD) scripts/check_sdc.tcl > $$log 2>&1 || failed=1; \
+	    grep '^SDC' $$log || tail -20 $$log; \
+	done; \
+	exit $$failed
+
+# One port of the functional SDC is misspelt in a copy, which must fail.
+check-sdc-damaged: $(HANDOFF_DIR)/$(DESIGN)_func.sdc $(HANDOFF_NETLIST) $(HANDOFF_SPEF)
+	@sed 's/get_ports {redirect_valid}/get_ports {redirect_vaild}/' $< > $(HANDOFF_SCRATCH)/damaged.sdc
+	@log=$(HANDOFF_SCRATCH)/check_sdc_damaged.log; \
+	$(CHECK_ENV) VIEW_MODE=func SDC_FILE=$(HANDOFF_SCRATCH)/damaged.sdc \
+	    $(CHECK_STA_CMD) scripts/check_sdc.tcl > $$log 2>&1; \
+	status=$$?; \
+	if [ $$status -eq 1 ] && grep -q "redirect_vaild' not found" $$log; then \
+	    echo "SDC damaged: misspelt port rejected, as it must be"; \
+	    grep -m 2 "FAIL" $$log; \
+	else \
+	    echo "SDC damaged: FAIL, the misspelt port was not caught (exit $$status)"; exit 1; \
+	fi
+
+# Sign-off feeds the grid at the committed feed points, which must lie on
+# the routed straps.
+check-bumps: $(HANDOFF_BUMPS)
+	python3 scripts/check_bumps.py --map $(HANDOFF_BUMPS) --routed $(HANDOFF_SCRATCH)/bumps.toml \
+	    --committed signoff/$(DESIGN).bumps.toml
