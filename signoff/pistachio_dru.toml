@@ -9,9 +9,12 @@ design  = "design.json"
 # core_clk and axi_clk come from one source with aligned rising edges
 related_clocks = [["core_clk", "axi_clk"]]
 
-# The constraint audit walks the 3,350 ports one by one and took over an
-# hour at SS, past the default time-out.
-patience = 5
+# The constraint audit traces each of the 3,350 ports alone, in two passes
+# at SS in each mode. On the frozen layout it took 100 minutes in shift and
+# 105 in func (run signoff-full-1), so the whole run took 2 hours 1 minute,
+# past the default time-out of an hour. Three times that leaves room for a
+# loaded machine.
+patience = 3
 
 [files]
 synth = "build/synth/pistachio_dru.v"
