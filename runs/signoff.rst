@@ -6,8 +6,8 @@
 Sign-off of the routed block
 ============================
 
-1. Runs
-=======
+1. First runs
+=============
 
 The routed layout of commit 9141597 (RTL of 2e1b206, netlist synth-6 with
 61,239 cells, frozen outline) was judged by the sign-off command in both
@@ -58,3 +58,64 @@ The macro power is the 18 x 1.6 mW that the configuration adds plus
 Liberty internal power and leakage are zero in the run-time view. The sign-off
 notes say that every figure on a path into or out of the macros, and every
 power and IR figure, rests on the abstract macro model and is an estimate.
+
+3. Whole run from a clean checkout
+==================================
+
+Run signoff-full-1 was ``make signoff`` on a clean clone of commit 7543c65
+with an empty build folder and patience 5. The layout was rebuilt to the
+same finished DEF as route-4, byte for byte, in 6 minutes, and the sign-off
+command then ran every check in one run of 2 hours 1 minute (20:47 to
+22:49). The clone stood outside the project's usual folder, so the lock
+check had no lock to compare (N/A). The run was not recorded, and it ended
+as below:
+
+::
+
+   PASS  exceptions   3 of 3 items passed, 7278 s
+   PASS  clocks       16 of 16 items passed, 7278 s
+   PASS  constrained  19 of 19 items passed, 7279 s
+   PASS  sdc          21 of 21 items passed, 7283 s
+   FAIL  record       14 of 15 items passed, 0 s
+         fail listed: 4 figures are not in runs/signoff.csv (--record writes
+         them): excepted_endpoints, exceptions, max_delays_ns, timed_endpoints
+   SIGNOFF FAIL pistachio_dru (not signed off): 27 passed; failed: record;
+   not applicable: lock, frozen, antenna, rebuilt, levels, faults
+
+The four constraint checks, open since the first whole run, pass. The only
+failure is the record check, because the audit adds four figures that the
+committed figure file did not hold yet, and only a run with ``--record``
+writes them. The project's own checks that ``make signoff`` runs after the
+command did not run, since make stopped on its exit code.
+
+3.1 Constraint audit
+--------------------
+
+The audit is one session a mode at SS, and traces each port alone in two
+passes. Its facts file gains one ``before-port`` row per port in the first
+pass and one ``after-port`` row in the second. It traced 3,345 of the 3,350
+ports in each pass; the two clock and the two reset ports and ``scan_en``
+carry no port budget. The rows were counted every 10 minutes. The 30-minute
+samples are listed below, with the resident memory of each audit session.
+
+========== ============== ============== ============= =============
+Time       func, ports    shift, ports   func session  shift session
+========== ============== ============== ============= =============
+21:04      start          start (21:03)
+21:16      754 (first)    793 (first)    2.27 GB       2.27 GB
+21:46      1,745 (first)  1,884 (first)  2.27 GB       2.27 GB
+22:16      1,018 (second) 1,233 (second) 2.29 GB       2.28 GB
+22:46      2,576 (second) 3,345 (second) 2.29 GB       ended 22:42
+22:49      ended                         ended
+========== ============== ============== ============= =============
+
+The first pass took 62 minutes in func and 60 in shift, about 1.1 s a
+port, and the second 43 and 39 minutes, about 0.75 s a port. The whole
+audit took 105 minutes in func and 100 in shift. The other checks ran beside
+it for its first 20 minutes, together with layout runs of four threads at
+most, and the load average stayed between 1 and 4 after 21:30. The command
+process held 6.2 GB and the machine used 9 to 19 GB of its 47 GB.
+
+The command's own help says that a whole run takes minutes. On this design,
+with 3,350 ports traced one at a time, it takes two hours, so patience is 3
+in the configuration, which allows three hours.
