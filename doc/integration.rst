@@ -15,7 +15,7 @@ over the block is left to the chip. The interface datasheet
 protocol, and is not repeated here.
 
 Unless a figure names another run, it comes from ``make route gds`` and
-``make handoff`` on the commit of main at 32a0375. Every figure that rests on
+``make handoff`` on release 1.0, commit 25e1b7d. Every figure that rests on
 the register-file macros, whose view is abstract and typical only, is an
 estimate. This covers macro paths, power and IR drop.
 

@@ -119,3 +119,36 @@ process held 6.2 GB and the machine used 9 to 19 GB of its 47 GB.
 The command's own help says that a whole run takes minutes. On this design,
 with 3,350 ports traced one at a time, it takes two hours, so patience is 3
 in the configuration, which allows three hours.
+
+4. Release run
+==============
+
+The release run was ``make signoff SIGNOFF_ARGS=--record`` on a clean clone
+of commit 25e1b7d beside the project's lock, with patience 3 and an empty
+build folder. It rebuilt the same finished DEF, and the sign-off command ran
+every check in one run of 1 hour 53 minutes, which ended in SIGNOFF PASS
+with 28 checks passed. It wrote ``runs/signoff.csv``, with the four figures
+of the audit added (55,302 timed endpoints, 4 exceptions covering 16
+endpoints, 0.847 ns as the longest max delay). The audit took 100 minutes in
+shift and 106 in func, as in the first whole run. ``runs/release.rst``
+holds the run's lines and the hand-off set.
+
+The timing items of the run are listed below.
+
+======== ========== ============ ==========
+Mode     Corner     Setup ps     Hold ps
+======== ========== ============ ==========
+func     SS         +19.5        +15.4
+func     TT         +110.6       +10.9
+func     FF         +158.4       +7.0
+shift    SS         +4,401.9     +15.4
+shift    TT         +4,586.4     +10.9
+shift    FF         +4,686.8     +7.0
+======== ========== ============ ==========
+
+The clocks check found a clock-pin slew of 29.4 ps at TT (limit 60 ps) and
+the port registers within 13.4 ps of the mean at SS, 13.9 ps at TT and
+14.6 ps at FF (limit 42.35 ps for core_clk). IR drop was 1.954% on VDD and
+1.897% on VSS at peak, 2.443% at 1.25 times peak, with VDD fed at the 82
+feed points of the corrected bump map. Power was 73.88 mW on the workload
+at TT.
