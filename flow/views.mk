@@ -33,10 +33,10 @@ HANDOFF_ENV = $(LAYOUT_ENV) HANDOFF_DIR=$(abspath $(HANDOFF_DIR)) \
               ROUTED_ODB=$(abspath $(ROUTED_ODB)) ROUTED_SPEF=$(abspath $(ROUTED_SPEF))
 
 CLEAN_DIRS += $(HANDOFF_DIR) $(HANDOFF_SCRATCH)
-CI_TARGETS += check-abstract check-netlist check-sdc check-sdc-damaged check-bumps
+CI_TARGETS += check-abstract check-netlist check-sdc check-sdc-damaged check-bumps check-views-damaged
 
 .PHONY: handoff views check-views check-abstract check-netlist check-timing-views
-.PHONY: check-sdc check-sdc-damaged check-bumps check-gds
+.PHONY: check-sdc check-sdc-damaged check-bumps check-gds check-views-damaged
 
 # ---------------------------------------------------------------------------
 # Inputs
@@ -259,3 +259,28 @@ check-sdc-damaged: $(HANDOFF_DIR)/$(DESIGN)_func.sdc $(HANDOFF_NETLIST) $(HANDOF
 check-bumps: $(HANDOFF_BUMPS)
 	python3 scripts/check_bumps.py --map $(HANDOFF_BUMPS) --routed $(HANDOFF_SCRATCH)/bumps.toml \
 	    --committed signoff/$(DESIGN).bumps.toml
+
+# Three damaged copies, each of which must fail its check: the netlist with
+# a filler cell, the abstract without the pin redirect_valid, and the feed
+# points without the first VDD point.
+DAMAGED_DIR := $(HANDOFF_SCRATCH)/damaged
+
+check-views-damaged: $(HANDOFF_NETLIST) $(HANDOFF_LEF) $(HANDOFF_BUMPS)
+	@mkdir -p $(DAMAGED_DIR)
+	@sed '0,/^\s*BUFx/s//  FILLERxp5_ASAP7_75t_R filler_damaged (); BUFx/' $(HANDOFF_NETLIST) > $(DAMAGED_DIR)/netlist.v
+	@awk '/^  PIN redirect_valid$$/ { skip = 1 } !skip { print } /^  END redirect_valid$$/ { skip = 0 }' \
+	    $(HANDOFF_LEF) > $(DAMAGED_DIR)/abstract.lef
+	@sed '/^sources.VDD/s/\["M9", [0-9.]*, [0-9.]*\], //' signoff/$(DESIGN).bumps.toml > $(DAMAGED_DIR)/bumps.toml
+	@failed=0; \
+	if $(MAKE) -s check-netlist HANDOFF_NETLIST=$(DAMAGED_DIR)/netlist.v > $(DAMAGED_DIR)/netlist.log 2>&1; then \
+	    echo "views damaged: FAIL, a netlist with a filler cell passed"; failed=1; \
+	else echo "views damaged: netlist with a filler cell rejected, as it must be"; fi; \
+	if DESIGN=$(DESIGN) EXPECTED_PORTS=$(ROUTED_PORTS) ABSTRACT_LEF=$(DAMAGED_DIR)/abstract.lef \
+	    $(CHECK_LEF_CMD) scripts/check_abstract.tcl > $(DAMAGED_DIR)/abstract.log 2>&1; then \
+	    echo "views damaged: FAIL, an abstract without redirect_valid passed"; failed=1; \
+	else echo "views damaged: abstract without redirect_valid rejected, as it must be"; fi; \
+	if python3 scripts/check_bumps.py --map $(HANDOFF_BUMPS) --routed $(HANDOFF_SCRATCH)/bumps.toml \
+	    --committed $(DAMAGED_DIR)/bumps.toml > $(DAMAGED_DIR)/bumps.log 2>&1; then \
+	    echo "views damaged: FAIL, feed points without one VDD point passed"; failed=1; \
+	else echo "views damaged: feed points without one VDD point rejected, as they must be"; fi; \
+	exit $$failed

@@ -74,6 +74,32 @@ OR2x2. The checker found registers that differ but no trace to a port, and
 ended with no answer (exit 2) after 13 min 50 s. The rule fails on that exit
 as on a difference. This run is not a make target, as it is too long for CI.
 
+The checks of the routed layout and of the hand-off set were given the
+damaged inputs below on the layout of release 1.0. The first six are make
+targets that CI runs, and the last two were run once by hand.
+
+=============================================== =========================================================
+Damage                                          Failure
+=============================================== =========================================================
+A core_clk port register on the port net        ``pins without a buffer`` and ``port spread around
+                                                mean`` 218.8 ps (``port-clocks-damaged``)
+A macro clock pin on the port net               ``pins without a buffer`` and TT slew 97.9 ps
+A leaf's 24 clock pins given an ideal latency   ``pins with ideal latency`` 24
+A leaf buffer swapped to BUFx2                  TT clock-pin slew 83.5 ps against 60 ps
+A misspelt port in the hand-off SDC             ``port 'redirect_vaild' not found`` (``check-sdc-damaged``)
+Hand-off netlist with a filler cell, abstract   each rejected (``check-views-damaged``); the feed
+without ``redirect_valid``, feed points short   points fail with 17 of the 18 routed points of window
+of one VDD point                                (0, 0)
+Routed log with a setup slack of -5.0 ps        ``stage-slack`` fails, as no pending row lists it
+Routed DEF with every cell renamed to SLVT      ``check-routed`` fails on an SLVT share of 100%
+=============================================== =========================================================
+
+The feed-point check at first only reported a window with fewer committed
+points than the routed straps hold. The committed points of commit 7543c65,
+which fed 6 of the 10 points of window (1, 3), passed it, so a short window
+now fails. The GDS check and the comparison of the timing models with the
+flat netlist have not been given a damaged input.
+
 4. Cause and fix
 ================
 

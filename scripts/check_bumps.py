@@ -60,8 +60,9 @@ def main():
             print(f"bumps: FAIL, window ({window['i']}, {window['j']}) of {window['net']} has no feed point")
             failed = True
         elif used != int(window["feed_points"]):
-            print(f"bumps: window ({window['i']}, {window['j']}) of {window['net']}: sign-off feeds "
+            print(f"bumps: FAIL, window ({window['i']}, {window['j']}) of {window['net']}: sign-off feeds "
                   f"{used} points, the routed straps hold {window['feed_points']}")
+            failed = True
 
     total = sum(len(points) for points in committed.values())
     print(f"bumps: {len(windows)} windows, {total} feed points for sign-off, "
