@@ -92,7 +92,11 @@ Target                 Result                                              Time 
 ``check-sdc-damaged``  a copy with ``redirect_valid`` misspelt fails on    26 s     yes
                        ``port 'redirect_vaild' not found``
 ``check-bumps``        all 146 feed points that sign-off uses lie on       1 s      yes
-                       routed M9 straps inside their windows
+                       routed M9 straps inside their windows, and each
+                       window uses every point its straps hold
+``check-views-``       a netlist with a filler, an abstract without        3 s      yes
+``damaged``            ``redirect_valid`` and feed points short of one
+                       point are each rejected
 ====================== =================================================== ======== ====
 
 The SDC read-back fails on any warning or error of ``read_sdc``, so a name
