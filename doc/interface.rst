@@ -443,6 +443,9 @@ Decode redirect and execute redirect in      The older position wins
 one cycle
 AXI write to a counter and a counter event   The written value is stored; the events of that
 in one cycle                                 axi_clk cycle are lost
+Counter events that would carry a counter    The counter takes 0xFFFF_FFFF and stays there
+out of bit 31                                until a write or an AXI reset (revision 2;
+                                             revision 1 wrapped)
 AXI read of a counter and an event           The read returns the value before the event
 AXI write and read of one register in one    The read returns the value before the write
 cycle
@@ -494,7 +497,8 @@ addresses answer SLVERR and read as zero. Writes honour the byte strobes.
 ======= =========== ===== ============= ===================================================
 Offset  Name        Type  Reset         Description
 ======= =========== ===== ============= ===================================================
-0x000   ID          RO    0x5044_01LL   LL is the number of check lanes; writes are ignored
+0x000   ID          RO    0x5044_02LL   Bits 15:8 are the revision (see 8.1) and LL is the
+                                        number of check lanes; writes are ignored
 0x004   CTRL        RW    0x0000_010F   Bits 3:0 enable the unconditional, target, return and
                                         not-a-branch errors; bit 8 enables the counters;
                                         other bits read zero
@@ -503,7 +507,26 @@ Offset  Name        Type  Reset         Description
 0x018   CNT_DROPPED RW    0             Execute redirects accepted and dropped at arbitration
 ======= =========== ===== ============= ===================================================
 
-The counters are 32 bits and wrap. While CTRL bit 8 is 0 their events are
-not counted. The slave takes one write and one read at a time: AW and W may
-arrive together or in either order, B follows the cycle after both, and R
-the cycle after AR.
+The counters are 32 bits and saturate. Where the events sampled in one
+axi_clk cycle would carry a counter out of bit 31, it takes 0xFFFF_FFFF and
+keeps it, so that software sampling at long intervals can tell a full
+counter from a small count. A write loads the written bytes whatever the
+count, a saturated counter included, and an AXI reset clears it. While CTRL
+bit 8 is 0 their events are not counted.
+
+The slave takes one write and one read at a time: AW and W may arrive
+together or in either order, B follows the cycle after both, and R the
+cycle after AR.
+
+8.1 Revisions
+-------------
+
+The revision in ID bits 15:8 names the register behaviour below. Ports,
+timing and every other register are the same in both.
+
+======== ======= =========================================================
+Revision Release Register behaviour
+======== ======= =========================================================
+0x01     1.0     The counters wrap from 0xFFFF_FFFF to the carry's remainder
+0x02     1.1     The counters saturate at 0xFFFF_FFFF
+======== ======= =========================================================
