@@ -62,6 +62,7 @@ include tools/tools.mk
 -include tests/tests.mk
 -include flow/checks.mk
 -include flow/views.mk
+include eco/saturating_counters/change.mk
 
 # ---------------------------------------------------------------------------
 # Lint

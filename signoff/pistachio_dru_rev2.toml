@@ -1,0 +1,103 @@
+# ===========================================================================
+# pistachio_dru_rev2.toml : sign-off of revision 2 on the 1.0 layout
+# ===========================================================================
+
+# The bump feed points are generated from the power grid by make bumps.
+include = ["signoff/pistachio_dru.limits.toml", "signoff/pistachio_dru.bumps.toml"]
+design  = "eco/saturating_counters/design.json"
+
+# core_clk and axi_clk come from one source with aligned rising edges
+related_clocks = [["core_clk", "axi_clk"]]
+
+# The constraint audit traces each of the 3,350 ports alone, in two passes
+# at SS in each mode. On the frozen layout it took 100 minutes in shift and
+# 105 in func (run signoff-full-1), so the whole run took 2 hours 1 minute,
+# past the default time-out of an hour. Three times that leaves room for a
+# loaded machine.
+patience = 3
+
+[files]
+synth = "build/eco/synth/pistachio_dru.v"
+def   = "build/eco/layout/eco_finish.def"
+gds   = "build/eco/layout/pistachio_dru.gds"
+
+# ---------------------------------------------------------------------------
+# Modes
+# ---------------------------------------------------------------------------
+
+[[mode]]
+name = "func"
+sdc  = ["constraints/func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc  = ["constraints/shift.sdc"]
+
+# ---------------------------------------------------------------------------
+# Ports
+# ---------------------------------------------------------------------------
+
+# Scan chain ends in functional mode, at the shift mode's share, so that the
+# first and last register of each chain stay constrained there too
+[[timing.port]]
+name       = "scan_*"
+modes      = ["func"]
+input_pct  = [0, 50]
+output_pct = [0, 50]
+driver     = "BUFx2_ASAP7_75t_R"
+load_ff    = 10
+
+# ---------------------------------------------------------------------------
+# Macros
+# ---------------------------------------------------------------------------
+
+[[macro]]
+name  = "fakeregfile_64x64"
+lef   = "$FLOW_HOME/platforms/asap7/lef/fakeregfile_64x64.lef"
+lib   = { typical = "build/views/fakeregfile_64x64.lib" }
+model = ["models/fakeregfile_64x64.sv"]
+
+# ---------------------------------------------------------------------------
+# Scan
+# ---------------------------------------------------------------------------
+
+[[inserted]]
+hold   = { scan_en = 0 }
+ports  = ["scan_in*", "scan_out*"]
+stage  = "layout"
+reason = "scan chains are stitched after global placement"
+
+[[allow]]
+what   = "latch"
+names  = ["scan_lockup_*"]
+reason = "DLLx1 lockup latches where a scan chain passes from axi_clk to core_clk flops"
+
+# ---------------------------------------------------------------------------
+# Resets
+# ---------------------------------------------------------------------------
+
+[[crossing]]
+scheme = "reset"
+from   = ["core_rst_n"]
+reason = "asynchronous assertion, released through the two DFFASRHQNx1 stages of u_core_reset"
+
+[[crossing]]
+scheme = "reset"
+from   = ["axi_rst_n"]
+reason = "asynchronous assertion, released through the two DFFASRHQNx1 stages of u_axi_reset"
+
+# ---------------------------------------------------------------------------
+# Power
+# ---------------------------------------------------------------------------
+
+[power]
+workload = "test=workload"
+
+# ---------------------------------------------------------------------------
+# Frozen against release 1.0
+# ---------------------------------------------------------------------------
+
+# The change adds gates on the finished 1.0 database and moves nothing
+[frozen]
+start = "build/layout/16_finish.def"
+keep  = ["ports", "pins", "pin_order", "outline", "clock_tree", "placement"]
