@@ -83,7 +83,8 @@ Target                 Result                                              Time 
                        tracks free
 ``check-netlist``      78,562 instances, no tap, filler or decap           1 s      yes
 ``check-gds``          one top cell of the abstract's outline, 18 empty    6 s      no
-                       macro instances
+                       macro instances, all 148,690 DEF components at
+                       their DEF location and orientation
 ``check-timing-views`` every model against the flat netlist and SPEF at    3.4 min  no
                        its corner, section 7
 ``check-sdc``          each SDC read on the netlist and SPEF at SS         2.1 min  yes
@@ -97,6 +98,9 @@ Target                 Result                                              Time 
 ``check-views-``       a netlist with a filler, an abstract without        3 s      yes
 ``damaged``            ``redirect_valid`` and feed points short of one
                        point are each rejected
+``check-views-``       a GDS with one flop moved 0.27 um and an SS model   11 s     no
+``damaged-release``    with the clock-to-output of ``redirect_valid``
+                       scaled by 1.5 are each rejected
 ====================== =================================================== ======== ====
 
 The SDC read-back fails on any warning or error of ``read_sdc``, so a name

@@ -36,7 +36,7 @@ CLEAN_DIRS += $(HANDOFF_DIR) $(HANDOFF_SCRATCH)
 CI_TARGETS += check-abstract check-netlist check-sdc check-sdc-damaged check-bumps check-views-damaged
 
 .PHONY: handoff views check-views check-abstract check-netlist check-timing-views
-.PHONY: check-sdc check-sdc-damaged check-bumps check-gds check-views-damaged
+.PHONY: check-sdc check-sdc-damaged check-bumps check-gds check-views-damaged check-views-damaged-release
 
 # ---------------------------------------------------------------------------
 # Inputs
@@ -176,7 +176,8 @@ CHECK_ENV      = DESIGN=$(DESIGN) MACRO_LIB=$(abspath $(MACRO_LIB)) \
                  HANDOFF_NETLIST=$(abspath $(HANDOFF_NETLIST)) HANDOFF_SPEF=$(abspath $(HANDOFF_SPEF))
 ROUTED_PORTS   = $$(sed -n '/^PINS /{s/^PINS \([0-9]*\) ;.*/\1/p;q}' $(ROUTED_DEF))
 
-check-views: check-abstract check-netlist check-gds check-timing-views check-sdc check-sdc-damaged check-bumps
+check-views: check-abstract check-netlist check-gds check-timing-views check-sdc check-sdc-damaged check-bumps \
+             check-views-damaged-release
 
 # The abstract is read with the technology LEF alone.
 check-abstract: $(HANDOFF_LEF)
@@ -186,11 +187,20 @@ check-abstract: $(HANDOFF_LEF)
 	grep '^Abstract:' $(HANDOFF_SCRATCH)/check_abstract.log || tail -20 $(HANDOFF_SCRATCH)/check_abstract.log; \
 	exit $$status
 
-# The macros have no layout, so they must come out as empty cells.
-check-gds: $(HANDOFF_GDS) $(HANDOFF_LEF)
-	@masters=$$(echo $(LAYOUT_MACROS) | tr ' ' '|'); \
-	python3 scripts/check_gds.py $(HANDOFF_GDS) --top $(DESIGN) --lef $(HANDOFF_LEF) --macros $(LAYOUT_MACROS) \
-	    --count $$(grep -cE "^\s*- \S+ ($$masters) " $(ROUTED_DEF))
+# The macros have no layout, so they must come out as empty cells. Every
+# component must sit at its DEF location and orientation, for which the
+# cell sizes are read from the LEFs that the GDS merge reads.
+CELL_LEFS := $(wildcard $(PLATFORM)/lef/asap7sc7p5t_28_*_1x_220121a.lef) \
+             $(foreach macro,$(LAYOUT_MACROS),$(PLATFORM)/lef/$(macro).lef)
+
+define check_gds
+masters=$$(echo $(LAYOUT_MACROS) | tr ' ' '|'); \
+python3 scripts/check_gds.py $(1) --top $(DESIGN) --lef $(HANDOFF_LEF) --macros $(LAYOUT_MACROS) \
+    --count $$(grep -cE "^\s*- \S+ ($$masters) " $(ROUTED_DEF)) --def $(HANDOFF_DEF) --cell-lef $(CELL_LEFS)
+endef
+
+check-gds: $(HANDOFF_GDS) $(HANDOFF_LEF) $(HANDOFF_DEF)
+	@$(call check_gds,$(HANDOFF_GDS))
 
 check-netlist: $(HANDOFF_NETLIST)
 	@if grep -qE '^\s*(TAPCELL|FILLER|DECAP)' $<; then \
@@ -283,4 +293,35 @@ check-views-damaged: $(HANDOFF_NETLIST) $(HANDOFF_LEF) $(HANDOFF_BUMPS)
 	    --committed $(DAMAGED_DIR)/bumps.toml > $(DAMAGED_DIR)/bumps.log 2>&1; then \
 	    echo "views damaged: FAIL, feed points without one VDD point passed"; failed=1; \
 	else echo "views damaged: feed points without one VDD point rejected, as they must be"; fi; \
+	exit $$failed
+
+# Two more damaged copies need the GDS and the flat timing figures, which
+# only the release run builds: the GDS with the first SDFHx1 moved 0.27 um
+# to the east, and the SS model with the clock-to-output tables of
+# redirect_valid scaled by 1.5.
+check-views-damaged-release: $(HANDOFF_GDS) $(HANDOFF_LEF) $(HANDOFF_DEF) $(HANDOFF_DIR)/$(DESIGN)_ss.lib \
+                             $(HANDOFF_SCRATCH)/flat_ss.txt
+	@mkdir -p $(DAMAGED_DIR)
+	@python3 scripts/shift_gds_instance.py $(HANDOFF_GDS) $(DAMAGED_DIR)/layout.gds \
+	    --cell SDFHx1_ASAP7_75t_R --dx 0.27
+	@python3 scripts/scale_lib_arc.py $(HANDOFF_DIR)/$(DESIGN)_ss.lib $(DAMAGED_DIR)/timing_ss.lib \
+	    --pin redirect_valid --related core_clk --factor 1.5
+	@failed=0; \
+	log=$(DAMAGED_DIR)/layout.log; \
+	{ $(call check_gds,$(DAMAGED_DIR)/layout.gds); } > $$log 2>&1; \
+	status=$$?; \
+	if [ $$status -eq 1 ] && grep -q "placement differs from the DEF for 1 of" $$log; then \
+	    echo "views damaged: GDS with one flop moved rejected, as it must be"; \
+	    grep -m 1 "FAIL, instance" $$log; \
+	else echo "views damaged: FAIL, a GDS with one flop moved was not caught (exit $$status)"; failed=1; fi; \
+	log=$(DAMAGED_DIR)/timing_ss.log; \
+	DESIGN=$(DESIGN) VIEW_CORNER=ss EXPECTED_PORTS=$(ROUTED_PORTS) \
+	    TIMING_VIEW=$(DAMAGED_DIR)/timing_ss.lib CHECK_DIR=$(DAMAGED_DIR) \
+	    FLAT_FIGURES=$(HANDOFF_SCRATCH)/flat_ss.txt \
+	    $(CHECK_STA_CMD) scripts/check_timing_view.tcl > $$log 2>&1; \
+	status=$$?; \
+	if [ $$status -eq 1 ] && grep -qE "^Timing view ss: redirect_valid +late .* FAIL" $$log; then \
+	    echo "views damaged: SS model with a slow redirect_valid rejected, as it must be"; \
+	    grep -E "redirect_valid +late" $$log; \
+	else echo "views damaged: FAIL, an SS model with a slow redirect_valid was not caught (exit $$status)"; failed=1; fi; \
 	exit $$failed

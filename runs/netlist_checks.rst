@@ -76,7 +76,8 @@ as on a difference. This run is not a make target, as it is too long for CI.
 
 The checks of the routed layout and of the hand-off set were given the
 damaged inputs below on the layout of release 1.0. The first six are make
-targets that CI runs, and the last two were run once by hand.
+targets that CI runs, the next two are run by ``make signoff``
+(``check-views-damaged-release``), and the last two were run once by hand.
 
 =============================================== =========================================================
 Damage                                          Failure
@@ -90,6 +91,10 @@ A misspelt port in the hand-off SDC             ``port 'redirect_vaild' not foun
 Hand-off netlist with a filler cell, abstract   each rejected (``check-views-damaged``); the feed
 without ``redirect_valid``, feed points short   points fail with 17 of the 18 routed points of window
 of one VDD point                                (0, 0)
+Hand-off GDS with ``lane_target[25]`` of lane 0 the flop at (70.038, 156.330) FS against (69.768,
+(SDFHx1) moved 0.27 um east                     156.330) FS in the DEF, 1 of 148,690 components
+SS timing model with the clock-to-output tables ``redirect_valid`` late 816.2 ps against 543.5 ps flat,
+of ``redirect_valid`` scaled by 1.5             early 616.9 ps against 411.5 ps
 Routed log with a setup slack of -5.0 ps        ``stage-slack`` fails, as no pending row lists it
 Routed DEF with every cell renamed to SLVT      ``check-routed`` fails on an SLVT share of 100%
 =============================================== =========================================================
@@ -97,8 +102,15 @@ Routed DEF with every cell renamed to SLVT      ``check-routed`` fails on an SLV
 The feed-point check at first only reported a window with fewer committed
 points than the routed straps hold. The committed points of commit 7543c65,
 which fed 6 of the 10 points of window (1, 3), passed it, so a short window
-now fails. The GDS check and the comparison of the timing models with the
-flat netlist have not been given a damaged input.
+now fails.
+
+The GDS check at first read only the top cell, the outline and the empty
+macro cells, and passed the GDS with the moved flop. It now also holds every
+component of the hand-off DEF to its DEF location and orientation, with the
+cell sizes taken from the kit's LEFs, in 6 s against 3 s before. The timing
+models are damaged at SS only, on ``redirect_valid``, which is one of the
+eight ports that the comparison measures. A scale of 1.05 also fails, by
+27.8 ps late against a limit of 16.3 ps.
 
 4. Cause and fix
 ================
@@ -136,3 +148,6 @@ run does not have this optimism.
   on RTL and the synthesized netlist, not on the placed netlist.
 - The netlist of the last stage is the placed one until routing joins the
   checked flow.
+- The GDS check compares the placement of every component with the DEF, but
+  not the routing, nor the cells' layouts with the kit's GDS. A wire moved
+  0.3 um in a copy of the GDS passed it.
