@@ -18,3 +18,4 @@ eco-1,2026-12-20,78e0819,post-route ECO,-37.8,-520.5,9.2,0,0,23146,,synth-4 netl
 eco-2,2026-12-20,78e0819,post-route ECO,17.7,0,8.1,0,0,23515,78544,frozen netlist; nothing to repair; 16_finish equals route-4's finished DEF
 signoff-full-1,2026-12-20,7543c65,sign-off,19.5,0,7.0,0,0,23515,78544,make signoff from a clean clone; 2 h 1 min; sdc constrained exceptions clocks pass; record failed (4 new audit figures not recorded)
 release-1.0,2026-12-21,25e1b7d,sign-off,19.5,0,7.0,0,0,23515,78544,make signoff SIGNOFF_ARGS=--record from a clean clone; SIGNOFF PASS, 28 checks; 2 h 5 min; audit 100 min shift and 106 min func
+release-1.0-other,2026-12-21,fa3cf2e,sign-off,19.5,0,7.0,0,0,23515,78544,make signoff on another machine of the same kind with patience 3; SIGNOFF FAIL after 3 h 26 min; audit killed at its 180 min time-out (second pass 1779 of 3345 ports func and 1853 shift); sdc constrained exceptions clocks failed as time-outs and record unmeasured; own checks and hand-off not run

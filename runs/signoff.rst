@@ -44,14 +44,22 @@ IR drop at peak              1.955% (13.7 mV)                   2.4%
 IR drop at 1.25 x peak       2.44%                              3.0%
 Power at peak workload       73.9 mW                            none
 Macro power                  29.34 mW                           18 x 1.6 mW
-Synthesized cells            61,239                             160,000
-Placed cells                 78,544 with fill, taps and buffers none
-Utilization                  69.7% after routing                none
+Synthesized cells            61,239                             125,000
+Routed cells                 78,544 with buffers, without fill, none
+                             decap, taps and macros
+Utilization                  68.92% after routing               none
 Mutants                      28 of 30, 18 of 20 in control      26, 14
 Coverage                     100% of lines and branches         90%
 Throughput                   1,000 blocks per 1,000 cycles and  1,000
                              8 lanes (2,000 at 16)
 ============================ ================================== =============
+
+The cell limit is the locked ceiling of 125,000. The first run was judged
+against the 160,000 of the lock of its day, which commit 7543c65 replaced.
+The utilization counts the routed standard cells (11,538.2 um2) and the
+macros (4,213 um2) over the core of 22,854.8 um2, with fill, decap and tap
+cells left out, as ``check-routed`` counts it. An earlier edition of this
+table gave 69.7%, which counted the 5,789 tap cells (about 169 um2) too.
 
 The macro power is the 18 x 1.6 mW that the configuration adds plus
 0.54 mW of switching on the read-data nets that the macros drive; their
@@ -117,8 +125,9 @@ most, and the load average stayed between 1 and 4 after 21:30. The command
 process held 6.2 GB and the machine used 9 to 19 GB of its 47 GB.
 
 The command's own help says that a whole run takes minutes. On this design,
-with 3,350 ports traced one at a time, it takes two hours, so patience is 3
-in the configuration, which allows three hours.
+with 3,350 ports traced one at a time, it takes two hours on this machine,
+so patience was first set to 3, which allows three hours. Section 5 shows
+that this was too little on a slower machine of the same kind.
 
 4. Release run
 ==============
@@ -152,3 +161,38 @@ the port registers within 13.4 ps of the mean at SS, 13.9 ps at TT and
 1.897% on VSS at peak, 2.443% at 1.25 times peak, with VDD fed at the 82
 feed points of the corrected bump map. Power was 73.88 mW on the workload
 at TT.
+
+5. Release run on another machine
+=================================
+
+``make signoff`` was run on a clean checkout of commit fa3cf2e, beside the
+lock, on another machine of the same kind (15 cores, Xeon at 2.0 GHz), with
+patience 3. It rebuilt the finished DEF byte for byte (SHA-256 bc4744a3...,
+as in the release record), and every check but the four of the constraint
+audit passed with the release figures: setup +19.5 ps, hold +7.0 ps, IR
+2.443% at 1.25 times peak, 73.884 mW.
+
+The audit sessions started at 02:17 and ran at about a third of this
+machine's rate in their second pass, as listed below.
+
+============== ====================== ======================
+Mode           First pass             Second pass at 05:09
+============== ====================== ======================
+func           3,345 ports by 04:05   1,779 of 3,345 ports
+shift          3,345 ports            1,853 of 3,345 ports
+============== ====================== ======================
+
+The second pass ran at 20 to 30 ports a minute there, against about 80 here,
+and the whole audit would have taken about 250 minutes a mode. Both
+sessions were killed at the time-out of 180 minutes. The run ended after
+3 hours 26 minutes in SIGNOFF FAIL, with sdc, constrained, exceptions and
+clocks failed as time-outs and record failed because the four audit
+figures were not measured. make stopped on that exit code, so the own
+checks and the hand-off set did not run. This run is a failed run and is
+listed as such in ``runs/runs.csv``.
+
+Two changes follow from it. Patience is now 6 in both configurations, a
+time-out of six hours, which is 1.4 times the slowest audit measured (about
+250 minutes) and 3.4 times the slowest measured here (106 minutes).
+``make signoff`` now goes on to the own checks and the hand-off sets when
+the command fails, and fails at the end with every failed step listed.

@@ -10,11 +10,13 @@ design  = "design.json"
 related_clocks = [["core_clk", "axi_clk"]]
 
 # The constraint audit traces each of the 3,350 ports alone, in two passes
-# at SS in each mode. On the frozen layout it took 100 minutes in shift and
-# 105 in func (run signoff-full-1), so the whole run took 2 hours 1 minute,
-# past the default time-out of an hour. Three times that leaves room for a
-# loaded machine.
-patience = 3
+# at SS in each mode, single-threaded. On the frozen 1.0 layout it took 106
+# minutes in func on this machine (release run of 25e1b7d), and on another
+# machine of the same kind it ran at a third of the rate and would have
+# taken about 250 minutes a mode, past the 180 minutes of patience 3 that
+# killed it. The time-out is at least 1.4 times the slowest audit measured:
+# six hours against 250 minutes.
+patience = 6
 
 [files]
 synth = "build/synth/pistachio_dru.v"
