@@ -66,9 +66,11 @@ EQUIV_LIB_DIR := $(PLATFORM)/lib/NLDM
 EQUIV_LIBERTY := $(foreach vt,RVT LVT SLVT,$(foreach group,SEQ INVBUF SIMPLE AO OA, \
                    $(wildcard $(EQUIV_LIB_DIR)/asap7sc7p5t_$(group)_$(vt)_SS_nldm_2*.lib*)))
 
-EQUIV_REF_RUN = $(SYNTH_EXE) ref --top $(DESIGN) $(addprefix -D ,$(RTL_DEFINES)) \
+# $(call equiv_ref_run,REFERENCE,RTL_FILES) writes the reference of the RTL
+equiv_ref_run = $(SYNTH_EXE) ref --top $(DESIGN) $(addprefix -D ,$(RTL_DEFINES)) \
     --lib $(EQUIV_LIB_DIR)/asap7sc7p5t_SEQ_RVT_SS_nldm_220123.lib --lib $(MACRO_LIB) \
-    --remove-port scan_out --findings $(EQUIV_REF_DIR)/findings.txt -o $(EQUIV_REF) $(RTL_FILES)
+    --remove-port scan_out --findings $(dir $(1))findings.txt -o $(1) $(2)
+EQUIV_REF_RUN = $(call equiv_ref_run,$(EQUIV_REF),$(RTL_FILES))
 
 $(EQUIV_REF_DIR)/inputs.sha256: $(MACRO_LIB) FORCE
 	$(call content_stamp,$(RTL_FILES) $(MACRO_LIB),$(EQUIV_REF_RUN) $(SYNTH_VERSION))
@@ -77,22 +79,23 @@ $(EQUIV_REF): $(EQUIV_REF_DIR)/inputs.sha256
 	@echo "equivalence: reference $(EQUIV_REF)"
 	@$(EQUIV_REF_RUN) > $(EQUIV_REF_DIR)/ref.log 2>&1 || { tail -20 $(EQUIV_REF_DIR)/ref.log; exit 1; }
 
-# $(call equiv_run,NAME,NETLIST) proves NETLIST equal to the reference in
-# $(BUILD)/NAME. The checker refuses inputs in its working folder and paths
+# $(call equiv_run,NAME,NETLIST[,REFERENCE,STAGES]) proves NETLIST equal to
+# the reference (by default that of the RTL, with the hints of its
+# synthesis) in $(BUILD)/NAME. The checker refuses inputs in its working folder and paths
 # through a link, so it runs in the real folder with its inputs copied into
 # in/. Only exit 0 is a proof: 1 is a difference, 2 no answer in the budget.
 define equiv_run
-$(BUILD)/$(1)/inputs.sha256: $(2) $(EQUIV_REF) FORCE
-	$$(call content_stamp,$(2) $(EQUIV_REF) $(MACRO_LIB) $(SYNTH_DIR)/stages/hints.lec tools/equiv.yaml scripts/remove_ports.py,$$(EQUIV_VERSION) $$(EQUIV_LIBERTY) $$(EQUIV_BUDGET))
+$(BUILD)/$(1)/inputs.sha256: $(2) $(or $(3),$(EQUIV_REF)) FORCE
+	$$(call content_stamp,$(2) $(or $(3),$(EQUIV_REF)) $(MACRO_LIB) $(or $(4),$(SYNTH_DIR)/stages)/hints.lec tools/equiv.yaml scripts/remove_ports.py,$$(EQUIV_VERSION) $$(EQUIV_LIBERTY) $$(EQUIV_BUDGET))
 
 $(BUILD)/$(1)/equivalent.txt: $(BUILD)/$(1)/inputs.sha256
 	@echo "equivalence: $(2)"
 	@rm -rf $(BUILD)/$(1)/in $$@
 	@mkdir -p $(BUILD)/$(1)/in
-	@cp $(EQUIV_REF) $(BUILD)/$(1)/in/ref.v
-	@cp $(EQUIV_REF).boxes $(BUILD)/$(1)/in/ref.v.boxes
+	@cp $(or $(3),$(EQUIV_REF)) $(BUILD)/$(1)/in/ref.v
+	@cp $(or $(3),$(EQUIV_REF)).boxes $(BUILD)/$(1)/in/ref.v.boxes
 	@cp $(MACRO_LIB) $(BUILD)/$(1)/in/
-	@cp -r $(SYNTH_DIR)/stages $(BUILD)/$(1)/in/stages
+	@cp -r $(or $(4),$(SYNTH_DIR)/stages) $(BUILD)/$(1)/in/stages
 	@python3 scripts/remove_ports.py $(2) $(BUILD)/$(1)/in/netlist.v --port scan_out
 	@sed -e "s|@TOP@|$(DESIGN)|" -e "s|@THREADS@|$(THREADS)|" -e "s|@BUDGET@|$(EQUIV_BUDGET)|" \
 	    -e "s|@LIBERTY@|$$(foreach lib,$$(EQUIV_LIBERTY),'$$(lib)', )'in/$$(notdir $(MACRO_LIB))'|" \
