@@ -61,8 +61,8 @@ include tools/tools.mk
 -include flow/layout.mk
 -include tests/tests.mk
 -include flow/checks.mk
--include flow/views.mk
 include eco/saturating_counters/change.mk
+-include flow/views.mk
 
 # ---------------------------------------------------------------------------
 # Lint
@@ -133,14 +133,43 @@ stage-slack: $(ROUTED_DEF)
 
 CI_TARGETS += signoff-function early stage-slack
 
-# The whole sign-off, then the project's own checks of what it does not
-# measure and the hand-off set. It runs outside CI. A release run records
-# its figures with SIGNOFF_ARGS=--record.
+# The whole sign-off of both configurations, 1.0 and revision 2, then the
+# project's own checks of what it does not measure and both hand-off sets.
+# A failing step stops nothing: every step runs, and the target fails at
+# the end with the failures listed. A release run records the revision 2
+# figures with SIGNOFF_ARGS=--record; the 1.0 run is held to its recorded
+# figures.
+#
+# The two configurations run side by side. Each command process took
+# 6.2 GB and each mode's constraint audit, one thread for hours, 2.3 GB, so
+# the pair needs about 22 GB and six cores of the machine's 47 GB and 15.
 SIGNOFF_ARGS ?=
+SIGNOFF_DIR  := $(BUILD)/signoff
+SIGNOFF_OWN_CHECKS := check-floorplan check-routed port-clocks scan-sim xprop-sim equiv \
+                      eco-check-routed eco-port-clocks eco-scan-sim eco-xprop-sim eco-equiv
+.PHONY: signoff-runs
 
-signoff: route gds
-	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_ARGS) --out $(BUILD)/signoff/full
-	$(MAKE) check-floorplan check-routed port-clocks scan-sim xprop-sim equiv handoff IR_RUN_DIR=$(BUILD)/signoff/full
+signoff-runs: route gds eco-layout eco-gds
+	@mkdir -p $(SIGNOFF_DIR)
+	@echo "signoff: 1.0 in $(SIGNOFF_DIR)/full, revision 2 in $(SIGNOFF_DIR)/rev2, from $$(date +%H:%M)"
+	@signoff run $(SIGNOFF_CONFIG) --out $(SIGNOFF_DIR)/full > $(SIGNOFF_DIR)/full.log 2>&1 & first=$$!; \
+	signoff run $(ECO_CONFIG) $(SIGNOFF_ARGS) --out $(SIGNOFF_DIR)/rev2 > $(SIGNOFF_DIR)/rev2.log 2>&1 & second=$$!; \
+	wait $$first; first_status=$$?; \
+	wait $$second; second_status=$$?; \
+	cat $(SIGNOFF_DIR)/full.log $(SIGNOFF_DIR)/rev2.log; \
+	echo "signoff: 1.0 exit $$first_status, revision 2 exit $$second_status, at $$(date +%H:%M)"; \
+	[ $$first_status -eq 0 ] && [ $$second_status -eq 0 ]
+
+signoff:
+	@failed=""; \
+	$(MAKE) --no-print-directory signoff-runs || failed="$$failed signoff-runs"; \
+	for target in $(SIGNOFF_OWN_CHECKS); do \
+	    $(MAKE) --no-print-directory $$target || failed="$$failed $$target"; \
+	done; \
+	$(MAKE) --no-print-directory handoff-1.0 IR_RUN_DIR=$(SIGNOFF_DIR)/full || failed="$$failed handoff-1.0"; \
+	$(MAKE) --no-print-directory handoff IR_RUN_DIR=$(SIGNOFF_DIR)/rev2 || failed="$$failed handoff"; \
+	if [ -n "$$failed" ]; then echo "signoff: FAIL in$$failed"; exit 1; fi; \
+	echo "signoff: every run and check passed"
 
 # ---------------------------------------------------------------------------
 # Housekeeping

@@ -2,15 +2,28 @@
 # views.mk : hand-off set of the routed block
 # ===========================================================================
 
-HANDOFF_DIR     := $(BUILD)/handoff
-HANDOFF_SCRATCH := $(BUILD)/handoff_scratch
-HANDOFF_SDC_DIR := $(HANDOFF_SCRATCH)/sdc
-HANDOFF_CORNERS := ss tt ff
-HANDOFF_MODES   := func shift
-
-# flow/layout.mk may name these itself
-ROUTED_ODB      ?= $(ROUTED_DEF:.def=.odb)
-ROUTED_SPEF     ?= $(ROUTED_DEF:.def=.spef)
+# The set of release 1.1 comes from the revision 2 database, and that of
+# release 1.0 from the 1.0 layout with HANDOFF_RELEASE=1.0.
+HANDOFF_RELEASE ?= 1.1
+ifeq ($(HANDOFF_RELEASE),1.0)
+HANDOFF_DIR        := $(BUILD)/handoff_1.0
+HANDOFF_LAYOUT_DEF := $(ROUTED_DEF)
+HANDOFF_LAYOUT_GDS := $(FINAL_GDS)
+HANDOFF_CONFIG     := $(SIGNOFF_CONFIG)
+else ifeq ($(HANDOFF_RELEASE),1.1)
+HANDOFF_DIR        := $(BUILD)/handoff
+HANDOFF_LAYOUT_DEF := $(ECO_DEF)
+HANDOFF_LAYOUT_GDS := $(ECO_GDS)
+HANDOFF_CONFIG     := $(ECO_CONFIG)
+else
+$(error HANDOFF_RELEASE is 1.0 or 1.1)
+endif
+HANDOFF_SCRATCH     := $(HANDOFF_DIR)_scratch
+HANDOFF_LAYOUT_ODB  := $(HANDOFF_LAYOUT_DEF:.def=.odb)
+HANDOFF_LAYOUT_SPEF := $(HANDOFF_LAYOUT_DEF:.def=.spef)
+HANDOFF_SDC_DIR     := $(HANDOFF_SCRATCH)/sdc
+HANDOFF_CORNERS     := ss tt ff
+HANDOFF_MODES       := func shift
 
 HANDOFF_ODB      := $(HANDOFF_DIR)/$(DESIGN).odb
 HANDOFF_DEF      := $(HANDOFF_DIR)/$(DESIGN).def
@@ -30,12 +43,12 @@ HANDOFF_FILES    := $(HANDOFF_ODB) $(HANDOFF_DEF) $(HANDOFF_GDS) $(HANDOFF_LEF) 
                     $(HANDOFF_IR) $(HANDOFF_IR_MAP)
 
 HANDOFF_ENV = $(LAYOUT_ENV) HANDOFF_DIR=$(abspath $(HANDOFF_DIR)) \
-              ROUTED_ODB=$(abspath $(ROUTED_ODB)) ROUTED_SPEF=$(abspath $(ROUTED_SPEF))
+              ROUTED_ODB=$(abspath $(HANDOFF_LAYOUT_ODB)) ROUTED_SPEF=$(abspath $(HANDOFF_LAYOUT_SPEF))
 
 CLEAN_DIRS += $(HANDOFF_DIR) $(HANDOFF_SCRATCH)
 CI_TARGETS += check-abstract check-netlist check-sdc check-sdc-damaged check-bumps check-views-damaged
 
-.PHONY: handoff views check-views check-abstract check-netlist check-timing-views
+.PHONY: handoff handoff-1.0 views check-views check-abstract check-netlist check-timing-views
 .PHONY: check-sdc check-sdc-damaged check-bumps check-gds check-views-damaged check-views-damaged-release
 
 # ---------------------------------------------------------------------------
@@ -43,10 +56,10 @@ CI_TARGETS += check-abstract check-netlist check-sdc check-sdc-damaged check-bum
 # ---------------------------------------------------------------------------
 
 # The database and the parasitics are written by the routed stage with its DEF.
-$(ROUTED_ODB) $(ROUTED_SPEF): $(ROUTED_DEF) ;
+$(HANDOFF_LAYOUT_ODB) $(HANDOFF_LAYOUT_SPEF): $(HANDOFF_LAYOUT_DEF) ;
 
-$(HANDOFF_SCRATCH)/inputs.sha256: $(ROUTED_ODB) $(ROUTED_SPEF) $(MACRO_LIB) FORCE
-	$(call content_stamp,flow/setup.tcl flow/views.tcl flow/timing_view.tcl flow/sdc_view.tcl $(SDC_FILES) $(MACRO_LIB) $(ROUTED_ODB) $(ROUTED_SPEF),$(PNR_CMD) $(PNR_VERSION))
+$(HANDOFF_SCRATCH)/inputs.sha256: $(HANDOFF_LAYOUT_ODB) $(HANDOFF_LAYOUT_SPEF) $(MACRO_LIB) FORCE
+	$(call content_stamp,flow/setup.tcl flow/views.tcl flow/timing_view.tcl flow/sdc_view.tcl $(SDC_FILES) $(MACRO_LIB) $(HANDOFF_LAYOUT_ODB) $(HANDOFF_LAYOUT_SPEF),$(PNR_CMD) $(PNR_VERSION))
 
 # The models are written from copies of the constraints without
 # set_driving_cell, which the model would count into every input arc.
@@ -61,16 +74,16 @@ $(HANDOFF_SDC_DIR)/func.sdc: $(SDC_FILES)
 # Layout
 # ---------------------------------------------------------------------------
 
-$(HANDOFF_ODB): $(ROUTED_ODB)
+$(HANDOFF_ODB): $(HANDOFF_LAYOUT_ODB)
 	@mkdir -p $(@D)
 	cp $< $@
 
-$(HANDOFF_DEF): $(ROUTED_DEF)
+$(HANDOFF_DEF): $(HANDOFF_LAYOUT_DEF)
 	@mkdir -p $(@D)
 	cp $< $@
 
 # The register-file macros have no layout and stay empty cells in the GDS.
-$(HANDOFF_GDS): $(FINAL_GDS)
+$(HANDOFF_GDS): $(HANDOFF_LAYOUT_GDS)
 	@mkdir -p $(@D)
 	cp $< $@
 
@@ -98,7 +111,7 @@ $(HANDOFF_DIR)/$(DESIGN)_%.lib: $(HANDOFF_SCRATCH)/inputs.sha256 $(HANDOFF_SDC_D
 	echo "views: timing model $* took $$(( $$(date +%s) - start )) s"
 
 # ASAP7 has one set of extraction rules, so one SPEF serves every corner.
-$(HANDOFF_SPEF): $(ROUTED_SPEF)
+$(HANDOFF_SPEF): $(HANDOFF_LAYOUT_SPEF)
 	@mkdir -p $(@D)
 	cp $< $@
 
@@ -117,9 +130,9 @@ $(HANDOFF_DIR)/$(DESIGN)_%.sdc: $(HANDOFF_SCRATCH)/inputs.sha256 constraints/%.s
 
 # The map is taken from the routed DEF, so it shows the straps of the
 # layout that is handed off.
-$(HANDOFF_BUMPS): $(ROUTED_DEF) scripts/bump_map.py
+$(HANDOFF_BUMPS): $(HANDOFF_LAYOUT_DEF) scripts/bump_map.py
 	@mkdir -p $(@D) $(HANDOFF_SCRATCH)
-	python3 scripts/bump_map.py $(ROUTED_DEF) --map $@ --sources $(HANDOFF_SCRATCH)/bumps.toml
+	python3 scripts/bump_map.py $(HANDOFF_LAYOUT_DEF) --map $@ --sources $(HANDOFF_SCRATCH)/bumps.toml
 
 $(HANDOFF_DIR)/grid/%: flow/%
 	@mkdir -p $(@D)
@@ -132,20 +145,20 @@ $(HANDOFF_DIR)/grid/%: scripts/%
 # The IR view reads the voltage files of a sign-off output folder. By
 # default that is a run of the ir check alone, 9 to 13 minutes long, and
 # make signoff passes its whole run as IR_RUN_DIR instead.
-IR_OWN_DIR := $(BUILD)/signoff/ir
+IR_OWN_DIR := $(BUILD)/signoff/ir_$(HANDOFF_RELEASE)
 IR_RUN_DIR ?= $(IR_OWN_DIR)
 IR_FACTOR  := 1.25
 
 ifeq ($(IR_RUN_DIR),$(IR_OWN_DIR))
-$(IR_OWN_DIR)/report.json: $(ROUTED_DEF) $(MACRO_LIB)
-	signoff run $(SIGNOFF_CONFIG) --only ir --out $(IR_OWN_DIR)
+$(IR_OWN_DIR)/report.json: $(HANDOFF_LAYOUT_DEF) $(MACRO_LIB)
+	signoff run $(HANDOFF_CONFIG) --only ir --out $(IR_OWN_DIR)
 endif
 
 # The grid is linear with fixed load currents, so the drop at 1.25 times
 # the peak power is the sign-off's drop times 1.25.
 $(HANDOFF_IR) $(HANDOFF_IR_MAP) &: $(IR_RUN_DIR)/report.json $(HANDOFF_BUMPS) scripts/ir_view.py
 	@mkdir -p $(HANDOFF_DIR)
-	python3 scripts/ir_view.py $(IR_RUN_DIR) --def $(ROUTED_DEF) --bumps $(HANDOFF_BUMPS) \
+	python3 scripts/ir_view.py $(IR_RUN_DIR) --def $(HANDOFF_LAYOUT_DEF) --bumps $(HANDOFF_BUMPS) \
 	    --factor $(IR_FACTOR) --table $(HANDOFF_IR) --picture $(HANDOFF_IR_MAP)
 
 # ---------------------------------------------------------------------------
@@ -156,8 +169,11 @@ views: $(HANDOFF_FILES)
 
 # The manifest is written only once every read-back has passed.
 handoff: $(HANDOFF_MANIFEST)
-	@echo "handoff: $(HANDOFF_DIR)"
+	@echo "handoff: release $(HANDOFF_RELEASE) in $(HANDOFF_DIR)"
 	@column -t -s, $(HANDOFF_MANIFEST) | cut -c1-100
+
+handoff-1.0:
+	@$(MAKE) --no-print-directory handoff HANDOFF_RELEASE=1.0
 
 $(HANDOFF_MANIFEST): $(HANDOFF_FILES) check-views
 	@{ echo "file,bytes,sha256"; \
@@ -174,7 +190,7 @@ CHECK_LEF_CMD ?= openroad -no_init -no_splash -exit
 CHECK_STA_CMD ?= sta -no_init -no_splash -threads $(THREADS) -exit
 CHECK_ENV      = DESIGN=$(DESIGN) MACRO_LIB=$(abspath $(MACRO_LIB)) \
                  HANDOFF_NETLIST=$(abspath $(HANDOFF_NETLIST)) HANDOFF_SPEF=$(abspath $(HANDOFF_SPEF))
-ROUTED_PORTS   = $$(sed -n '/^PINS /{s/^PINS \([0-9]*\) ;.*/\1/p;q}' $(ROUTED_DEF))
+ROUTED_PORTS   = $$(sed -n '/^PINS /{s/^PINS \([0-9]*\) ;.*/\1/p;q}' $(HANDOFF_LAYOUT_DEF))
 
 check-views: check-abstract check-netlist check-gds check-timing-views check-sdc check-sdc-damaged check-bumps \
              check-views-damaged-release
@@ -196,7 +212,7 @@ CELL_LEFS := $(wildcard $(PLATFORM)/lef/asap7sc7p5t_28_*_1x_220121a.lef) \
 define check_gds
 masters=$$(echo $(LAYOUT_MACROS) | tr ' ' '|'); \
 python3 scripts/check_gds.py $(1) --top $(DESIGN) --lef $(HANDOFF_LEF) --macros $(LAYOUT_MACROS) \
-    --count $$(grep -cE "^\s*- \S+ ($$masters) " $(ROUTED_DEF)) --def $(HANDOFF_DEF) --cell-lef $(CELL_LEFS)
+    --count $$(grep -cE "^\s*- \S+ ($$masters) " $(HANDOFF_LAYOUT_DEF)) --def $(HANDOFF_DEF) --cell-lef $(CELL_LEFS)
 endef
 
 check-gds: $(HANDOFF_GDS) $(HANDOFF_LEF) $(HANDOFF_DEF)

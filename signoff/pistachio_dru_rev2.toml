@@ -10,11 +10,13 @@ design  = "eco/saturating_counters/design.json"
 related_clocks = [["core_clk", "axi_clk"]]
 
 # The constraint audit traces each of the 3,350 ports alone, in two passes
-# at SS in each mode. On the frozen layout it took 100 minutes in shift and
-# 105 in func (run signoff-full-1), so the whole run took 2 hours 1 minute,
-# past the default time-out of an hour. Three times that leaves room for a
-# loaded machine.
-patience = 3
+# at SS in each mode, single-threaded. On the frozen 1.0 layout it took 106
+# minutes in func on this machine (release run of 25e1b7d), and on another
+# machine of the same kind it ran at a third of the rate and would have
+# taken about 250 minutes a mode, past the 180 minutes of patience 3 that
+# killed it. The time-out is at least 1.4 times the slowest audit measured:
+# six hours against 250 minutes.
+patience = 6
 
 [files]
 synth = "build/eco/synth/pistachio_dru.v"
@@ -101,3 +103,32 @@ workload = "test=workload"
 [frozen]
 start = "build/layout/16_finish.def"
 keep  = ["ports", "pins", "pin_order", "outline", "clock_tree", "placement"]
+
+# Targets of the change, from the gates that it needs: one OR2 for each of
+# the 96 counter bits, then for each counter a clamp, a write-block gate, a
+# hit gate, four clamp buffers and an all-ones tree of the upper bits with
+# its inverse (14 gates), then 25 gates that decode a write of this cycle
+# to each counter, one buffer on the reset and 8 gates for the revision
+# bits: 193 in all. Every start cell stays, unsized and in place. The
+# rerouted nets are the new ones, the 98 register inputs moved onto them
+# and the 143 sources that gained a load. A margin of about 5% covers a
+# repair of the new cells.
+[[goal]]
+figure = "cells_added"
+max    = 205
+
+[[goal]]
+figure = "cells_removed"
+max    = 0
+
+[[goal]]
+figure = "cells_resized"
+max    = 0
+
+[[goal]]
+figure = "cells_moved"
+max    = 0
+
+[[goal]]
+figure = "nets_rerouted"
+max    = 455

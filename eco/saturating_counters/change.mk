@@ -79,9 +79,12 @@ eco-synth: $(ECO_SYNTH_NETLIST)
 # Layout change
 # ---------------------------------------------------------------------------
 
-# The script edits the finished 1.0 database, which make builds first.
+# The script edits the finished 1.0 database, which make builds first. Its
+# path is written out, since the checks below name the change's database
+# as ROUTED_DEF.
 ECO_LAYOUT     := $(ECO_BUILD)/layout
-ECO_START_ODB  := $(ROUTED_DEF:.def=.odb)
+ECO_START_DEF  := $(LAYOUT_DIR)/16_finish.def
+ECO_START_ODB  := $(ECO_START_DEF:.def=.odb)
 ECO_DEF        := $(ECO_LAYOUT)/eco_finish.def
 ECO_GDS        := $(ECO_LAYOUT)/$(DESIGN).gds
 ECO_LAYOUT_ENV  = LAYOUT_DIR=$(abspath $(ECO_LAYOUT)) START_ODB=$(abspath $(ECO_START_ODB)) \
@@ -90,7 +93,7 @@ ECO_LAYOUT_ENV  = LAYOUT_DIR=$(abspath $(ECO_LAYOUT)) START_ODB=$(abspath $(ECO_
 
 .PHONY: eco-layout eco-gds
 
-$(ECO_LAYOUT)/eco_finish.sha256: $(ROUTED_DEF) FORCE
+$(ECO_LAYOUT)/eco_finish.sha256: $(ECO_START_DEF) FORCE
 	$(call content_stamp,flow/setup.tcl $(ECO_CHANGE)/eco.tcl $(SDC_FILES) $(MACRO_LIB) $(ECO_START_ODB),$(PNR_CMD) $(PNR_VERSION))
 
 $(ECO_DEF): $(ECO_LAYOUT)/eco_finish.sha256
@@ -110,3 +113,69 @@ $(ECO_GDS): $(ECO_DEF) flow/merge_gds.py
 eco-layout: $(ECO_DEF)
 
 eco-gds: $(ECO_GDS)
+
+# ---------------------------------------------------------------------------
+# Own checks of the changed database
+# ---------------------------------------------------------------------------
+
+# The checks of the 1.0 layout, run on the change's database and netlist
+ECO_VERIF_DIR := $(ECO_BUILD)/verif
+
+.PHONY: eco-check-routed eco-port-clocks eco-scan-sim eco-xprop-sim
+
+eco-check-routed: $(ECO_DEF)
+	python3 scripts/check_floorplan.py --floorplan $(LAYOUT_DIR)/6_scan_swap.def \
+	    --placed $(PLACED_DEF) --setup flow/setup.tcl --routed $(ECO_DEF)
+
+eco-port-clocks: $(ECO_DEF)
+	@$(MAKE) --no-print-directory port-clocks ROUTED_DEF=$(ECO_DEF) PORT_CLOCK_DIR=$(ECO_BUILD)/portclk
+
+eco-scan-sim: $(ECO_DEF)
+	@$(MAKE) --no-print-directory scan-sim LAST_STAGE_DEF=$(ECO_DEF) VERIF_DIR=$(ECO_VERIF_DIR)
+
+# The routed netlist of the change is proved equal to the changed RTL
+ECO_FINAL_NETLIST := $(ECO_VERIF_DIR)/final/$(DESIGN).v
+ECO_EQUIV_REF     := $(ECO_BUILD)/eq_ref/$(DESIGN).v
+
+$(ECO_FINAL_NETLIST): $(ECO_DEF) flow/netlist.tcl
+	@mkdir -p $(@D)
+	@STAGE_ODB=$(abspath $(ECO_DEF:.def=.odb)) NETLIST_FILE=$(abspath $@) \
+	    $(PNR_CMD) flow/netlist.tcl > $(@D)/netlist.log 2>&1 || { tail -20 $(@D)/netlist.log; exit 1; }
+
+$(ECO_BUILD)/eq_ref/inputs.sha256: $(MACRO_LIB) $(ECO_SRC)/applied FORCE
+	$(call content_stamp,$(ECO_RTL) $(MACRO_LIB),$(call equiv_ref_run,$(ECO_EQUIV_REF),$(ECO_RTL)) $(SYNTH_VERSION))
+
+$(ECO_EQUIV_REF): $(ECO_BUILD)/eq_ref/inputs.sha256
+	@echo "equivalence: reference $@"
+	@$(call equiv_ref_run,$@,$(ECO_RTL)) > $(@D)/ref.log 2>&1 || { tail -20 $(@D)/ref.log; exit 1; }
+
+$(eval $(call equiv_run,eco/eq_final,$(ECO_FINAL_NETLIST),$(ECO_EQUIV_REF),$(ECO_SYNTH_DIR)/stages))
+
+.PHONY: eco-equiv
+eco-equiv: $(BUILD)/eco/eq_final/equivalent.txt
+	@echo "equivalence: routed netlist of the change PASS"
+
+eco-xprop-sim: $(ECO_SRC)/applied $(ECO_SYNTH_NETLIST)
+	@$(XPROP_RUN) --sources $(ECO_RTL) $(MACRO_MODEL) --out $(ECO_VERIF_DIR)/xprop/rtl \
+	    -- $(call SIM_RUN,xprop_reset_tb,$(ECO_VERIF_DIR)/xprop/rtl/files.f)
+	@$(XPROP_RUN) --netlist $(ECO_SYNTH_NETLIST) --sources $(MACRO_MODEL) --out $(ECO_VERIF_DIR)/xprop/synth \
+	    -- $(call SIM_RUN,xprop_reset_tb,$(ECO_VERIF_DIR)/xprop/synth/files.f)
+
+# ---------------------------------------------------------------------------
+# Sign-off groups of the change run in CI
+# ---------------------------------------------------------------------------
+
+# Each run empties its own folder, so every group gets one.
+.PHONY: eco-signoff-function eco-signoff-logic eco-early
+
+eco-signoff-function: $(ECO_SRC)/applied
+	signoff run $(ECO_CONFIG) --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff/eco_function
+
+eco-signoff-logic: $(ECO_SYNTH_NETLIST) $(ECO_DEF)
+	signoff run $(ECO_CONFIG) --only equiv,rtl,frozen --out $(BUILD)/signoff/eco_logic
+
+eco-early: $(ECO_DEF)
+	signoff run $(ECO_CONFIG) --early $(ECO_DEF) --out $(BUILD)/signoff/eco_early
+
+CI_TARGETS += eco-layout eco-check-routed eco-port-clocks eco-scan-sim eco-xprop-sim eco-equiv \
+              eco-signoff-function eco-signoff-logic eco-early
