@@ -19,3 +19,7 @@ eco-2,2026-12-20,78e0819,post-route ECO,17.7,0,8.1,0,0,23515,78544,frozen netlis
 signoff-full-1,2026-12-20,7543c65,sign-off,19.5,0,7.0,0,0,23515,78544,make signoff from a clean clone; 2 h 1 min; sdc constrained exceptions clocks pass; record failed (4 new audit figures not recorded)
 release-1.0,2026-12-21,25e1b7d,sign-off,19.5,0,7.0,0,0,23515,78544,make signoff SIGNOFF_ARGS=--record from a clean clone; SIGNOFF PASS, 28 checks; 2 h 5 min; audit 100 min shift and 106 min func
 release-1.0-other,2026-12-21,fa3cf2e,sign-off,19.5,0,7.0,0,0,23515,78544,make signoff on another machine of the same kind with patience 3; SIGNOFF FAIL after 3 h 26 min; audit killed at its 180 min time-out (second pass 1779 of 3345 ports func and 1853 shift); sdc constrained exceptions clocks failed as time-outs and record unmeasured; own checks and hand-off not run
+eco-rev2-1,2026-12-21,1a2d2fa,functional ECO,-94.6,,8.1,0,0,23515,78694,first layout script (uncommitted): clamp from bit 31 of the next count; 150 gates; counter inputs -94.6 ps at SS against +76.3 before; failed
+eco-rev2-2,2026-12-21,1a2d2fa,functional ECO,11.4,0,8.1,0,0,23515,78736,clamp from bit 2 or 4 of the next count and an all-ones tree of the upper bits; 192 gates; counter inputs +37.8 ps; reset register net slowed a core_clk path from +17.7 to +11.4
+eco-rev2-3,2026-12-21,1a2d2fa,functional ECO,17.7,0,8.1,0,0,23515,78737,new reset loads behind a buffer beside the register; 193 gates; counter inputs +38.3 ps; sign-off could not read its netlist (a cell and a net of one name); failed
+eco-rev2-4,2026-12-21,f73db24,functional ECO,17.7,0,8.1,0,0,23515,78737,new cells named eco_cell_*; 193 added; 0 moved; 434 nets rerouted; 0 router violations; sign-off frozen equiv rtl slack pass; setup +19.1 func SS and hold +7.0 FF at sign-off

@@ -1,0 +1,160 @@
+#!/usr/bin/env python3
+# ===========================================================================
+# drc_draws.py : further DRC window draws and their coverage
+# ===========================================================================
+
+import argparse
+import json
+import re
+import subprocess
+import sys
+from pathlib import Path
+
+import klayout.db as kdb
+
+COLUMNS = 15
+ROWS = 17
+
+
+def die_and_wires(def_path):
+    """Die size in um and the windows that hold signal wire of the DEF."""
+    windows = set()
+    scale = 1000.0
+    width = height = None
+    in_nets = False
+    point = re.compile(r"\(\s*(-?\d+|\*)\s+(-?\d+|\*)(?:\s+-?\d+)?\s*\)")
+    with open(def_path) as handle:
+        for line in handle:
+            if line.startswith("UNITS DISTANCE MICRONS"):
+                scale = float(line.split()[3])
+            elif line.startswith("DIEAREA"):
+                numbers = [float(value) for value in re.findall(r"-?\d+", line)]
+                width, height = numbers[2] / scale, numbers[3] / scale
+            elif line.startswith("NETS "):
+                in_nets = True
+            elif line.startswith("END NETS"):
+                in_nets = False
+            elif in_nets and ("ROUTED" in line or line.lstrip().startswith("NEW")):
+                last = None
+                for x_text, y_text in point.findall(line):
+                    x = last[0] if x_text == "*" else float(x_text) / scale
+                    y = last[1] if y_text == "*" else float(y_text) / scale
+                    if last is None:
+                        windows.add(window_of(x, y, width, height))
+                    else:
+                        mark_segment(windows, last, (x, y), width, height)
+                    last = (x, y)
+    if width is None:
+        sys.exit("drc_draws: no DIEAREA in " + def_path)
+    return width, height, windows
+
+
+def window_of(x, y, width, height):
+    column = min(int(x / (width / COLUMNS)), COLUMNS - 1)
+    row = min(int(y / (height / ROWS)), ROWS - 1)
+    return column, row
+
+
+def mark_segment(windows, start, end, width, height):
+    steps = 1 + int(max(abs(end[0] - start[0]) / (width / COLUMNS), abs(end[1] - start[1]) / (height / ROWS)) * 4)
+    for step in range(steps + 1):
+        fraction = step / steps
+        windows.add(window_of(start[0] + (end[0] - start[0]) * fraction,
+                              start[1] + (end[1] - start[1]) * fraction, width, height))
+
+
+def drawn_window(gds, width, height):
+    """The window of one clipped GDS.
+
+    The clip keeps whole every shape that meets the window, so the window
+    reaches right of every shape's left edge and left of every shape's
+    right edge. The middle of those bounds lies in the window drawn."""
+    layout = kdb.Layout()
+    layout.read(str(gds))
+    top = layout.top_cell()
+    lefts, rights, bottoms, tops = [], [], [], []
+    for index in layout.layer_indexes():
+        for shape in top.begin_shapes_rec(index).each():
+            box = shape.shape().dbbox().transformed(shape.dtrans())
+            if box.width() > width / 2 or box.height() > height / 2:
+                continue
+            lefts.append(box.left)
+            rights.append(box.right)
+            bottoms.append(box.bottom)
+            tops.append(box.top)
+    if not lefts or max(lefts) - min(rights) > 1.5 * width / COLUMNS \
+            or max(bottoms) - min(tops) > 1.5 * height / ROWS:
+        return None
+    return window_of((max(lefts) + min(rights)) / 2, (max(bottoms) + min(tops)) / 2, width, height)
+
+
+def main():
+    parser = argparse.ArgumentParser(description="Runs the sign-off DRC with further seeds until every window "
+                                                 "with signal wire has been checked, or the draws run out.")
+    parser.add_argument("config")
+    parser.add_argument("--def", dest="def_file", required=True)
+    parser.add_argument("--out", required=True, help="folder for the draws, one sub-folder each")
+    parser.add_argument("--seeds", type=int, nargs="+", required=True)
+    parser.add_argument("--cores", type=int, default=8)
+    parser.add_argument("--table", required=True, help="CSV of the draws")
+    parser.add_argument("--reuse", action="store_true", help="read a draw whose report exists instead of running it")
+    args = parser.parse_args()
+
+    width, height, wired = die_and_wires(args.def_file)
+    print(f"drc draws: {len(wired)} of {COLUMNS * ROWS} windows hold signal wire")
+
+    checked = set()
+    rows = []
+    failed = False
+    for seed in args.seeds:
+        out = Path(args.out) / f"seed_{seed}"
+        report = out / "report.json"
+        if not (args.reuse and report.exists()):
+            command = ["signoff", "run", args.config, "--only", "drc", "--seed", str(seed),
+                       "-j", str(args.cores), "--out", str(out)]
+            status = subprocess.run(command, stdout=subprocess.PIPE, stderr=subprocess.STDOUT, text=True)
+            if not report.exists():
+                print(status.stdout)
+                sys.exit(f"drc draws: seed {seed} wrote no report")
+        check = json.loads(report.read_text())["checks"]["drc"]
+        figures = check.get("figures", {})
+        violations = figures.get("drc_violations", {}).get("value")
+        stock = figures.get("drc_stock_markers", {}).get("value")
+        windows = set()
+        unread = 0
+        for gds in sorted((out / "drc").glob("window*.gds")):
+            window = drawn_window(gds, width, height)
+            if window is None:
+                unread += 1
+            else:
+                windows.add(window)
+        if unread or violations is None:
+            failed = True
+        new = windows - checked
+        checked |= windows
+        rows.append((seed, check["status"], violations, stock, len(windows), len(new),
+                     len(checked & wired), unread))
+        print(f"drc draws: seed {seed} {check['status']}, {violations} markers beyond the stock rules, "
+              f"{stock} stock markers, {len(windows)} windows ({len(new)} new), "
+              f"{len(checked & wired)} of {len(wired)} wired windows checked so far")
+        if check["status"] != "pass":
+            failed = True
+        if wired <= checked:
+            break
+
+    with open(args.table, "w") as table:
+        table.write("seed,status,markers_beyond_stock,stock_markers,windows,new_windows,wired_checked,unread\n")
+        for row in rows:
+            table.write(",".join(str(value) for value in row) + "\n")
+    missing = sorted(wired - checked)
+    print(f"drc draws: {len(rows)} draws reached {len(checked)} distinct windows, "
+          f"{len(checked & wired)} of the {len(wired)} with signal wire")
+    if missing:
+        print("drc draws: wired windows never drawn (column, row): " + " ".join(f"{c},{r}" for c, r in missing))
+    if failed:
+        print("drc draws: FAIL, a draw failed or a window could not be placed")
+        sys.exit(1)
+
+
+if __name__ == "__main__":
+    main()
