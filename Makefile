@@ -142,9 +142,11 @@ CI_TARGETS += signoff-function early stage-slack
 #
 # The two configurations run side by side. Each command process took
 # 6.2 GB and each mode's constraint audit, one thread for hours, 2.3 GB, so
-# the pair needs about 22 GB and six cores of the machine's 47 GB and 15.
-SIGNOFF_ARGS ?=
-SIGNOFF_DIR  := $(BUILD)/signoff
+# the pair needs about 22 GB of the machine's 47 GB. Each run gets seven of
+# its 15 cores, so that the two together never oversubscribe it.
+SIGNOFF_ARGS  ?=
+SIGNOFF_DIR   := $(BUILD)/signoff
+SIGNOFF_CORES := 7
 SIGNOFF_OWN_CHECKS := check-floorplan check-routed port-clocks scan-sim xprop-sim equiv \
                       eco-check-routed eco-port-clocks eco-scan-sim eco-xprop-sim eco-equiv
 .PHONY: signoff-runs
@@ -152,8 +154,8 @@ SIGNOFF_OWN_CHECKS := check-floorplan check-routed port-clocks scan-sim xprop-si
 signoff-runs: route gds eco-layout eco-gds
 	@mkdir -p $(SIGNOFF_DIR)
 	@echo "signoff: 1.0 in $(SIGNOFF_DIR)/full, revision 2 in $(SIGNOFF_DIR)/rev2, from $$(date +%H:%M)"
-	@signoff run $(SIGNOFF_CONFIG) --out $(SIGNOFF_DIR)/full > $(SIGNOFF_DIR)/full.log 2>&1 & first=$$!; \
-	signoff run $(ECO_CONFIG) $(SIGNOFF_ARGS) --out $(SIGNOFF_DIR)/rev2 > $(SIGNOFF_DIR)/rev2.log 2>&1 & second=$$!; \
+	@signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) --out $(SIGNOFF_DIR)/full > $(SIGNOFF_DIR)/full.log 2>&1 & first=$$!; \
+	signoff run $(ECO_CONFIG) -j $(SIGNOFF_CORES) $(SIGNOFF_ARGS) --out $(SIGNOFF_DIR)/rev2 > $(SIGNOFF_DIR)/rev2.log 2>&1 & second=$$!; \
 	wait $$first; first_status=$$?; \
 	wait $$second; second_status=$$?; \
 	cat $(SIGNOFF_DIR)/full.log $(SIGNOFF_DIR)/rev2.log; \
