@@ -68,7 +68,10 @@ def drawn_window(gds, width, height):
 
     The clip keeps whole every shape that meets the window, so the window
     reaches right of every shape's left edge and left of every shape's
-    right edge. The middle of those bounds lies in the window drawn."""
+    right edge. The middle of those bounds lies in the window drawn. A
+    cell that meets the window is kept whole, so the bounds can pass the
+    window by a cell's width on either side, but a GDS whose bounds span
+    more than two and a half windows is no window."""
     layout = kdb.Layout()
     layout.read(str(gds))
     top = layout.top_cell()
@@ -82,8 +85,8 @@ def drawn_window(gds, width, height):
             rights.append(box.right)
             bottoms.append(box.bottom)
             tops.append(box.top)
-    if not lefts or max(lefts) - min(rights) > 1.5 * width / COLUMNS \
-            or max(bottoms) - min(tops) > 1.5 * height / ROWS:
+    if not lefts or max(lefts) - min(rights) > 2.5 * width / COLUMNS \
+            or max(bottoms) - min(tops) > 2.5 * height / ROWS:
         return None
     return window_of((max(lefts) + min(rights)) / 2, (max(bottoms) + min(tops)) / 2, width, height)
 
