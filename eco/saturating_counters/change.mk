@@ -179,3 +179,16 @@ eco-early: $(ECO_DEF)
 
 CI_TARGETS += eco-layout eco-check-routed eco-port-clocks eco-scan-sim eco-xprop-sim eco-equiv \
               eco-signoff-function eco-signoff-logic eco-early
+
+# ---------------------------------------------------------------------------
+# Picture
+# ---------------------------------------------------------------------------
+
+.PHONY: eco-picture
+
+eco-picture: $(ECO_LAYOUT)/eco_cells.png
+
+$(ECO_LAYOUT)/eco_cells.png: $(ECO_DEF) scripts/eco_picture.py
+	python3 scripts/eco_picture.py $(ECO_DEF) --mark '^eco_cell_' --title "Revision 2 on the 1.0 layout" \
+	    --lef $(foreach tag,R L SL,$(PLATFORM)/lef/asap7sc7p5t_28_$(tag)_1x_220121a.lef) \
+	    $(foreach macro,$(LAYOUT_MACROS),$(PLATFORM)/lef/$(macro).lef) --picture $@
