@@ -90,3 +90,59 @@ just committed, with the next pair in the north port registers, across a
 wrap of the age base, and a section of run ftq stalls the update ports
 against the read-ahead; every run ends by checking that each committed block
 was sent on the update ports.
+
+4. Revision 2
+=============
+
+Revision 2 (release 1.1) makes the counters saturate and reads the revision
+0x02 in ID. Its bench is the 1.0 bench with ``eco/saturating_counters/
+tb.patch`` applied: the reference model reads ID 0x5044_0210 and caps every
+counter at 0xFFFF_FFFF, and a new run, ``+test=saturate +seed=10``, drives
+each counter from a written value below the top past it, through the ports.
+The run covers the cases below.
+
+- Each event count that the ports can make in one axi_clk cycle: 1 for the
+  decode and execute counters, 1 to 8 for the dropped counter. Each step is
+  read back exactly, below the top, at it, carried past it and held there.
+- Byte writes (strobes 1010 and 0001) to a saturated counter, after which
+  it counts from the written value.
+- A write and events in one axi_clk cycle, after which only the written
+  value is kept.
+- A core reset alone with all three counters saturated (they stay there)
+  and an AXI reset alone (they clear, then count).
+- A read of ID and CTRL.
+
+The 11 runs pass on the changed RTL (``make eco-bench``). With
+``tb.patch`` alone on the 1.0 RTL, the saturation run fails with 92
+mismatches, among them:
+
+::
+
+   MISMATCH cycle 18: read 000 returned 50440110, expected 50440210
+   MISMATCH cycle 202: decode counter read 00000000 after events past the top, expected ffffffff
+   BENCH FAIL
+
+Under the sign-off command (``make eco-signoff-function``) the changed
+bench covers 100% of lines (703) and branches (236), and catches 28 of 30
+mutants and 18 of 20 in control logic. The survivors are 24, 28, 93 and
+106 of the table above. Mutant 28 lies on a line that ``rtl.patch``
+changed, but it mutates the event difference, not the saturation or the
+ID, and the reason of the table holds.
+
+The draw held no mutant of the saturation or ID logic, so 48 mutants of
+that logic were made by hand in scratch copies of the changed RTL: the
+carry stuck at 0 or 1, bits of the all-ones value inverted, the zero
+extension inverted, sum and event bits stuck, ID bits 8, 9 and 14
+inverted, and a write that adds or loses to the events of its cycle. The
+saturation run catches every one that an input can reach. It misses only
+bits 1 to 3 of the decode and execute event counts stuck at 0: bits 2 and 3
+are constant, and bit 1 is mutant 28 and its execute twin. These mutants
+were run once and are not a make target.
+
+Two limits of the run are listed plainly. The ports cannot give the decode
+and execute counters more than one event, or the dropped counter more
+than eight, in one axi_clk cycle, and the bench does not reach inside the
+block, so saturation by 2 or 3 and by 9 to 15 events is not simulated; the
+proof of ``runs/eco.rst`` section 6 covers it. The run places its events
+one or two core cycles before the write's axi_clk edge, since the datasheet
+does not say to which cycle an event on that edge belongs.
