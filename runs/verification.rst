@@ -129,8 +129,8 @@ mutants and 18 of 20 in control logic. The survivors are 24, 28, 93 and
 changed, but it mutates the event difference, not the saturation or the
 ID, and the reason of the table holds.
 
-The draw held no mutant of the saturation or ID logic, so 48 mutants of
-that logic were made by hand in scratch copies of the changed RTL: the
+The draw held no mutant of the saturation or ID logic, so 48 further
+mutants of that logic were made in scratch copies of the changed RTL: the
 carry stuck at 0 or 1, bits of the all-ones value inverted, the zero
 extension inverted, sum and event bits stuck, ID bits 8, 9 and 14
 inverted, and a write that adds or loses to the events of its cycle. The
