@@ -15,41 +15,43 @@ over the block is left to the chip. The interface datasheet
 protocol, and is not repeated here.
 
 Unless a figure names another run, it comes from ``make route gds`` and
-``make handoff`` on release 1.0, commit 25e1b7d. Every figure that rests on
-the register-file macros, whose view is abstract and typical only, is an
-estimate. This covers macro paths, power and IR drop.
+``make handoff`` on release 1.1, which is revision 2 of the registers built
+on the routed database of release 1.0 (section 1.2). Every figure that
+rests on the register-file macros, whose view is abstract and typical
+only, is an estimate. This covers macro paths, power and IR drop.
 
 1. Hand-off set
 ===============
 
-``make handoff`` builds the set below into ``build/handoff/`` from a clean
-checkout, reads every view back, and then writes ``manifest.csv`` with the
-size and SHA-256 of each file. ``make views`` builds the files without the
-read-back.
+``make handoff`` builds the set of release 1.1 below into
+``build/handoff/`` from a clean checkout, reads every view back, and then
+writes ``manifest.csv`` with the size and SHA-256 of each file. ``make
+views`` builds the files without the read-back. ``make handoff-1.0`` builds
+the set of release 1.0 into ``build/handoff_1.0/`` in the same way.
 
 ============================ ========= ===================================================
 File                         Size      Content
 ============================ ========= ===================================================
-``pistachio_dru.odb``        180.1 MB  database of the finished stage, behind the
+``pistachio_dru.odb``        181.6 MB  database of the finished stage, behind the
                                        post-route ECO, in the router's own format
-``pistachio_dru.def``        101.6 MB  the same layout as DEF, for tools that cannot
+``pistachio_dru.def``        101.8 MB  the same layout as DEF, for tools that cannot
                                        read that database
-``pistachio_dru.gds``        119.9 MB  merged layout, with the 18 register-file macros
+``pistachio_dru.gds``        120.3 MB  merged layout, with the 18 register-file macros
                                        as empty cells at their placements
 ``pistachio_dru.lef``        0.54 MB   abstract with pins on their edges and layers,
                                        M1 to M6, M8 and M9 blocked, M7 in stripes
-``pistachio_dru.v``          9.9 MB    routed netlist without taps, fillers and decaps
-                                       (78,562 instances)
+``pistachio_dru.v``          10.0 MB   routed netlist without taps, fillers and decaps
+                                       (78,755 instances)
 ``pistachio_dru_ss.lib``     9.1 MB    timing model at SS, 0.63 V, 100 C
 ``pistachio_dru_tt.lib``     9.2 MB    timing model at TT, 0.70 V, 25 C
 ``pistachio_dru_ff.lib``     9.3 MB    timing model at FF, 0.77 V, 0 C
-``pistachio_dru.spef``       118.3 MB  routed extraction, one file for every corner
+``pistachio_dru.spef``       118.6 MB  routed extraction, one file for every corner
 ``pistachio_dru_func.sdc``   1.5 MB    functional constraints, every value resolved
 ``pistachio_dru_shift.sdc``  1.5 MB    scan shift constraints, every value resolved
 ``pistachio_dru_bumps.csv``  803 B     net, centre and window of every bump
 ``grid/power_grid.tcl``      4.4 kB    script that builds the grid (section 3.1)
 ``grid/bump_map.py``         4.2 kB    script that writes the bump map and feed points
-``pistachio_dru_ir.csv``     394 B     IR drop per rail at peak and 1.25 x peak, with the
+``pistachio_dru_ir.csv``     410 B     IR drop per rail at peak and 1.25 x peak, with the
                                        worst point (estimate)
 ``ir_drop_125.png``          73 kB     drop map at 1.25 x peak (estimate), also
                                        ``runs/ir_drop_125.png``
@@ -63,10 +65,12 @@ nothing, such as unread macro read data and adder carries.
 
 The IR files are drawn from the voltage files of a sign-off output folder,
 which the make variable ``IR_RUN_DIR`` names. It defaults to
-``build/signoff/ir``, which a standalone ``make handoff`` fills with a run
-of the sign-off's ir check alone (``signoff run signoff/pistachio_dru.toml
---only ir``, 9 to 13 minutes). After a whole sign-off the variable is set to
-``build/signoff/full``, so that no second IR run is needed.
+``build/signoff/ir_1.1``, which a standalone ``make handoff`` fills with a
+run of the sign-off's ir check alone (``signoff run
+signoff/pistachio_dru_rev2.toml --only ir``, 9 to 13 minutes), and to
+``build/signoff/ir_1.0`` for the 1.0 set. After a whole sign-off the
+variable names the run of the set's configuration (``build/signoff/rev2``
+or ``build/signoff/full``), so that no second IR run is needed.
 
 1.1 Read-back
 -------------
@@ -81,15 +85,15 @@ Target                 Result                                              Time 
                        layer of its edge, no supply pin, M1 to M6 and M8
                        to M9 blocked over the whole die, 729 of 2,188 M7
                        tracks free
-``check-netlist``      78,562 instances, no tap, filler or decap           1 s      yes
+``check-netlist``      78,755 instances, no tap, filler or decap           1 s      yes
 ``check-gds``          one top cell of the abstract's outline, 18 empty    6 s      no
-                       macro instances, all 148,690 DEF components at
+                       macro instances, all 148,760 DEF components at
                        their DEF location and orientation
 ``check-timing-views`` every model against the flat netlist and SPEF at    3.4 min  no
                        its corner, section 7
 ``check-sdc``          each SDC read on the netlist and SPEF at SS         2.1 min  yes
                        without a message, func setup +18.0 ps and hold
-                       +15.3 ps, shift +823.6 ps and +30.6 ps
+                       +15.3 ps, shift +823.8 ps and +30.6 ps
 ``check-sdc-damaged``  a copy with ``redirect_valid`` misspelt fails on    26 s     yes
                        ``port 'redirect_vaild' not found``
 ``check-bumps``        all 146 feed points that sign-off uses lie on       1 s      yes
@@ -107,6 +111,37 @@ The SDC read-back fails on any warning or error of ``read_sdc``, so a name
 that matches nothing fails it. The setup slack that it reports at SS agrees
 to within 1.5 ps with the +19.5 ps that sign-off measured on route-4
 (``runs/signoff.rst``), whose finished DEF equals this one.
+
+
+1.2 Release 1.1 against release 1.0
+-----------------------------------
+
+Release 1.1 adds the register change of revision 2 (interface datasheet,
+section 8.1) to the routed 1.0 database by 193 gates in free sites. No pin,
+placed cell, clock-tree cell or supply wire of release 1.0 moved, so the
+chip's floorplan and top-level routing stay as they are. The files compare
+with the 1.0 set as listed below.
+
+=============================== ==============================================
+Files                           Against release 1.0
+=============================== ==============================================
+abstract LEF, bump map, grid    equal, byte for byte
+scripts
+database, DEF, GDS, netlist,    193 cells and 434 rerouted nets added, all in
+SPEF                            the south-east corner by the AXI registers
+                                (``runs/eco.rst``)
+timing models, SDCs             written again from the changed database;
+                                of the ports that ``check-timing-views``
+                                measures, only the AXI ones moved: at SS the
+                                clock-to-output of ``s_axi_rdata[0]`` by
+                                +2.3 ps and the setup of ``s_axi_wdata[0]``
+                                by -43.8 ps
+IR table and map                worst VDD point moved 54 nm to a macro clock
+                                leaf, drop 0.001 mV higher
+=============================== ==============================================
+
+Software tells the two apart by ID bits 15:8, 0x01 in release 1.0 and 0x02
+in release 1.1.
 
 2. Physical interface
 =====================
@@ -286,8 +321,8 @@ figure in the table below is an estimate.
 ===== ===================== ===================== =========================================
 Rail  Drop at peak          Drop at 1.25 x peak   Worst point (um)
 ===== ===================== ===================== =========================================
-VDD   13.68 mV (1.954%)     17.10 mV (2.443%)     (9.666, 68.310), ``_070942_`` on M1,
-                                                  between the west edge and the macros
+VDD   13.68 mV (1.955%)     17.10 mV (2.443%)     (9.612, 68.310), the macro clock leaf
+                                                  ``clkbuf_macro_10_core_clk`` on M1
 VSS   13.28 mV (1.897%)     16.60 mV (2.371%)     (9.612, 130.140), the macro clock leaf
                                                   ``clkbuf_macro_1_core_clk`` on M1
 ===== ===================== ===================== =========================================
