@@ -151,7 +151,9 @@ SIGNOFF_OWN_CHECKS := check-floorplan check-routed port-clocks scan-sim xprop-si
                       eco-check-routed eco-port-clocks eco-scan-sim eco-xprop-sim eco-equiv
 .PHONY: signoff-runs
 
-signoff-runs: route gds eco-layout eco-gds
+# Both configurations read built files: the 1.0 layout and GDS, and the
+# change's patched sources, synthesized copy, database and GDS.
+signoff-runs: route gds eco-src eco-synth eco-layout eco-gds
 	@mkdir -p $(SIGNOFF_DIR)
 	@echo "signoff: 1.0 in $(SIGNOFF_DIR)/full, revision 2 in $(SIGNOFF_DIR)/rev2, from $$(date +%H:%M)"
 	@signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) --out $(SIGNOFF_DIR)/full > $(SIGNOFF_DIR)/full.log 2>&1 & first=$$!; \
