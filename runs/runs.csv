@@ -23,3 +23,4 @@ eco-rev2-1,2026-12-21,1a2d2fa,functional ECO,-94.6,,8.1,0,0,23515,78694,first la
 eco-rev2-2,2026-12-21,1a2d2fa,functional ECO,11.4,0,8.1,0,0,23515,78736,clamp from bit 2 or 4 of the next count and an all-ones tree of the upper bits; 192 gates; counter inputs +37.8 ps; reset register net slowed a core_clk path from +17.7 to +11.4
 eco-rev2-3,2026-12-21,1a2d2fa,functional ECO,17.7,0,8.1,0,0,23515,78737,new reset loads behind a buffer beside the register; 193 gates; counter inputs +38.3 ps; sign-off could not read its netlist (a cell and a net of one name); failed
 eco-rev2-4,2026-12-21,f73db24,functional ECO,17.7,0,8.1,0,0,23515,78737,new cells named eco_cell_*; 193 added; 0 moved; 434 nets rerouted; 0 router violations; sign-off frozen equiv rtl slack pass; setup +19.1 func SS and hold +7.0 FF at sign-off
+release-1.1-try1,2026-12-21,f018feb,sign-off,19.1,0,7.0,0,0,23515,78737,make signoff SIGNOFF_ARGS=--record from a clean clone; 1 h 23 min; 1.0 configuration SIGNOFF PASS (29 passed and record within 2%) with the audit done in 72 min; revision 2 SIGNOFF FAIL: 12 checks found no patched sources or synthesized copy since make signoff did not build them; own checks passed; the 1.1 hand-off set stopped at its IR table; failed
