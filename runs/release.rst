@@ -1,13 +1,201 @@
 .. ===========================================================================
-.. release.rst : release 1.0 of the block
+.. release.rst : releases 1.1 and 1.0 of the block
 .. ===========================================================================
 
-===========
-Release 1.0
-===========
+========
+Releases
+========
 
-1. Release run
+1. Release 1.1
 ==============
+
+1.1 Release run
+---------------
+
+Release 1.1 is commit c36cb1c of main: revision 2 of the registers on the
+routed database of release 1.0 (``runs/eco.rst``). Its release run was
+``make signoff SIGNOFF_ARGS=--record`` on a clean clone of that commit,
+beside the project's lock, with an empty build folder, from 07:50 to 09:14
+(1 hour 25 minutes). It built the 1.0 layout and the changed database, ran
+both sign-off configurations side by side, each in one run, then the
+project's own checks of both databases and both hand-off sets with their
+read-back, and ended with ``signoff: every run and check passed``. The two
+configurations ended as below:
+
+::
+
+   signoff/pistachio_dru.toml (release 1.0, held to its record)
+   PASS  record       20 of 20 items passed, 0 s
+   SIGNOFF PASS pistachio_dru: 29 passed; not applicable: frozen, antenna,
+   rebuilt, levels, faults
+
+   signoff/pistachio_dru_rev2.toml (release 1.1, recorded)
+   PASS  frozen       6 of 6 items passed, 204 s
+   PASS  equiv        6 of 6 items passed, 372 s
+   PASS  rtl          6 of 6 items passed, 700 s
+   PASS  drc          3 of 3 items passed, 998 s
+   PASS  sdc          21 of 21 items passed, 3928 s
+   PASS  goals        13 of 13 items passed, 0 s
+   N/A   record       18 figures were written to runs/signoff.csv, not compared
+   SIGNOFF PASS pistachio_dru_rev2: 29 passed; not applicable: antenna,
+   rebuilt, levels, faults, record
+
+The main figures of the two configurations are listed below.
+
+=========================== =================== ===================
+Figure                      1.0                 1.1
+=========================== =================== ===================
+Setup, func SS              +19.5 ps            +19.1 ps
+Setup, shift SS             +4,401.9 ps         +4,251.9 ps
+Hold, FF, both modes        +7.0 ps             +7.0 ps
+Clock-pin slew, TT          29.4 ps             29.4 ps
+Port registers, core_clk    13.4 to 14.6 ps     13.4 to 14.6 ps
+IR drop at 1.25 x peak      2.443%              2.443%
+Power at peak workload      73.88 mW            73.89 mW
+Routed cells                78,544              78,737
+Router and DRC violations   0 and 0             0 and 0
+Frozen figures              not applicable      193 added, 0 moved,
+                                                0 resized, 0 removed,
+                                                434 nets rerouted
+=========================== =================== ===================
+
+The figures of revision 2 were recorded in ``runs/signoff.csv`` under
+``pistachio_dru_rev2``, and those of 1.0 were held within 2% of their
+record. ``signoff/pending`` lists no open item. The audit and the run's
+length are given in ``runs/signoff.rst``, section 6. The run before it, of
+commit f018feb, failed (section 1.5).
+
+1.2 Hand-off set
+----------------
+
+The files of ``build/handoff/`` and their checksums are listed below, as
+``manifest.csv`` of the release run gives them. The GDS carries a time
+stamp, so its checksum changes from build to build. Every other file
+equalled the one built from the same database in the working build folder.
+The abstract, the bump map and the grid scripts equal those of release 1.0.
+
+=========================== =========== ================================================================
+File                              Bytes SHA-256
+=========================== =========== ================================================================
+``pistachio_dru.odb``       181,620,134 419d32d72b96566c742c836aa6ff7ce0f968ae9c60df3391c36c5937bd2e81e9
+``pistachio_dru.def``       101,845,742 e50a44aed0865b439079f3f7d520e84169bbea4db2dfae465271d2ce7247ae95
+``pistachio_dru.gds``       120,280,026 50fada6174247b05e4ddf23d93565851446bd2bd16653f917b74d26fdc136bee
+``pistachio_dru.lef``           542,495 821913b55005dcc992228c77f3cec8e2e948c02f660f33be537d1d9b905ecbf7
+``pistachio_dru.v``           9,951,622 9c906c70948defa52a96b2d9bf163fc7b4804b3a9c70ff7ebc7a2869ebc3fde6
+``pistachio_dru_ss.lib``      9,055,069 fd9622354377e4f696f874d31b328d4fae142b5a8a50171d0aefe3eb4d972b94
+``pistachio_dru_tt.lib``      9,202,455 967975a4223f6bf14dd4e5b12a02a8a9dbb5c2d211ec3e6922644c53f02e7a82
+``pistachio_dru_ff.lib``      9,307,031 634565f970a7dd0a995f920666a7a62b481658f3331e08b7d32e7025d03dcca5
+``pistachio_dru.spef``      118,591,012 ea97ecf6a724adc0022f306ca28d20171c0e1c74fb793e302d8fdfabcbe84338
+``pistachio_dru_func.sdc``    1,503,973 9a8702abd84383527f83a9e3120a14ca3bf340fccd8177488ffa3cee064aebec
+``pistachio_dru_shift.sdc``   1,507,648 819386467bf3c9cec7ac657754ffe76912724a9573f0531a65df0b55455718bd
+``pistachio_dru_bumps.csv``         803 1d7f5b43c4575a49d0416b06dc9040bfaa220adbac4813f665982a8ac487f10b
+``grid/power_grid.tcl``           4,375 090a2e48be71af9d27db38a1df61ce7811e21c7465c4e65164b19a70e3731882
+``grid/bump_map.py``              4,211 1bd82a0f3e335543f08ed297f52c11718585309dd090d8d337d0ceca122b46a0
+``pistachio_dru_ir.csv``            410 96a4579e6e831afb7805057e29f93bc4fb5dad0034cc16349e1c2625d69d0f2d
+``ir_drop_125.png``              73,140 7aabe7692ee942202a87f64b0d594d82be311339c4661cedff971d19a7e238cd
+=========================== =========== ================================================================
+
+The 1.0 set was built in the same run into ``build/handoff_1.0/``. Its
+files equal those of section 2.2 but the GDS, whose time stamp differs.
+
+1.3 DRC draws
+-------------
+
+The sign-off's DRC deck runs on 51 of the die's 255 windows (a grid of 15
+by 17), which the command draws. On the 1.1 layout it was run again with
+seeds 1 to 10, each with its own output folder, by ``scripts/drc_draws.py
+signoff/pistachio_dru_rev2.toml --def build/eco/layout/eco_finish.def
+--seeds 1 2 3 4 5 6 7 8 9 10`` on the working build, whose finished DEF
+equals the release run's (SHA-256 e50a44ae...). Every one of the 255
+windows holds signal wire, so the draws stopped at ten. The draws are listed
+below.
+
+====== ======== ================= ============= ======== =====================
+Seed   Verdict  Markers beyond    Stock markers New      Windows checked
+                the stock rules                 windows  so far
+====== ======== ================= ============= ======== =====================
+1      pass     0                 49,524        51       51
+2      pass     0                 51,699        31       82
+3      pass     0                 50,911        28       110
+4      pass     0                 47,000        28       138
+5      pass     0                 47,943        18       156
+6      pass     0                 48,663        12       168
+7      pass     0                 51,049        7        175
+8      pass     0                 47,565        9        184
+9      pass     0                 46,805        7        191
+10     pass     0                 50,782        5        196
+====== ======== ================= ============= ======== =====================
+
+With the release run's own draw (51 windows, 5 of them new) the deck has
+checked 201 distinct windows of the 1.1 layout, none with a marker beyond
+the 14 rules that stock blocks break too. The 54 windows never drawn are
+listed below by column and row from the lower left. 50 of them lie over the
+register-file macros (columns 1 to 7, rows 1 to 12), which the draws seem to
+pass over, as later seeds found fewer and fewer new windows; the other four
+are (9, 13), (10, 8), (12, 14) and (14, 10).
+
+::
+
+   (1,2) (1,3) (1,8) (1,10) (1,11) (1,12) (2,1) (2,2) (2,3) (2,7) (2,10)
+   (2,11) (3,1) (3,2) (3,3) (3,5) (3,6) (3,7) (3,8) (3,9) (3,10) (3,11)
+   (3,12) (4,5) (4,6) (4,12) (5,4) (5,5) (5,6) (5,10) (5,11) (5,12) (6,4)
+   (6,5) (6,6) (6,7) (6,8) (6,9) (6,10) (6,11) (7,1) (7,2) (7,3) (7,4) (7,5)
+   (7,6) (7,7) (7,10) (7,11) (7,12) (9,13) (10,8) (12,14) (14,10)
+
+The script places each drawn window by the bounds of the shapes that its
+clipped GDS keeps: every shape meets the window, so the window lies between
+the largest left edge and the smallest right edge. It placed each draw's 51
+windows apart, and it fails on a whole-die GDS, which is no window.
+
+1.4 What was run and what was not
+---------------------------------
+
+The release run left out or estimated the items below, each as the
+sign-off command or the project's checks report it.
+
+- The register-file macros have no layout, so the GDS holds them as empty
+  boxes and DRC and LVS take them as black boxes with their LEF pins. Macro
+  paths rest on their typical view with a 10% derate, and macro power and
+  the IR drop on the 1.6 mW that the configuration states for each macro.
+  These figures are estimates.
+- The DRC deck ran on 51 windows in the release run, and on 201 of 255 with
+  the draws of section 1.3. 54 windows, 50 of them over the macros, were
+  never checked.
+- ASAP7 has no LVS deck. LVS traced the GDS's metal and vias to the cells'
+  pins and extracted no devices.
+- The kit has no antenna rules, so antennas were not checked.
+- Power activity comes from the workload run without cell delays, so glitch
+  power is left out.
+- Mutants 24, 28, 93 and 106 survive on the revision 2 bench as on 1.0
+  (``runs/verification.rst``). Saturation by more events in one axi_clk
+  cycle than the ports can make is proved, not simulated.
+- The layout script of the change times the functional mode at SS and FF.
+  TT and the shift mode were timed by the sign-off command alone.
+- The SDC read-back of the hand-off set runs at SS only. No scan capture
+  mode is constrained.
+- The post-route ECO stage of the 1.0 flow found nothing to repair. Its
+  retry after a pin without an access point, and its slew, capacitance and
+  fanout repair, have not been exercised on any layout.
+
+1.5 Failed runs
+---------------
+
+Two whole runs did not pass and are kept as failed runs in
+``runs/runs.csv``:
+
+- release-1.0-other: ``make signoff`` of commit fa3cf2e on another machine
+  of the same kind, killed by the time-out of patience 3 after 3 hours 26
+  minutes with the audit at a third of this machine's rate
+  (``runs/signoff.rst``, section 5).
+- release-1.1-try1: the first release run of 1.1, commit f018feb, in which
+  12 revision 2 checks found no patched sources or synthesized copy
+  (``runs/signoff.rst``, section 6).
+
+2. Release 1.0
+==============
+
+2.1 Release run
+---------------
 
 Release 1.0 is commit 25e1b7d of main. Its release run was ``make signoff
 SIGNOFF_ARGS=--record`` on a clean clone of that commit, beside the project's
@@ -34,10 +222,18 @@ read-back. The command ended as below:
 The figures were recorded in ``runs/signoff.csv``, and ``signoff/pending``
 lists no open item.
 
-2. Hand-off set
-===============
+The length of such a run depends on the machine, since the constraint audit
+is most of it. The audit took 100 minutes in shift and 106 in func in this
+run, and 55 to 61 minutes in the release run of 1.1 on the same machine. On
+another machine of the same kind it ran at a third of this rate, and a run
+of commit fa3cf2e there was killed by the time-out of patience 3 after 3
+hours 26 minutes (section 1.5). Patience has been 6 since.
 
-The files of ``build/handoff/`` and their checksums are listed below, as
+2.2 Hand-off set
+----------------
+
+The files of the 1.0 set (then ``build/handoff/``, now
+``build/handoff_1.0/``) and their checksums are listed below, as
 ``manifest.csv`` of the release run gives them. The GDS carries a time stamp,
 so its checksum changes from build to build. Every other file equalled the
 one built from the same layout in the working build folder.
@@ -63,8 +259,8 @@ File                              Bytes SHA-256
 ``ir_drop_125.png``              72,996 84084ce8b4572c7c5e52d5bc3bf362a6463ca52dd91a6a9c848b92a765e861c1
 =========================== =========== ================================================================
 
-3. What was run and what was not
-================================
+2.3 What was run and what was not
+---------------------------------
 
 The release run left out or estimated the items below, each as the
 sign-off command or the project's checks report it.

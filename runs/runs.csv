@@ -24,3 +24,5 @@ eco-rev2-2,2026-12-21,1a2d2fa,functional ECO,11.4,0,8.1,0,0,23515,78736,clamp fr
 eco-rev2-3,2026-12-21,1a2d2fa,functional ECO,17.7,0,8.1,0,0,23515,78737,new reset loads behind a buffer beside the register; 193 gates; counter inputs +38.3 ps; sign-off could not read its netlist (a cell and a net of one name); failed
 eco-rev2-4,2026-12-21,f73db24,functional ECO,17.7,0,8.1,0,0,23515,78737,new cells named eco_cell_*; 193 added; 0 moved; 434 nets rerouted; 0 router violations; sign-off frozen equiv rtl slack pass; setup +19.1 func SS and hold +7.0 FF at sign-off
 release-1.1-try1,2026-12-21,f018feb,sign-off,19.1,0,7.0,0,0,23515,78737,make signoff SIGNOFF_ARGS=--record from a clean clone; 1 h 23 min; 1.0 configuration SIGNOFF PASS (29 passed and record within 2%) with the audit done in 72 min; revision 2 SIGNOFF FAIL: 12 checks found no patched sources or synthesized copy since make signoff did not build them; own checks passed; the 1.1 hand-off set stopped at its IR table; failed
+release-1.1,2026-12-21,c36cb1c,sign-off,19.1,0,7.0,0,0,23515,78737,make signoff SIGNOFF_ARGS=--record from a clean clone; both configurations SIGNOFF PASS with 29 checks (1.0 held to its record; revision 2 recorded); 1 h 25 min; audit 55 to 61 min a mode; own checks and both hand-off sets passed
+drc-draws,2026-12-21,c36cb1c,DRC draws,,,,,0,23515,78737,seeds 1 to 10 of the sign-off DRC on the 1.1 layout; each pass with 0 markers beyond the stock rules; 196 distinct windows (201 with the release run's draw) of 255

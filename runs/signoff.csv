@@ -17,3 +17,21 @@ pistachio_dru,setup_slack_ns,0.019505
 pistachio_dru,synth_cells,61239
 pistachio_dru,timed_endpoints,55302
 pistachio_dru,wire_length_um,715901
+pistachio_dru_rev2,bench_blocks_per_kcycle,2000
+pistachio_dru_rev2,bench_check_lanes,16
+pistachio_dru_rev2,bench_delivered_blocks_per_kcycle,1375
+pistachio_dru_rev2,blocks_per_kcycle_per_8_lanes,1000
+pistachio_dru_rev2,cell_area_um2,11558.2
+pistachio_dru_rev2,core_area_um2,22854.8
+pistachio_dru_rev2,die_area_um2,23515.3
+pistachio_dru_rev2,excepted_endpoints,16
+pistachio_dru_rev2,exceptions,4
+pistachio_dru_rev2,hold_slack_ns,0.007014
+pistachio_dru_rev2,ir_drop_at_125_pct,2.44321
+pistachio_dru_rev2,max_delays_ns,0.847
+pistachio_dru_rev2,period_ns,0.847
+pistachio_dru_rev2,power_mw,73.8926
+pistachio_dru_rev2,setup_slack_ns,0.019092
+pistachio_dru_rev2,synth_cells,60780
+pistachio_dru_rev2,timed_endpoints,55302
+pistachio_dru_rev2,wire_length_um,717941

@@ -196,3 +196,54 @@ time-out of six hours, which is 1.4 times the slowest audit measured (about
 250 minutes) and 3.4 times the slowest measured here (106 minutes).
 ``make signoff`` now goes on to the own checks and the hand-off sets when
 the command fails, and fails at the end with every failed step listed.
+
+6. Release runs of 1.1
+======================
+
+The first release run of 1.1 (commit f018feb, ``runs/runs.csv`` row
+release-1.1-try1) failed. ``make signoff`` built the two layouts but not
+the patched sources or their synthesis, so on a clean clone every revision
+2 check that reads them (design, bench, coverage, mutants, gatesim, size,
+equiv, rtl, macros, power, ir, goals) found no file. The 1.0 configuration
+passed with 29 checks, its record within 2%, and every own check passed.
+Commit c36cb1c makes ``signoff-runs`` build the sources and the synthesized
+copy first.
+
+The second, the release run of 1.1, was ``make signoff
+SIGNOFF_ARGS=--record`` on a clean clone of commit c36cb1c beside the lock,
+with patience 6 and an empty build folder. It took 84 minutes 35 seconds
+(07:50 to 09:14): 5 minutes to build both layouts, 66 minutes for the two
+configurations side by side on seven cores each, and 13 minutes for the own
+checks and both hand-off sets. Both configurations ended in SIGNOFF PASS
+with 29 checks passed.
+
+6.1 Constraint audit
+--------------------
+
+The audit was counted as in section 3.1, every 5 minutes, for the four
+sessions at once. The 10-minute samples are listed below as first and
+second pass ports of 3,345.
+
+====== ================ ================ ================ ================
+Time   1.0 func         1.0 shift        rev 2 func       rev 2 shift
+====== ================ ================ ================ ================
+08:00  start            start            start            start
+08:10  961 (first)      965 (first)      966 (first)      1,040 (first)
+08:20  1,579 (first)    1,616 (first)    1,584 (first)    1,721 (first)
+08:30  2,528 (first)    3,322 (first)    2,602 (first)    3,345 (first)
+08:40  1,089 (second)   1,234 (second)   1,094 (second)   1,309 (second)
+08:50  1,745 (second)   1,918 (second)   1,750 (second)   2,024 (second)
+09:00  2,612 (second)   ended 08:56      3,152 (second)   ended 08:55
+09:01  ended                             ended 09:00
+====== ================ ================ ================ ================
+
+Each audit took 55 to 61 minutes, with the first pass about 31 minutes (0.56 s
+a port) and the second 25 to 28 (0.5 s a port). The checks beside it kept
+the load at 14 to 17 for the first 15 minutes, after which it stayed at 4,
+the four audit sessions. The machine used 21 to 26 GB of its 47 GB while
+both command processes ran.
+
+The audits of this run were faster than those of the release run of 1.0
+(100 to 106 minutes) on the same machine and layout. The measured lengths
+of one audit are therefore 55 to 106 minutes here and about 250 minutes on
+the slower machine of section 5, against a time-out of six hours.
