@@ -61,7 +61,6 @@ include tools/tools.mk
 -include flow/layout.mk
 -include tests/tests.mk
 -include flow/checks.mk
-include eco/saturating_counters/change.mk
 -include flow/views.mk
 
 # ---------------------------------------------------------------------------
@@ -133,36 +132,28 @@ stage-slack: $(ROUTED_DEF)
 
 CI_TARGETS += signoff-function early stage-slack
 
-# The whole sign-off of both configurations, 1.0 and revision 2, then the
-# project's own checks of what it does not measure and both hand-off sets.
-# A failing step stops nothing: every step runs, and the target fails at
-# the end with the failures listed. A release run records the revision 2
-# figures with SIGNOFF_ARGS=--record; the 1.0 run is held to its recorded
-# figures.
+# The whole sign-off, then the project's own checks of what it does not
+# measure and the hand-off set. A failing step stops nothing: every step
+# runs, and the target fails at the end with the failures listed. A release
+# run records the figures with SIGNOFF_ARGS=--record.
 #
-# The two configurations run side by side. Each command process took
-# 6.2 GB and each mode's constraint audit, one thread for hours, 2.3 GB, so
-# the pair needs about 22 GB of the machine's 47 GB. Each run gets seven of
-# its 15 cores, so that the two together never oversubscribe it.
+# Each command process took 6.2 GB and each mode's constraint audit, one
+# thread for an hour or more, 2.3 GB. Each run gets seven of the machine's
+# 15 cores, so that two runs side by side never oversubscribe it.
 SIGNOFF_ARGS  ?=
 SIGNOFF_DIR   := $(BUILD)/signoff
 SIGNOFF_CORES := 7
-SIGNOFF_OWN_CHECKS := check-floorplan check-routed port-clocks scan-sim xprop-sim equiv \
-                      eco-check-routed eco-port-clocks eco-scan-sim eco-xprop-sim eco-equiv
+SIGNOFF_OWN_CHECKS := check-floorplan check-routed port-clocks scan-sim xprop-sim equiv
 .PHONY: signoff-runs
 
-# Both configurations read built files: the 1.0 layout and GDS, and the
-# change's patched sources, synthesized copy, database and GDS.
-signoff-runs: route gds eco-src eco-synth eco-layout eco-gds
+signoff-runs: route gds
 	@mkdir -p $(SIGNOFF_DIR)
-	@echo "signoff: 1.0 in $(SIGNOFF_DIR)/full, revision 2 in $(SIGNOFF_DIR)/rev2, from $$(date +%H:%M)"
-	@signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) --out $(SIGNOFF_DIR)/full > $(SIGNOFF_DIR)/full.log 2>&1 & first=$$!; \
-	signoff run $(ECO_CONFIG) -j $(SIGNOFF_CORES) $(SIGNOFF_ARGS) --out $(SIGNOFF_DIR)/rev2 > $(SIGNOFF_DIR)/rev2.log 2>&1 & second=$$!; \
-	wait $$first; first_status=$$?; \
-	wait $$second; second_status=$$?; \
-	cat $(SIGNOFF_DIR)/full.log $(SIGNOFF_DIR)/rev2.log; \
-	echo "signoff: 1.0 exit $$first_status, revision 2 exit $$second_status, at $$(date +%H:%M)"; \
-	[ $$first_status -eq 0 ] && [ $$second_status -eq 0 ]
+	@echo "signoff: $(SIGNOFF_DIR)/full, from $$(date +%H:%M)"
+	@signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) $(SIGNOFF_ARGS) --out $(SIGNOFF_DIR)/full > $(SIGNOFF_DIR)/full.log 2>&1; \
+	status=$$?; \
+	cat $(SIGNOFF_DIR)/full.log; \
+	echo "signoff: exit $$status, at $$(date +%H:%M)"; \
+	[ $$status -eq 0 ]
 
 signoff:
 	@failed=""; \
@@ -170,8 +161,7 @@ signoff:
 	for target in $(SIGNOFF_OWN_CHECKS); do \
 	    $(MAKE) --no-print-directory $$target || failed="$$failed $$target"; \
 	done; \
-	$(MAKE) --no-print-directory handoff-1.0 IR_RUN_DIR=$(SIGNOFF_DIR)/full || failed="$$failed handoff-1.0"; \
-	$(MAKE) --no-print-directory handoff IR_RUN_DIR=$(SIGNOFF_DIR)/rev2 || failed="$$failed handoff"; \
+	$(MAKE) --no-print-directory handoff IR_RUN_DIR=$(SIGNOFF_DIR)/full || failed="$$failed handoff"; \
 	if [ -n "$$failed" ]; then echo "signoff: FAIL in$$failed"; exit 1; fi; \
 	echo "signoff: every run and check passed"
 

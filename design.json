@@ -64,7 +64,8 @@
       "+test=ftq +seed=6",
       "+test=core_reset +seed=7",
       "+test=axi_reset +seed=8",
-      "+test=axi +seed=9"
+      "+test=axi +seed=9",
+      "+test=saturate +seed=10"
     ]
   },
   "spec": "doc/interface.rst",

@@ -163,9 +163,10 @@ The enables and counters live in the AXI domain. The core counts each kind
 of event in a small free-running count, which the AXI side samples every
 ``axi_clk`` cycle. While either domain is in reset, the AXI side reloads the
 sample without adding, so a reset can lose events but never invent one.
-From revision 2 (release 1.1) each counter saturates at all ones, by a clamp
-that takes the carry out of bit 31 from the upper bits of the count and one
-low bit of the sum (``runs/eco.rst``).
+From revision 2 (release 1.1) each counter saturates at all ones. Release
+1.1 added the clamp to the routed 1.0 layout as a functional ECO
+(``runs/eco.rst``); from release 2.0 it is part of ``dru_axi_regs`` and is
+synthesized with the rest of the block.
 
 The modes are ``func`` and ``shift``. Shift runs both clock ports at 100 MHz
 with ``scan_en`` = 1 by case analysis. The chip's clock controller must

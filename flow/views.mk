@@ -2,22 +2,11 @@
 # views.mk : hand-off set of the routed block
 # ===========================================================================
 
-# The set of release 1.1 comes from the revision 2 database, and that of
-# release 1.0 from the 1.0 layout with HANDOFF_RELEASE=1.0.
-HANDOFF_RELEASE ?= 1.1
-ifeq ($(HANDOFF_RELEASE),1.0)
-HANDOFF_DIR        := $(BUILD)/handoff_1.0
+# The set is taken from the finished database of the layout flow.
+HANDOFF_DIR        := $(BUILD)/handoff
 HANDOFF_LAYOUT_DEF := $(ROUTED_DEF)
 HANDOFF_LAYOUT_GDS := $(FINAL_GDS)
 HANDOFF_CONFIG     := $(SIGNOFF_CONFIG)
-else ifeq ($(HANDOFF_RELEASE),1.1)
-HANDOFF_DIR        := $(BUILD)/handoff
-HANDOFF_LAYOUT_DEF := $(ECO_DEF)
-HANDOFF_LAYOUT_GDS := $(ECO_GDS)
-HANDOFF_CONFIG     := $(ECO_CONFIG)
-else
-$(error HANDOFF_RELEASE is 1.0 or 1.1)
-endif
 HANDOFF_SCRATCH     := $(HANDOFF_DIR)_scratch
 HANDOFF_LAYOUT_ODB  := $(HANDOFF_LAYOUT_DEF:.def=.odb)
 HANDOFF_LAYOUT_SPEF := $(HANDOFF_LAYOUT_DEF:.def=.spef)
@@ -48,7 +37,7 @@ HANDOFF_ENV = $(LAYOUT_ENV) HANDOFF_DIR=$(abspath $(HANDOFF_DIR)) \
 CLEAN_DIRS += $(HANDOFF_DIR) $(HANDOFF_SCRATCH)
 CI_TARGETS += check-abstract check-netlist check-sdc check-sdc-damaged check-bumps check-views-damaged
 
-.PHONY: handoff handoff-1.0 views check-views check-abstract check-netlist check-timing-views
+.PHONY: handoff views check-views check-abstract check-netlist check-timing-views
 .PHONY: check-sdc check-sdc-damaged check-bumps check-gds check-views-damaged check-views-damaged-release
 
 # ---------------------------------------------------------------------------
@@ -145,7 +134,7 @@ $(HANDOFF_DIR)/grid/%: scripts/%
 # The IR view reads the voltage files of a sign-off output folder. By
 # default that is a run of the ir check alone, 9 to 13 minutes long, and
 # make signoff passes its whole run as IR_RUN_DIR instead.
-IR_OWN_DIR := $(BUILD)/signoff/ir_$(HANDOFF_RELEASE)
+IR_OWN_DIR := $(BUILD)/signoff/ir
 IR_RUN_DIR ?= $(IR_OWN_DIR)
 IR_FACTOR  := 1.25
 
@@ -169,11 +158,8 @@ views: $(HANDOFF_FILES)
 
 # The manifest is written only once every read-back has passed.
 handoff: $(HANDOFF_MANIFEST)
-	@echo "handoff: release $(HANDOFF_RELEASE) in $(HANDOFF_DIR)"
+	@echo "handoff: $(HANDOFF_DIR)"
 	@column -t -s, $(HANDOFF_MANIFEST) | cut -c1-100
-
-handoff-1.0:
-	@$(MAKE) --no-print-directory handoff HANDOFF_RELEASE=1.0
 
 $(HANDOFF_MANIFEST): $(HANDOFF_FILES) check-views
 	@{ echo "file,bytes,sha256"; \

@@ -25,7 +25,8 @@ BENCH_RUNS     := \
   +test=ftq+seed=6 \
   +test=core_reset+seed=7 \
   +test=axi_reset+seed=8 \
-  +test=axi+seed=9
+  +test=axi+seed=9 \
+  +test=saturate+seed=10
 
 # ---------------------------------------------------------------------------
 # Build
