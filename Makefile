@@ -19,9 +19,27 @@ RTL_DEFINES := $(if $(filter 8,$(LANES)),DRU_LANES_8)
 # ---------------------------------------------------------------------------
 
 RTL_FILES   := rtl/dru_pkg.sv $(filter-out rtl/dru_pkg.sv,$(sort $(wildcard rtl/*.sv)))
-SDC_FILES   := $(sort $(wildcard constraints/*.sdc))
-FUNC_SDC    := constraints/func.sdc
-SHIFT_SDC   := constraints/shift.sdc
+# Two speed grades share the block: 1250mhz (core_clk 800 ps) and the base
+# grade 1180mhz (847 ps). Each grade's periods are set once, in
+# constraints/grade_GRADE.sdc, and read from there. The layout flow closes
+# the faster grade, and one database is signed off at both.
+GRADES      := 1250mhz 1180mhz
+FLOW_GRADE  := 1250mhz
+MODES       := func shift
+
+# $(call grade_period,GRADE,core|axi) is the grade's period in ps
+grade_period = $(shell sed -n 's/^set grade_$(2)_period *\([0-9.]*\).*/\1/p' constraints/grade_$(1).sdc)
+# $(call grade_sdc,GRADE,MODE) is the grade's SDC of a mode
+grade_sdc    = constraints/$(2)_$(1).sdc
+
+SDC_COMMON  := constraints/common.sdc $(foreach mode,$(MODES),constraints/$(mode).sdc)
+# The constraints of one grade: its periods, its mode files and the bodies
+grade_sdc_files = constraints/grade_$(1).sdc $(foreach mode,$(MODES),$(call grade_sdc,$(1),$(mode))) $(SDC_COMMON)
+
+SDC_FILES   := $(call grade_sdc_files,$(FLOW_GRADE))
+FUNC_SDC    := $(call grade_sdc,$(FLOW_GRADE),func)
+SHIFT_SDC   := $(call grade_sdc,$(FLOW_GRADE),shift)
+FLOW_CORE_PERIOD := $(call grade_period,$(FLOW_GRADE),core)
 
 KIT_CELL_MODEL := $(PLATFORM)/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v
 MACRO_MODEL    := models/fakeregfile_64x64.sv
@@ -36,7 +54,13 @@ VIEW_DIR      := $(BUILD)/views
 SYNTH_DIR     := $(BUILD)/synth
 MACRO_LIB     := $(VIEW_DIR)/fakeregfile_64x64.lib
 SYNTH_NETLIST := $(SYNTH_DIR)/$(DESIGN).v
-SIGNOFF_CONFIG := signoff/$(DESIGN).toml
+# Each grade has its own sign-off configuration and design file:
+# pistachio_dru_1250mhz for 1.25 GHz and pistachio_dru for the base grade.
+grade_name      = $(if $(filter 1180mhz,$(1)),$(DESIGN),$(DESIGN)_$(1))
+grade_config    = signoff/$(call grade_name,$(1)).toml
+grade_design    = $(if $(filter 1180mhz,$(1)),design.json,design_$(1).json)
+FLOW_NAME      := $(call grade_name,$(FLOW_GRADE))
+SIGNOFF_CONFIG := $(call grade_config,$(FLOW_GRADE))
 
 CI_TARGETS    := lint synth
 CLEAN_DIRS    := $(LINT_DIR) $(VIEW_DIR) $(SYNTH_DIR)
@@ -109,8 +133,34 @@ synth: $(SYNTH_NETLIST)
 # Without a placed design the early check reads the synthesized netlist.
 EARLY_INPUT = $(or $(PLACED_DEF),$(SYNTH_NETLIST))
 
+# The early check runs in both configurations, one after the other.
 early: $(EARLY_INPUT)
-	signoff run $(SIGNOFF_CONFIG) --early $(EARLY_INPUT) --out $(BUILD)/signoff/early
+	@for grade in $(GRADES); do \
+	    config=signoff/$$( [ $$grade = 1180mhz ] && echo $(DESIGN) || echo $(DESIGN)_$$grade ).toml; \
+	    signoff run $$config --early $(EARLY_INPUT) --out $(BUILD)/signoff/early_$$grade || exit 1; \
+	done
+
+# ---------------------------------------------------------------------------
+# Grades
+# ---------------------------------------------------------------------------
+
+# Each grade's design file and limits must give the periods of its grade
+# SDC. A copy of the 1.25 GHz design file with the base grade's period must
+# fail.
+.PHONY: check-grades
+grade_limits = signoff/$(call grade_name,$(1)).limits.toml
+
+check-grades:
+	@$(foreach grade,$(GRADES),python3 scripts/check_grades.py constraints/grade_$(grade).sdc \
+	    $(call grade_design,$(grade)) $(call grade_limits,$(grade)) || exit 1;)
+	@mkdir -p $(BUILD)/grades
+	@sed 's/"period_ns": 0.8,/"period_ns": 0.847,/' $(call grade_design,1250mhz) > $(BUILD)/grades/damaged.json
+	@if python3 scripts/check_grades.py constraints/grade_1250mhz.sdc $(BUILD)/grades/damaged.json \
+	    $(call grade_limits,1250mhz) > $(BUILD)/grades/damaged.log 2>&1; then \
+	    echo "grades: FAIL, a design file with the wrong period passed"; exit 1; \
+	else echo "grades: design file with the wrong period rejected, as it must be"; fi
+
+CI_TARGETS += check-grades
 
 # ---------------------------------------------------------------------------
 # Sign-off groups run in CI
@@ -123,23 +173,27 @@ signoff-function:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff/function
 
 # Negative slack of the last routed stage passes only while signoff/pending
-# lists it.
+# lists it. The stage is timed at the flow grade's period, so the key names
+# that grade's configuration.
 ROUTED_LOG = $(ROUTED_DEF:.def=.log)
 
 stage-slack: $(ROUTED_DEF)
-	python3 scripts/check_slack.py $(ROUTED_LOG) signoff/pending $(DESIGN):slack:setup/func/SS max
-	python3 scripts/check_slack.py $(ROUTED_LOG) signoff/pending $(DESIGN):slack:hold/func/FF min
+	python3 scripts/check_slack.py $(ROUTED_LOG) signoff/pending $(FLOW_NAME):slack:setup/func/SS max
+	python3 scripts/check_slack.py $(ROUTED_LOG) signoff/pending $(FLOW_NAME):slack:hold/func/FF min
 
 CI_TARGETS += signoff-function early stage-slack
 
-# The whole sign-off, then the project's own checks of what it does not
-# measure and the hand-off set. A failing step stops nothing: every step
-# runs, and the target fails at the end with the failures listed. A release
-# run records the figures with SIGNOFF_ARGS=--record.
+# The whole sign-off of both grades on the one database, then the project's
+# own checks of what it does not measure and the hand-off set. A failing
+# step stops nothing: every step runs, and the target fails at the end with
+# the failures listed. A release run records the figures of both
+# configurations with SIGNOFF_ARGS=--record.
 #
-# Each command process took 6.2 GB and each mode's constraint audit, one
-# thread for an hour or more, 2.3 GB. Each run gets seven of the machine's
-# 15 cores, so that two runs side by side never oversubscribe it.
+# The two configurations run side by side. Each command process took
+# 6.2 GB and each mode's constraint audit, one thread for an hour or more,
+# 2.3 GB, so the pair needs about 22 GB of the machine's 47 GB. Each run
+# gets seven of its 15 cores, so that the two together never oversubscribe
+# it.
 SIGNOFF_ARGS  ?=
 SIGNOFF_DIR   := $(BUILD)/signoff
 SIGNOFF_CORES := 7
@@ -148,12 +202,17 @@ SIGNOFF_OWN_CHECKS := check-floorplan check-routed port-clocks scan-sim xprop-si
 
 signoff-runs: route gds
 	@mkdir -p $(SIGNOFF_DIR)
-	@echo "signoff: $(SIGNOFF_DIR)/full, from $$(date +%H:%M)"
-	@signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) $(SIGNOFF_ARGS) --out $(SIGNOFF_DIR)/full > $(SIGNOFF_DIR)/full.log 2>&1; \
-	status=$$?; \
-	cat $(SIGNOFF_DIR)/full.log; \
-	echo "signoff: exit $$status, at $$(date +%H:%M)"; \
-	[ $$status -eq 0 ]
+	@echo "signoff: $(foreach grade,$(GRADES),$(call grade_name,$(grade)) in $(SIGNOFF_DIR)/$(grade);) from $$(date +%H:%M)"
+	@pids=""; \
+	$(foreach grade,$(GRADES),signoff run $(call grade_config,$(grade)) -j $(SIGNOFF_CORES) $(SIGNOFF_ARGS) \
+	    --out $(SIGNOFF_DIR)/$(grade) > $(SIGNOFF_DIR)/$(grade).log 2>&1 & pids="$$pids $$!";) \
+	status=0; summary=""; set -- $$pids; \
+	for grade in $(GRADES); do \
+	    wait $$1; code=$$?; shift; [ $$code -eq 0 ] || status=1; summary="$$summary $$grade exit $$code,"; \
+	done; \
+	for grade in $(GRADES); do cat $(SIGNOFF_DIR)/$$grade.log; done; \
+	echo "signoff:$$summary at $$(date +%H:%M)"; \
+	exit $$status
 
 signoff:
 	@failed=""; \
@@ -161,7 +220,8 @@ signoff:
 	for target in $(SIGNOFF_OWN_CHECKS); do \
 	    $(MAKE) --no-print-directory $$target || failed="$$failed $$target"; \
 	done; \
-	$(MAKE) --no-print-directory handoff IR_RUN_DIR=$(SIGNOFF_DIR)/full || failed="$$failed handoff"; \
+	$(MAKE) --no-print-directory handoff $(foreach grade,$(GRADES),IR_RUN_DIR_$(grade)=$(SIGNOFF_DIR)/$(grade)) \
+	    || failed="$$failed handoff"; \
 	if [ -n "$$failed" ]; then echo "signoff: FAIL in$$failed"; exit 1; fi; \
 	echo "signoff: every run and check passed"
 

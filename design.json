@@ -77,7 +77,7 @@
   "flow": {
     "config": "flow/layout.mk",
     "sdc": [
-      "constraints/func.sdc"
+      "constraints/func_1180mhz.sdc"
     ]
   },
   "goal": {

@@ -2,7 +2,8 @@
 # common.sdc : clocks, derates and boundary shared by every mode
 # ===========================================================================
 
-# The mode file sets core_period and axi_period (ps) before sourcing this.
+# The mode file sets core_period and axi_period (ps) before sourcing this,
+# and the grade's file sets grade_core_period.
 
 # ---------------------------------------------------------------------------
 # Clocks
@@ -44,8 +45,9 @@ set_load 10 [all_outputs]
 set reset_ports [get_ports {core_rst_n axi_rst_n}]
 
 # The raw resets reach only the asynchronous pins of their synchronizers.
-# Bound each pin-to-synchronizer path to one core_clk period.
-set_max_delay 847 -ignore_clock_latency -from $reset_ports
+# Bound each pin-to-synchronizer path to one functional core_clk period of
+# the grade, in every mode.
+set_max_delay $grade_core_period -ignore_clock_latency -from $reset_ports
 
 # Assertion is asynchronous by design, so the resets carry no hold check.
 set_false_path -hold -from $reset_ports

@@ -1,9 +1,14 @@
 # ===========================================================================
-# func.sdc : functional mode constraints
+# func.sdc : functional mode constraints of every grade
 # ===========================================================================
 
-set core_period 847
-set axi_period  1694
+# Read through a grade's file (func_1250mhz.sdc, func_1180mhz.sdc), which
+# sets the grade's periods first.
+if {![info exists grade_core_period] || ![info exists grade_axi_period]} {
+    error "func.sdc: no grade periods set; read a grade's functional SDC"
+}
+set core_period $grade_core_period
+set axi_period  $grade_axi_period
 source [file join [file dirname [info script]] common.sdc]
 
 # ---------------------------------------------------------------------------

@@ -1,6 +1,12 @@
 # ===========================================================================
-# shift.sdc : scan shift mode constraints
+# shift.sdc : scan shift mode constraints of every grade
 # ===========================================================================
+
+# Read through a grade's file (shift_1250mhz.sdc, shift_1180mhz.sdc), which
+# sets the grade's periods first; the reset bound below follows them.
+if {![info exists grade_core_period]} {
+    error "shift.sdc: no grade periods set; read a grade's shift SDC"
+}
 
 # The chip's clock controller drives both clock ports with the shift clock,
 # bypassing the AXI clock divider.

@@ -52,6 +52,8 @@ report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
 report_tns -max -digits 1
 report_tns -min -digits 1
+file delete -force $layout_dir/paths_16_finish.txt
+report_path_classes $layout_dir/paths_16_finish.txt "16_finish"
 report_check_types -max_slew -max_capacitance -max_fanout -violators
 report_checks -path_delay max -group_path_count 20 -sort_by_slack -format full_clock_expanded \
     -fields {fanout cap slew} -digits 1 > $layout_dir/routed_paths.rpt

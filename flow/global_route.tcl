@@ -27,6 +27,8 @@ puts "Global route: before repair"
 report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
 report_tns -max -digits 1
+file delete -force $layout_dir/paths_13_global_route.txt
+report_path_classes $layout_dir/paths_13_global_route.txt "13_global_route before repair"
 
 # ---------------------------------------------------------------------------
 # Repair on routed wires
@@ -54,6 +56,7 @@ report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
 report_tns -max -digits 1
 report_tns -min -digits 1
+report_path_classes $layout_dir/paths_13_global_route.txt "13_global_route after repair"
 report_check_types -max_slew -max_capacitance -max_fanout -violators
 report_checks -path_delay max -group_path_count 20 -sort_by_slack -format full_clock_expanded \
     -fields {fanout cap slew} -digits 1 > $layout_dir/global_route_paths.rpt

@@ -34,7 +34,7 @@ LAYOUT_ENV = LAYOUT_DIR=$(abspath $(LAYOUT_DIR)) \
 # the first stage whose inputs changed.
 define layout_stage
 $(LAYOUT_DIR)/$(1).sha256: $(3) FORCE
-	$$(call content_stamp,flow/setup.tcl flow/$(2).tcl $$(wildcard $$(PNR_HOOK_DIR)/$(2).tcl) $$(SDC_FILES) $$(MACRO_LIB) $(3),$$(PNR_CMD) $$(PNR_VERSION))
+	$$(call content_stamp,flow/setup.tcl flow/path_classes.tcl flow/$(2).tcl $$(wildcard $$(PNR_HOOK_DIR)/$(2).tcl) $$(SDC_FILES) $$(MACRO_LIB) $(3),$$(PNR_CMD) $$(PNR_VERSION))
 
 $(LAYOUT_DIR)/$(1).def: $(LAYOUT_DIR)/$(1).sha256
 	@echo "layout: $(1)"
@@ -115,3 +115,4 @@ check-floorplan-damaged: $(LAYOUT_DIR)/6_scan_swap.def $(PLACED_DEF)
 	    $(PLACED_DEF) > $(LAYOUT_DIR)/damaged.def
 	! python3 scripts/check_floorplan.py --floorplan $(LAYOUT_DIR)/6_scan_swap.def \
 	    --placed $(LAYOUT_DIR)/damaged.def --setup flow/setup.tcl
+

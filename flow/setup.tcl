@@ -53,6 +53,9 @@ proc read_constraints {} {
     read_sdc $::env(SDC_FILE)
 }
 
+# Failing setup endpoints by class, for the stages' reports
+source [file join [file dirname [info script]] path_classes.tcl]
+
 # A stage may take options that only the router of tools/ knows from a hook
 # file of the same name there.
 proc run_hook {name} {

@@ -40,5 +40,7 @@ set_propagated_clock [all_clocks]
 # Model
 # ---------------------------------------------------------------------------
 
-write_timing_model -corner $corner -library_name ${design}_$corner -cell_name $design \
-    $handoff_dir/${design}_$corner.lib
+# The library is named for the grade and corner (VIEW_LIBRARY), so that a
+# chip that loads one grade's models cannot mistake another's.
+write_timing_model -corner $corner -library_name $::env(VIEW_LIBRARY) -cell_name $design \
+    $::env(VIEW_FILE)

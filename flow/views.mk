@@ -2,34 +2,41 @@
 # views.mk : hand-off set of the routed block
 # ===========================================================================
 
-# The set is taken from the finished database of the layout flow.
+# The set is taken from the finished database of the layout flow. The
+# layout, abstract, netlist, parasitics and grid are one for both grades;
+# each grade gets its own SDC per mode, Liberty per corner and IR result,
+# named DESIGN_GRADE_*.
 HANDOFF_DIR        := $(BUILD)/handoff
 HANDOFF_LAYOUT_DEF := $(ROUTED_DEF)
 HANDOFF_LAYOUT_GDS := $(FINAL_GDS)
-HANDOFF_CONFIG     := $(SIGNOFF_CONFIG)
 HANDOFF_SCRATCH     := $(HANDOFF_DIR)_scratch
 HANDOFF_LAYOUT_ODB  := $(HANDOFF_LAYOUT_DEF:.def=.odb)
 HANDOFF_LAYOUT_SPEF := $(HANDOFF_LAYOUT_DEF:.def=.spef)
-HANDOFF_SDC_DIR     := $(HANDOFF_SCRATCH)/sdc
 HANDOFF_CORNERS     := ss tt ff
-HANDOFF_MODES       := func shift
+HANDOFF_MODES       := $(MODES)
 
 HANDOFF_ODB      := $(HANDOFF_DIR)/$(DESIGN).odb
 HANDOFF_DEF      := $(HANDOFF_DIR)/$(DESIGN).def
 HANDOFF_GDS      := $(HANDOFF_DIR)/$(DESIGN).gds
 HANDOFF_LEF      := $(HANDOFF_DIR)/$(DESIGN).lef
 HANDOFF_NETLIST  := $(HANDOFF_DIR)/$(DESIGN).v
-HANDOFF_LIBS     := $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_DIR)/$(DESIGN)_$(corner).lib)
 HANDOFF_SPEF     := $(HANDOFF_DIR)/$(DESIGN).spef
-HANDOFF_SDCS     := $(foreach mode,$(HANDOFF_MODES),$(HANDOFF_DIR)/$(DESIGN)_$(mode).sdc)
 HANDOFF_BUMPS    := $(HANDOFF_DIR)/$(DESIGN)_bumps.csv
 HANDOFF_GRID     := $(HANDOFF_DIR)/grid/power_grid.tcl $(HANDOFF_DIR)/grid/bump_map.py
-HANDOFF_IR       := $(HANDOFF_DIR)/$(DESIGN)_ir.csv
-HANDOFF_IR_MAP   := $(HANDOFF_DIR)/ir_drop_125.png
 HANDOFF_MANIFEST := $(HANDOFF_DIR)/manifest.csv
+
+# Files of one grade
+handoff_libs   = $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_DIR)/$(DESIGN)_$(1)_$(corner).lib)
+handoff_sdcs   = $(foreach mode,$(HANDOFF_MODES),$(HANDOFF_DIR)/$(DESIGN)_$(1)_$(mode).sdc)
+handoff_ir     = $(HANDOFF_DIR)/$(DESIGN)_$(1)_ir.csv
+handoff_ir_map = $(HANDOFF_DIR)/ir_drop_125_$(1).png
+
+HANDOFF_LIBS     := $(foreach grade,$(GRADES),$(call handoff_libs,$(grade)))
+HANDOFF_SDCS     := $(foreach grade,$(GRADES),$(call handoff_sdcs,$(grade)))
+HANDOFF_IRS      := $(foreach grade,$(GRADES),$(call handoff_ir,$(grade)) $(call handoff_ir_map,$(grade)))
 HANDOFF_FILES    := $(HANDOFF_ODB) $(HANDOFF_DEF) $(HANDOFF_GDS) $(HANDOFF_LEF) $(HANDOFF_NETLIST) \
                     $(HANDOFF_LIBS) $(HANDOFF_SPEF) $(HANDOFF_SDCS) $(HANDOFF_BUMPS) $(HANDOFF_GRID) \
-                    $(HANDOFF_IR) $(HANDOFF_IR_MAP)
+                    $(HANDOFF_IRS)
 
 HANDOFF_ENV = $(LAYOUT_ENV) HANDOFF_DIR=$(abspath $(HANDOFF_DIR)) \
               ROUTED_ODB=$(abspath $(HANDOFF_LAYOUT_ODB)) ROUTED_SPEF=$(abspath $(HANDOFF_LAYOUT_SPEF))
@@ -48,16 +55,7 @@ CI_TARGETS += check-abstract check-netlist check-sdc check-sdc-damaged check-bum
 $(HANDOFF_LAYOUT_ODB) $(HANDOFF_LAYOUT_SPEF): $(HANDOFF_LAYOUT_DEF) ;
 
 $(HANDOFF_SCRATCH)/inputs.sha256: $(HANDOFF_LAYOUT_ODB) $(HANDOFF_LAYOUT_SPEF) $(MACRO_LIB) FORCE
-	$(call content_stamp,flow/setup.tcl flow/views.tcl flow/timing_view.tcl flow/sdc_view.tcl $(SDC_FILES) $(MACRO_LIB) $(HANDOFF_LAYOUT_ODB) $(HANDOFF_LAYOUT_SPEF),$(PNR_CMD) $(PNR_VERSION))
-
-# The models are written from copies of the constraints without
-# set_driving_cell, which the model would count into every input arc.
-$(HANDOFF_SDC_DIR)/func.sdc: $(SDC_FILES)
-	@mkdir -p $(@D)
-	@for file in $(SDC_FILES); do \
-	    sed '/^\s*set_driving_cell/d' $$file > $(@D)/$$(basename $$file); \
-	done
-	@! grep -l 'set_driving_cell' $(@D)/*.sdc
+	$(call content_stamp,flow/setup.tcl flow/views.tcl flow/timing_view.tcl flow/sdc_view.tcl $(MACRO_LIB) $(HANDOFF_LAYOUT_ODB) $(HANDOFF_LAYOUT_SPEF),$(PNR_CMD) $(PNR_VERSION))
 
 # ---------------------------------------------------------------------------
 # Layout
@@ -85,33 +83,48 @@ $(HANDOFF_LEF) $(HANDOFF_NETLIST) &: $(HANDOFF_SCRATCH)/inputs.sha256
 	echo "views: abstract and netlist took $$(( $$(date +%s) - start )) s"
 
 # ---------------------------------------------------------------------------
-# Timing
+# Timing, for each grade
 # ---------------------------------------------------------------------------
-
-# Each corner runs in a session of its own. With two corners loaded, the
-# fast model would get the slow clock-to-output.
-$(HANDOFF_DIR)/$(DESIGN)_%.lib: $(HANDOFF_SCRATCH)/inputs.sha256 $(HANDOFF_SDC_DIR)/func.sdc
-	@echo "views: timing model $*"
-	@mkdir -p $(HANDOFF_DIR)
-	@start=$$(date +%s); \
-	$(HANDOFF_ENV) SDC_FILE=$(abspath $(HANDOFF_SDC_DIR)/func.sdc) VIEW_CORNER=$* \
-	    $(PNR_CMD) flow/timing_view.tcl > $(HANDOFF_SCRATCH)/timing_view_$*.log 2>&1 \
-	    || { tail -30 $(HANDOFF_SCRATCH)/timing_view_$*.log; exit 1; }; \
-	echo "views: timing model $* took $$(( $$(date +%s) - start )) s"
 
 # ASAP7 has one set of extraction rules, so one SPEF serves every corner.
 $(HANDOFF_SPEF): $(HANDOFF_LAYOUT_SPEF)
 	@mkdir -p $(@D)
 	cp $< $@
 
-$(HANDOFF_DIR)/$(DESIGN)_%.sdc: $(HANDOFF_SCRATCH)/inputs.sha256 constraints/%.sdc
-	@echo "views: constraints $*"
+# $(call handoff_grade,GRADE) gives the grade's rules:
+# - the models are written from copies of the grade's constraints without
+#   set_driving_cell, which the model would count into every input arc;
+# - each corner's model runs in a session of its own, since with two
+#   corners loaded the fast model would get the slow clock-to-output;
+# - each mode's SDC is resolved on the routed block.
+define handoff_grade
+$(HANDOFF_SCRATCH)/sdc_$(1)/func_$(1).sdc: $(call grade_sdc_files,$(1))
+	@mkdir -p $$(@D)
+	@for file in $(call grade_sdc_files,$(1)); do \
+	    sed '/^\s*set_driving_cell/d' $$$$file > $$(@D)/$$$$(basename $$$$file); \
+	done
+	@! grep -l 'set_driving_cell' $$(@D)/*.sdc
+
+$(HANDOFF_DIR)/$(DESIGN)_$(1)_%.lib: $(HANDOFF_SCRATCH)/inputs.sha256 $(HANDOFF_SCRATCH)/sdc_$(1)/func_$(1).sdc
+	@echo "views: timing model $(1) $$*"
 	@mkdir -p $(HANDOFF_DIR)
-	@start=$$(date +%s); \
-	$(HANDOFF_ENV) SDC_FILE=$(abspath constraints/$*.sdc) VIEW_MODE=$* SDC_VIEW=$(abspath $@) \
-	    $(PNR_CMD) flow/sdc_view.tcl > $(HANDOFF_SCRATCH)/sdc_view_$*.log 2>&1 \
-	    || { tail -30 $(HANDOFF_SCRATCH)/sdc_view_$*.log; exit 1; }; \
-	echo "views: constraints $* took $$(( $$(date +%s) - start )) s"
+	@start=$$$$(date +%s); \
+	$$(HANDOFF_ENV) SDC_FILE=$$(abspath $(HANDOFF_SCRATCH)/sdc_$(1)/func_$(1).sdc) VIEW_CORNER=$$* \
+	    VIEW_LIBRARY=$(DESIGN)_$(1)_$$* VIEW_FILE=$$(abspath $$@) \
+	    $$(PNR_CMD) flow/timing_view.tcl > $(HANDOFF_SCRATCH)/timing_view_$(1)_$$*.log 2>&1 \
+	    || { tail -30 $(HANDOFF_SCRATCH)/timing_view_$(1)_$$*.log; exit 1; }; \
+	echo "views: timing model $(1) $$* took $$$$(( $$$$(date +%s) - start )) s"
+
+$(HANDOFF_DIR)/$(DESIGN)_$(1)_%.sdc: $(HANDOFF_SCRATCH)/inputs.sha256 $(call grade_sdc_files,$(1))
+	@echo "views: constraints $(1) $$*"
+	@mkdir -p $(HANDOFF_DIR)
+	@start=$$$$(date +%s); \
+	$$(HANDOFF_ENV) SDC_FILE=$$(abspath constraints/$$*_$(1).sdc) VIEW_MODE=$$* SDC_VIEW=$$(abspath $$@) \
+	    $$(PNR_CMD) flow/sdc_view.tcl > $(HANDOFF_SCRATCH)/sdc_view_$(1)_$$*.log 2>&1 \
+	    || { tail -30 $(HANDOFF_SCRATCH)/sdc_view_$(1)_$$*.log; exit 1; }; \
+	echo "views: constraints $(1) $$* took $$$$(( $$$$(date +%s) - start )) s"
+endef
+$(foreach grade,$(GRADES),$(eval $(call handoff_grade,$(grade))))
 
 # ---------------------------------------------------------------------------
 # Power
@@ -131,24 +144,29 @@ $(HANDOFF_DIR)/grid/%: scripts/%
 	@mkdir -p $(@D)
 	cp $< $@
 
-# The IR view reads the voltage files of a sign-off output folder. By
-# default that is a run of the ir check alone, 9 to 13 minutes long, and
-# make signoff passes its whole run as IR_RUN_DIR instead.
-IR_OWN_DIR := $(BUILD)/signoff/ir
-IR_RUN_DIR ?= $(IR_OWN_DIR)
+# The IR view of a grade reads the voltage files of a sign-off output
+# folder of that grade's configuration. By default that is a run of the ir
+# check alone, 9 to 13 minutes long, and make signoff passes each grade's
+# whole run as IR_RUN_DIR_GRADE instead.
 IR_FACTOR  := 1.25
-
-ifeq ($(IR_RUN_DIR),$(IR_OWN_DIR))
-$(IR_OWN_DIR)/report.json: $(HANDOFF_LAYOUT_DEF) $(MACRO_LIB)
-	signoff run $(HANDOFF_CONFIG) --only ir --out $(IR_OWN_DIR)
-endif
 
 # The grid is linear with fixed load currents, so the drop at 1.25 times
 # the peak power is the sign-off's drop times 1.25.
-$(HANDOFF_IR) $(HANDOFF_IR_MAP) &: $(IR_RUN_DIR)/report.json $(HANDOFF_BUMPS) scripts/ir_view.py
+define handoff_ir_rules
+IR_OWN_DIR_$(1) := $(BUILD)/signoff/ir_$(1)
+IR_RUN_DIR_$(1) ?= $$(IR_OWN_DIR_$(1))
+
+ifeq ($$(IR_RUN_DIR_$(1)),$$(IR_OWN_DIR_$(1)))
+$$(IR_OWN_DIR_$(1))/report.json: $(HANDOFF_LAYOUT_DEF) $(MACRO_LIB)
+	signoff run $(call grade_config,$(1)) --only ir --out $$(IR_OWN_DIR_$(1))
+endif
+
+$(call handoff_ir,$(1)) $(call handoff_ir_map,$(1)) &: $$(IR_RUN_DIR_$(1))/report.json $(HANDOFF_BUMPS) scripts/ir_view.py
 	@mkdir -p $(HANDOFF_DIR)
-	python3 scripts/ir_view.py $(IR_RUN_DIR) --def $(HANDOFF_LAYOUT_DEF) --bumps $(HANDOFF_BUMPS) \
-	    --factor $(IR_FACTOR) --table $(HANDOFF_IR) --picture $(HANDOFF_IR_MAP)
+	python3 scripts/ir_view.py $$(IR_RUN_DIR_$(1)) --def $(HANDOFF_LAYOUT_DEF) --bumps $(HANDOFF_BUMPS) \
+	    --factor $(IR_FACTOR) --table $(call handoff_ir,$(1)) --picture $(call handoff_ir_map,$(1))
+endef
+$(foreach grade,$(GRADES),$(eval $(call handoff_ir_rules,$(grade))))
 
 # ---------------------------------------------------------------------------
 # Set and manifest
@@ -211,60 +229,90 @@ check-netlist: $(HANDOFF_NETLIST)
 	@echo "netlist: $$(grep -cE '^\s+[A-Za-z][A-Za-z0-9_]* +\S+ +\(' $<) instances, no taps, fillers or decaps  PASS"
 
 # Each model is compared with the flat hand-off netlist at its corner, timed
-# with the hand-off SDC less its driving cells, as the model was written.
-$(HANDOFF_SCRATCH)/func_flat.sdc: $(HANDOFF_DIR)/$(DESIGN)_func.sdc
+# with the grade's hand-off SDC less its driving cells, as the model was
+# written, and at the grade's periods.
+$(HANDOFF_SCRATCH)/func_flat_%.sdc: $(HANDOFF_DIR)/$(DESIGN)_%_func.sdc
 	sed '/^set_driving_cell/d' $< > $@
 
-$(HANDOFF_SCRATCH)/flat_%.txt: $(HANDOFF_NETLIST) $(HANDOFF_SPEF) $(HANDOFF_SCRATCH)/func_flat.sdc \
-                               scripts/flat_port_timing.tcl scripts/port_timing.tcl
-	@$(CHECK_ENV) VIEW_CORNER=$* SDC_FILE=$(HANDOFF_SCRATCH)/func_flat.sdc FIGURES_FILE=$@.tmp \
-	    $(CHECK_STA_CMD) scripts/flat_port_timing.tcl > $(HANDOFF_SCRATCH)/flat_$*.log 2>&1 \
-	    || { tail -20 $(HANDOFF_SCRATCH)/flat_$*.log; exit 1; }
-	@mv $@.tmp $@
+define timing_view_checks
+$(HANDOFF_SCRATCH)/flat_$(1)_%.txt: $(HANDOFF_NETLIST) $(HANDOFF_SPEF) $(HANDOFF_SCRATCH)/func_flat_$(1).sdc \
+                                    scripts/flat_port_timing.tcl scripts/port_timing.tcl
+	@$$(CHECK_ENV) VIEW_CORNER=$$* SDC_FILE=$(HANDOFF_SCRATCH)/func_flat_$(1).sdc FIGURES_FILE=$$@.tmp \
+	    $$(CHECK_STA_CMD) scripts/flat_port_timing.tcl > $(HANDOFF_SCRATCH)/flat_$(1)_$$*.log 2>&1 \
+	    || { tail -20 $(HANDOFF_SCRATCH)/flat_$(1)_$$*.log; exit 1; }
+	@mv $$@.tmp $$@
+endef
+$(foreach grade,$(GRADES),$(eval $(call timing_view_checks,$(grade))))
 
-check-timing-views: $(HANDOFF_LIBS) $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_SCRATCH)/flat_$(corner).txt)
+# $(call view_env,GRADE,CORNER,MODEL,DIR) sets up check_timing_view.tcl
+view_env = DESIGN=$(DESIGN) VIEW_CORNER=$(2) VIEW_LIBRARY=$(DESIGN)_$(1)_$(2) EXPECTED_PORTS=$(ROUTED_PORTS) \
+    VIEW_CORE_PERIOD=$(call grade_period,$(1),core) VIEW_AXI_PERIOD=$(call grade_period,$(1),axi) \
+    TIMING_VIEW=$(3) CHECK_DIR=$(4) FLAT_FIGURES=$(HANDOFF_SCRATCH)/flat_$(1)_$(2).txt
+
+check-timing-views: $(HANDOFF_LIBS) \
+                    $(foreach grade,$(GRADES),$(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_SCRATCH)/flat_$(grade)_$(corner).txt))
 	@failed=0; \
-	for corner in $(HANDOFF_CORNERS); do \
-	    log=$(HANDOFF_SCRATCH)/check_timing_view_$$corner.log; \
-	    DESIGN=$(DESIGN) VIEW_CORNER=$$corner EXPECTED_PORTS=$(ROUTED_PORTS) \
-	        TIMING_VIEW=$(HANDOFF_DIR)/$(DESIGN)_$$corner.lib CHECK_DIR=$(HANDOFF_SCRATCH) \
-	        FLAT_FIGURES=$(HANDOFF_SCRATCH)/flat_$$corner.txt \
+	$(foreach grade,$(GRADES),$(foreach corner,$(HANDOFF_CORNERS), \
+	    log=$(HANDOFF_SCRATCH)/check_timing_view_$(grade)_$(corner).log; \
+	    $(call view_env,$(grade),$(corner),$(HANDOFF_DIR)/$(DESIGN)_$(grade)_$(corner).lib,$(HANDOFF_SCRATCH)) \
 	        $(CHECK_STA_CMD) scripts/check_timing_view.tcl > $$log 2>&1 || failed=1; \
-	    grep '^Timing view' $$log || tail -20 $$log; \
-	done; \
-	slow=$$(sed -n 's/.* clock-to-output \([0-9.]*\) ps$$/\1/p' $(HANDOFF_SCRATCH)/check_timing_view_ss.log); \
-	fast=$$(sed -n 's/.* clock-to-output \([0-9.]*\) ps$$/\1/p' $(HANDOFF_SCRATCH)/check_timing_view_ff.log); \
-	if awk -v slow="$$slow" -v fast="$$fast" 'BEGIN { exit !(fast > 0 && fast < slow) }'; then \
-	    echo "views: redirect_valid clock-to-output $$fast ps at FF against $$slow ps at SS"; \
-	else \
-	    echo "views: FAIL, redirect_valid clock-to-output at FF ($$fast ps) is not below SS ($$slow ps)"; failed=1; \
-	fi; \
+	    grep '^Timing view' $$log | sed 's/^/$(grade): /' || tail -20 $$log;) \
+	    slow=$$(sed -n 's/.* clock-to-output \([0-9.]*\) ps$$/\1/p' $(HANDOFF_SCRATCH)/check_timing_view_$(grade)_ss.log); \
+	    fast=$$(sed -n 's/.* clock-to-output \([0-9.]*\) ps$$/\1/p' $(HANDOFF_SCRATCH)/check_timing_view_$(grade)_ff.log); \
+	    if awk -v slow="$$slow" -v fast="$$fast" 'BEGIN { exit !(fast > 0 && fast < slow) }'; then \
+	        echo "views: $(grade) redirect_valid clock-to-output $$fast ps at FF against $$slow ps at SS"; \
+	    else \
+	        echo "views: FAIL, $(grade) redirect_valid clock-to-output at FF ($$fast ps) is not below SS ($$slow ps)"; failed=1; \
+	    fi;) \
 	exit $$failed
 
-# Each SDC is read in a fresh session on the hand-off netlist and SPEF.
+# Each SDC is read in a fresh session on the hand-off netlist and SPEF, and
+# its clocks must have the grade's periods (shift: 10 ns).
+# $(call sdc_periods,GRADE,MODE) lists the clocks and periods expected
+sdc_periods = $(if $(filter shift,$(2)),core_clk 10000 axi_clk 10000,core_clk $(call grade_period,$(1),core) axi_clk $(call grade_period,$(1),axi))
+
 check-sdc: $(HANDOFF_SDCS) $(HANDOFF_NETLIST) $(HANDOFF_SPEF)
 	@failed=0; \
-	for mode in $(HANDOFF_MODES); do \
-	    log=$(HANDOFF_SCRATCH)/check_sdc_$$mode.log; \
-	    $(CHECK_ENV) VIEW_MODE=$$mode SDC_FILE=$(HANDOFF_DIR)/$(DESIGN)_$$mode.sdc \
+	$(foreach grade,$(GRADES),$(foreach mode,$(HANDOFF_MODES), \
+	    log=$(HANDOFF_SCRATCH)/check_sdc_$(grade)_$(mode).log; \
+	    $(CHECK_ENV) VIEW_MODE=$(mode) SDC_FILE=$(HANDOFF_DIR)/$(DESIGN)_$(grade)_$(mode).sdc \
+	        CLOCK_PERIODS="$(call sdc_periods,$(grade),$(mode))" \
 	        $(CHECK_STA_CMD) scripts/check_sdc.tcl > $$log 2>&1 || failed=1; \
-	    grep '^SDC' $$log || tail -20 $$log; \
-	done; \
+	    grep '^SDC' $$log | sed 's/^/$(grade): /' || tail -20 $$log;)) \
 	exit $$failed
 
-# One port of the functional SDC is misspelt in a copy, which must fail.
-check-sdc-damaged: $(HANDOFF_DIR)/$(DESIGN)_func.sdc $(HANDOFF_NETLIST) $(HANDOFF_SPEF)
+# Two damaged inputs, each of which must fail: a copy of the flow grade's
+# functional SDC with one port misspelt, and the base grade's functional SDC
+# read as if it were the 1.25 GHz grade's (a wrong period).
+DAMAGED_SDC_GRADE := $(filter-out $(FLOW_GRADE),$(GRADES))
+
+check-sdc-damaged: $(HANDOFF_DIR)/$(DESIGN)_$(FLOW_GRADE)_func.sdc $(HANDOFF_DIR)/$(DESIGN)_$(DAMAGED_SDC_GRADE)_func.sdc \
+                   $(HANDOFF_NETLIST) $(HANDOFF_SPEF)
 	@sed 's/get_ports {redirect_valid}/get_ports {redirect_vaild}/' $< > $(HANDOFF_SCRATCH)/damaged.sdc
-	@log=$(HANDOFF_SCRATCH)/check_sdc_damaged.log; \
+	@failed=0; \
+	log=$(HANDOFF_SCRATCH)/check_sdc_damaged.log; \
 	$(CHECK_ENV) VIEW_MODE=func SDC_FILE=$(HANDOFF_SCRATCH)/damaged.sdc \
+	    CLOCK_PERIODS="$(call sdc_periods,$(FLOW_GRADE),func)" \
 	    $(CHECK_STA_CMD) scripts/check_sdc.tcl > $$log 2>&1; \
 	status=$$?; \
 	if [ $$status -eq 1 ] && grep -q "redirect_vaild' not found" $$log; then \
 	    echo "SDC damaged: misspelt port rejected, as it must be"; \
 	    grep -m 2 "FAIL" $$log; \
 	else \
-	    echo "SDC damaged: FAIL, the misspelt port was not caught (exit $$status)"; exit 1; \
-	fi
+	    echo "SDC damaged: FAIL, the misspelt port was not caught (exit $$status)"; failed=1; \
+	fi; \
+	log=$(HANDOFF_SCRATCH)/check_sdc_damaged_period.log; \
+	$(CHECK_ENV) VIEW_MODE=func SDC_FILE=$(HANDOFF_DIR)/$(DESIGN)_$(DAMAGED_SDC_GRADE)_func.sdc \
+	    CLOCK_PERIODS="$(call sdc_periods,$(FLOW_GRADE),func)" \
+	    $(CHECK_STA_CMD) scripts/check_sdc.tcl > $$log 2>&1; \
+	status=$$?; \
+	if [ $$status -eq 1 ] && grep -q "core_clk has a period of" $$log; then \
+	    echo "SDC damaged: SDC with the wrong grade's period rejected, as it must be"; \
+	    grep -m 1 "core_clk has a period" $$log; \
+	else \
+	    echo "SDC damaged: FAIL, an SDC with the wrong period was not caught (exit $$status)"; failed=1; \
+	fi; \
+	exit $$failed
 
 # Sign-off feeds the grid at the committed feed points, which must lie on
 # the routed straps.
@@ -301,12 +349,12 @@ check-views-damaged: $(HANDOFF_NETLIST) $(HANDOFF_LEF) $(HANDOFF_BUMPS)
 # only the release run builds: the GDS with the first SDFHx1 moved 0.27 um
 # to the east, and the SS model with the clock-to-output tables of
 # redirect_valid scaled by 1.5.
-check-views-damaged-release: $(HANDOFF_GDS) $(HANDOFF_LEF) $(HANDOFF_DEF) $(HANDOFF_DIR)/$(DESIGN)_ss.lib \
-                             $(HANDOFF_SCRATCH)/flat_ss.txt
+check-views-damaged-release: $(HANDOFF_GDS) $(HANDOFF_LEF) $(HANDOFF_DEF) $(HANDOFF_DIR)/$(DESIGN)_$(FLOW_GRADE)_ss.lib \
+                             $(HANDOFF_SCRATCH)/flat_$(FLOW_GRADE)_ss.txt
 	@mkdir -p $(DAMAGED_DIR)
 	@python3 scripts/shift_gds_instance.py $(HANDOFF_GDS) $(DAMAGED_DIR)/layout.gds \
 	    --cell SDFHx1_ASAP7_75t_R --dx 0.27
-	@python3 scripts/scale_lib_arc.py $(HANDOFF_DIR)/$(DESIGN)_ss.lib $(DAMAGED_DIR)/timing_ss.lib \
+	@python3 scripts/scale_lib_arc.py $(HANDOFF_DIR)/$(DESIGN)_$(FLOW_GRADE)_ss.lib $(DAMAGED_DIR)/timing_ss.lib \
 	    --pin redirect_valid --related core_clk --factor 1.5
 	@failed=0; \
 	log=$(DAMAGED_DIR)/layout.log; \
@@ -317,9 +365,7 @@ check-views-damaged-release: $(HANDOFF_GDS) $(HANDOFF_LEF) $(HANDOFF_DEF) $(HAND
 	    grep -m 1 "FAIL, instance" $$log; \
 	else echo "views damaged: FAIL, a GDS with one flop moved was not caught (exit $$status)"; failed=1; fi; \
 	log=$(DAMAGED_DIR)/timing_ss.log; \
-	DESIGN=$(DESIGN) VIEW_CORNER=ss EXPECTED_PORTS=$(ROUTED_PORTS) \
-	    TIMING_VIEW=$(DAMAGED_DIR)/timing_ss.lib CHECK_DIR=$(DAMAGED_DIR) \
-	    FLAT_FIGURES=$(HANDOFF_SCRATCH)/flat_ss.txt \
+	$(call view_env,$(FLOW_GRADE),ss,$(DAMAGED_DIR)/timing_ss.lib,$(DAMAGED_DIR)) \
 	    $(CHECK_STA_CMD) scripts/check_timing_view.tcl > $$log 2>&1; \
 	status=$$?; \
 	if [ $$status -eq 1 ] && grep -qE "^Timing view ss: redirect_valid +late .* FAIL" $$log; then \

@@ -81,8 +81,14 @@ foreach line [split $messages "\n"] {
     }
 }
 
-set periods [dict create func {core_clk 847 axi_clk 1694} shift {core_clk 10000 axi_clk 10000}]
-dict for {name period} [dict get $periods $mode] {
+# The expected clock periods (ps) come from the grade's constraints, as
+# CLOCK_PERIODS "core_clk P axi_clk P", so a view of the wrong grade fails.
+set periods $::env(CLOCK_PERIODS)
+if {[llength $periods] == 0 || [llength $periods] % 2} {
+    fail "CLOCK_PERIODS is not a list of clocks and periods: '$periods'"
+    set periods {}
+}
+dict for {name period} $periods {
     set clock [get_clocks -quiet $name]
     if {$clock eq ""} {
         fail "no clock $name"
@@ -90,7 +96,7 @@ dict for {name period} [dict get $periods $mode] {
         fail "$name has a period of [get_property $clock period], not $period"
     }
 }
-if {[llength [all_clocks]] != [dict size [dict get $periods $mode]]} {
+if {[llength [all_clocks]] != [dict size $periods]} {
     fail "clocks [get_name [all_clocks]]"
 }
 

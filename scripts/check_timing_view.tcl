@@ -12,7 +12,7 @@ set tolerance_pct 3.0
 set tolerance_ps  3.0
 
 read_liberty $::env(TIMING_VIEW)
-set library ${design}_$corner
+set library $::env(VIEW_LIBRARY)
 
 # ---------------------------------------------------------------------------
 # Pins and clocks
@@ -68,8 +68,9 @@ link_design check_top
 
 # Clocks and boundary as in the functional SDC. The clocks are propagated,
 # or the timer would take the block's insertion delay off every arc.
-create_clock -name core_clk -period 847  [get_ports core_clk]
-create_clock -name axi_clk  -period 1694 [get_ports axi_clk]
+# The periods (ps) are those of the model's grade, from its constraints.
+create_clock -name core_clk -period $::env(VIEW_CORE_PERIOD) [get_ports core_clk]
+create_clock -name axi_clk  -period $::env(VIEW_AXI_PERIOD)  [get_ports axi_clk]
 set_propagated_clock [all_clocks]
 
 # The model's arcs are written without the 5% on-chip derate, while its

@@ -1,96 +1,21 @@
 # ===========================================================================
-# pistachio_dru.toml : sign-off configuration of the block
+# pistachio_dru.toml : sign-off configuration of the base grade, 1.18 GHz
 # ===========================================================================
 
-# The bump feed points are generated from the power grid by make bumps.
-include = ["signoff/pistachio_dru.limits.toml", "signoff/pistachio_dru.bumps.toml"]
+# The bump feed points are generated from the power grid by make bumps. The
+# rest that both grades share is in pistachio_dru.common.toml.
+include = ["signoff/pistachio_dru.limits.toml", "signoff/pistachio_dru.bumps.toml",
+           "signoff/pistachio_dru.common.toml"]
 design  = "design.json"
 
-# core_clk and axi_clk come from one source with aligned rising edges
-related_clocks = [["core_clk", "axi_clk"]]
-
-# The constraint audit traces each of the 3,350 ports alone, in two passes
-# at SS in each mode, single-threaded. On the frozen 1.0 layout it took 106
-# minutes in func on this machine (release run of 25e1b7d), and on another
-# machine of the same kind it ran at a third of the rate and would have
-# taken about 250 minutes a mode, past the 180 minutes of patience 3 that
-# killed it. The time-out is at least 1.4 times the slowest audit measured:
-# six hours against 250 minutes.
-patience = 6
-
-[files]
-synth = "build/synth/pistachio_dru.v"
-def   = "build/layout/16_finish.def"
-gds   = "build/layout/pistachio_dru.gds"
-
 # ---------------------------------------------------------------------------
-# Modes
+# Modes, with the constraints of this grade
 # ---------------------------------------------------------------------------
 
 [[mode]]
 name = "func"
-sdc  = ["constraints/func.sdc"]
+sdc  = ["constraints/func_1180mhz.sdc"]
 
 [[mode]]
 name = "shift"
-sdc  = ["constraints/shift.sdc"]
-
-# ---------------------------------------------------------------------------
-# Ports
-# ---------------------------------------------------------------------------
-
-# Scan chain ends in functional mode, at the shift mode's share, so that the
-# first and last register of each chain stay constrained there too
-[[timing.port]]
-name       = "scan_*"
-modes      = ["func"]
-input_pct  = [0, 50]
-output_pct = [0, 50]
-driver     = "BUFx2_ASAP7_75t_R"
-load_ff    = 10
-
-# ---------------------------------------------------------------------------
-# Macros
-# ---------------------------------------------------------------------------
-
-[[macro]]
-name  = "fakeregfile_64x64"
-lef   = "$FLOW_HOME/platforms/asap7/lef/fakeregfile_64x64.lef"
-lib   = { typical = "build/views/fakeregfile_64x64.lib" }
-model = ["models/fakeregfile_64x64.sv"]
-
-# ---------------------------------------------------------------------------
-# Scan
-# ---------------------------------------------------------------------------
-
-[[inserted]]
-hold   = { scan_en = 0 }
-ports  = ["scan_in*", "scan_out*"]
-stage  = "layout"
-reason = "scan chains are stitched after global placement"
-
-[[allow]]
-what   = "latch"
-names  = ["scan_lockup_*"]
-reason = "DLLx1 lockup latches where a scan chain passes from axi_clk to core_clk flops"
-
-# ---------------------------------------------------------------------------
-# Resets
-# ---------------------------------------------------------------------------
-
-[[crossing]]
-scheme = "reset"
-from   = ["core_rst_n"]
-reason = "asynchronous assertion, released through the two DFFASRHQNx1 stages of u_core_reset"
-
-[[crossing]]
-scheme = "reset"
-from   = ["axi_rst_n"]
-reason = "asynchronous assertion, released through the two DFFASRHQNx1 stages of u_axi_reset"
-
-# ---------------------------------------------------------------------------
-# Power
-# ---------------------------------------------------------------------------
-
-[power]
-workload = "test=workload"
+sdc  = ["constraints/shift_1180mhz.sdc"]

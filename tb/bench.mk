@@ -4,7 +4,7 @@
 
 BENCH_DIR      ?= build/tb
 BENCH_THREADS  ?= 4
-BENCH_PERIOD   ?= 0.847
+BENCH_PERIOD   ?= $(shell awk "BEGIN { printf \"%.3f\", $(FLOW_CORE_PERIOD) / 1000 }")
 
 BENCH_RTL      := rtl/dru_pkg.sv $(filter-out rtl/dru_pkg.sv,$(sort $(wildcard rtl/*.sv))) models/fakeregfile_64x64.sv
 BENCH_TB       := tb/dru_ref_model.sv tb/dru_stimulus.sv tb/pistachio_dru_tb.sv

@@ -1,0 +1,6 @@
+# ===========================================================================
+# shift_1250mhz.sdc : scan shift mode at 1.25 GHz, the speed grade of release 2.0
+# ===========================================================================
+
+source [file join [file dirname [info script]] grade_1250mhz.sdc]
+source [file join [file dirname [info script]] shift.sdc]

@@ -1,0 +1,21 @@
+# ===========================================================================
+# pistachio_dru_1250mhz.toml : sign-off configuration of the 1.25 GHz grade
+# ===========================================================================
+
+# The bump feed points are generated from the power grid by make bumps. The
+# rest that both grades share is in pistachio_dru.common.toml.
+include = ["signoff/pistachio_dru_1250mhz.limits.toml", "signoff/pistachio_dru.bumps.toml",
+           "signoff/pistachio_dru.common.toml"]
+design  = "design_1250mhz.json"
+
+# ---------------------------------------------------------------------------
+# Modes, with the constraints of this grade
+# ---------------------------------------------------------------------------
+
+[[mode]]
+name = "func"
+sdc  = ["constraints/func_1250mhz.sdc"]
+
+[[mode]]
+name = "shift"
+sdc  = ["constraints/shift_1250mhz.sdc"]
