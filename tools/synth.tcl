@@ -2,9 +2,9 @@
 # synth.tcl : gatesyn synthesis at the slow corner
 # ===========================================================================
 
-# gatesyn tools/synth.tcl OUT_DIR MACRO_LIB SDC [DEFINE ..]
-lassign $argv out_dir macro_lib sdc
-set defines [lrange $argv 3 end]
+# gatesyn tools/synth.tcl OUT_DIR MACRO_LIB SDC FLOOR_PS [DEFINE ..]
+lassign $argv out_dir macro_lib sdc floor_ps
+set defines [lrange $argv 4 end]
 
 set_thread_count 4
 
@@ -63,10 +63,11 @@ set_design_rules -same_polarity
 
 set_clock_gating -cells ICGx1_ASAP7_75t_R
 
-# Aim 5% under the 847 ps clock, as room for what placement and routing
-# lose. At the given clock a build that judges the clock out of reach stops
-# short of it, while a free period with a floor reaches the floor.
-set_free_period -least 805
+# Aim at the floor that the make rule derives, 5% under the grade's core_clk
+# period, as room for what placement and routing lose. At the given clock a
+# build that judges the clock out of reach stops short of it, while a free
+# period with a floor reaches the floor.
+set_free_period -least $floor_ps
 
 read_sdc -read_dir /opt/signoff $sdc
 

@@ -32,7 +32,10 @@ EQUIV_VERSION = $(shell $(EQUIV_EXE) --version)
 # Synthesis
 # ---------------------------------------------------------------------------
 
-SYNTH_RUN = $(SYNTH_CMD) tools/synth.tcl $(SYNTH_DIR) $(MACRO_LIB) $(FUNC_SDC) $(RTL_DEFINES)
+# The floor of the free period is 5% under the flow grade's core_clk period
+# (760 ps at 800 ps), derived from the grade's constraints.
+SYNTH_FLOOR = $(shell echo $$(( $(FLOW_CORE_PERIOD) * 95 / 100 )))
+SYNTH_RUN = $(SYNTH_CMD) tools/synth.tcl $(SYNTH_DIR) $(MACRO_LIB) $(FUNC_SDC) $(SYNTH_FLOOR) $(RTL_DEFINES)
 
 $(SYNTH_DIR)/inputs.sha256: $(MACRO_LIB) FORCE
 	$(call content_stamp,tools/synth.tcl $(RTL_FILES) $(SDC_FILES) $(MACRO_LIB),$(SYNTH_RUN) $(SYNTH_VERSION) $(PLATFORM))
