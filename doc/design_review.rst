@@ -87,3 +87,38 @@ S6    medium   The history update rule is missing, and with one   One history bi
 The macro power of finding R11 reads 29.34 mW in the sign-off of the routed
 block: the 18 x 1.6 mW that the configuration adds, plus 0.54 mW of
 switching on the read-data nets that the macros drive.
+
+3. Findings of the review of the speed-grade plan
+=================================================
+
+The plan of the 1.25 GHz speed grade (release 2.0) was reviewed before any
+work, by reading only, against the requirements, the locked limits and the
+repository. Each finding below held for the plan as first written, and the
+plan carries every fix.
+
+===== ======== ================================================== ================================================== ======================================
+ID    Severity Failing case                                       Fix                                                Test or run
+===== ======== ================================================== ================================================== ======================================
+G1    high     The locked bench's model is exact to the cycle, so An RTL change for timing restructures logic within the locked bench passing unchanged
+               an extra register for timing shifts an arbitration the present stages and moves logic across a        (function group of the 1.25 GHz
+               or a repair by one cycle and fails the bench,      register only where no port changes in any cycle;  configuration, in CI and in the
+               although the specification's latency bounds (1,    an extra stage is stopped and reported instead.    release run)
+               3, 6 and 3 cycles) would still hold.
+G2    medium   The release run renews only one configuration's    Both configurations get SIGNOFF_ARGS, so the       record check of both configurations
+               record. Closed at 800 ps, the new database has     release run records both.                          in the release run
+               about 28 ps more setup slack at 847 ps than the
+               recorded 19.5 ps, past the record's 2% (17 ps), so
+               the base grade's run fails its record.
+G3    medium   Own rows and keys at 800 ps under the name         Every own row and key at 800 ps names              stage-slack in CI
+               pistachio_dru stand in the base grade's            pistachio_dru_1250mhz, CI's stage-slack key        (pistachio_dru_1250mhz:slack:...),
+               configuration, where nothing fails under them, so  included.                                          and the base grade's pending check in
+               that configuration fails its pending check.                                                           the release run
+G4    medium   The period is written in the synthesis floor (805  Each grade's periods stand once, in its grade SDC; the baseline synthesis log (floor
+               ps), the reset ports' bound (847 ps) and the SDC   the floor (5% under), the reset bound and both     760 ps), check-sdc on both grades and
+               and timing-view checks (847 and 1694 ps), so a     checks derive from it.                             its damaged input with the wrong
+               second grade would keep the first grade's figures.                                                    grade's period, check-grades
+G5    low      Releases 1.0 and 1.1 fail today's lock when        They are rebuilt each from its own commit, in a    the README's rebuild commands
+               rebuilt beside it, since their bench and limits    clean clone with no lock beside it, where the lock (section 2.2)
+               differ.                                            check is N/A; their verdicts stand in their
+                                                                  release records.
+===== ======== ================================================== ================================================== ======================================

@@ -64,6 +64,11 @@ module dru_exec_in
   // candidate and from the base of its transfer cycle, so the arbiter needs
   // no subtractor. The second distance tells a redirect on an already
   // committed block from one that met the commit in the same cycle.
+  //
+  // Both distances from the new base are formed in parallel, one from the
+  // commit pointer of this cycle and one from the held base, and
+  // commit_valid only selects between them. The commit port thus meets one
+  // multiplexer ahead of the register instead of the whole subtractor.
   logic [QIDX_W-1:0]  age_base_next;
 
   assign age_base_next = commit_valid ? commit_qidx - 1'b1 : age_base;
@@ -71,7 +76,9 @@ module dru_exec_in
   always_ff @(posedge clk) begin
     for (int port = 0; port < 4; port++) begin
       if (exec_valid[port]) begin
-        port_distance[port]      <= exec_qidx[port] - age_base_next;
+        // exec_qidx - (commit_qidx - 1) when a commit transfers
+        port_distance[port]      <= commit_valid ? exec_qidx[port] - commit_qidx + 1'b1
+                                                 : exec_qidx[port] - age_base;
         port_distance_prev[port] <= exec_qidx[port] - age_base;
       end
     end
