@@ -57,8 +57,11 @@ report_eco before
 # Sign-off read setup up to 1.2 ps and hold up to 1.3 ps worse than the
 # flow's extracted figures on route-1, route-2 and route-4. The margins add
 # a few ps for the wires of new and resized cells, which are estimated here
-# and only extracted after the reroute.
-set setup_margin 5
+# and only extracted after the reroute. At 800 ps the routed design arrived
+# at -9.9 ps: a setup margin of 5 ps left +5.1 ps after the stage (28 cells
+# resized, run route-1250-fix1), and 15 ps left +8.0 ps (137 resized, 459
+# nets rerouted, run route-1250-fix1b), room against that difference.
+set setup_margin 15
 set hold_margin  3
 
 # Only the func constraints are read, as in the stages before. Shift mode

@@ -42,9 +42,9 @@ HANDOFF_ENV = $(LAYOUT_ENV) HANDOFF_DIR=$(abspath $(HANDOFF_DIR)) \
               ROUTED_ODB=$(abspath $(HANDOFF_LAYOUT_ODB)) ROUTED_SPEF=$(abspath $(HANDOFF_LAYOUT_SPEF))
 
 CLEAN_DIRS += $(HANDOFF_DIR) $(HANDOFF_SCRATCH)
-CI_TARGETS += check-abstract check-netlist check-sdc check-sdc-damaged check-bumps check-views-damaged
+CI_TARGETS += check-dropin check-abstract check-netlist check-sdc check-sdc-damaged check-bumps check-views-damaged
 
-.PHONY: handoff views check-views check-abstract check-netlist check-timing-views
+.PHONY: handoff views check-views check-dropin check-abstract check-netlist check-timing-views
 .PHONY: check-sdc check-sdc-damaged check-bumps check-gds check-views-damaged check-views-damaged-release
 
 # ---------------------------------------------------------------------------
@@ -196,8 +196,26 @@ CHECK_ENV      = DESIGN=$(DESIGN) MACRO_LIB=$(abspath $(MACRO_LIB)) \
                  HANDOFF_NETLIST=$(abspath $(HANDOFF_NETLIST)) HANDOFF_SPEF=$(abspath $(HANDOFF_SPEF))
 ROUTED_PORTS   = $$(sed -n '/^PINS /{s/^PINS \([0-9]*\) ;.*/\1/p;q}' $(HANDOFF_LAYOUT_DEF))
 
-check-views: check-abstract check-netlist check-gds check-timing-views check-sdc check-sdc-damaged check-bumps \
+check-views: check-dropin check-abstract check-netlist check-gds check-timing-views check-sdc check-sdc-damaged check-bumps \
              check-views-damaged-release
+
+# The abstract's SIZE and PIN sections and the bump map must equal those of
+# release 1.1, so that the chip's floorplan takes the block as a drop-in.
+# runs/abstract_1.1.digest holds them, written by the same script from the
+# abstract and bump map that the release run of c36cb1c built. A copy of the
+# abstract with redirect_valid moved north by 0.144 um must fail.
+DROPIN_DIGEST := runs/abstract_1.1.digest
+
+check-dropin: $(HANDOFF_LEF) $(HANDOFF_BUMPS) scripts/compare_abstract.py $(DROPIN_DIGEST)
+	@python3 scripts/compare_abstract.py compare $(HANDOFF_LEF) $(HANDOFF_BUMPS) $(DROPIN_DIGEST)
+	@mkdir -p $(DAMAGED_DIR)
+	@awk '/^  PIN redirect_valid$$/ { pin = 1 } pin && $$1 == "RECT" { $$3 = $$3 + 0.144; $$5 = $$5 + 0.144; pin = 0 } { print }' \
+	    $(HANDOFF_LEF) > $(DAMAGED_DIR)/dropin.lef
+	@if python3 scripts/compare_abstract.py compare $(DAMAGED_DIR)/dropin.lef $(HANDOFF_BUMPS) $(DROPIN_DIGEST) \
+	    > $(DAMAGED_DIR)/dropin.log 2>&1; then \
+	    echo "abstract damaged: FAIL, an abstract with redirect_valid moved passed"; exit 1; \
+	else echo "abstract damaged: abstract with redirect_valid moved rejected, as it must be"; \
+	    grep -m 1 "changed" $(DAMAGED_DIR)/dropin.log; fi
 
 # The abstract is read with the technology LEF alone.
 check-abstract: $(HANDOFF_LEF)
