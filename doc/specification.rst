@@ -15,9 +15,12 @@ decode redirect against four execute redirects, and repairs the global
 history and the return stack of the branch predictor. The chip has one per
 core.
 
-The block is one flat ASAP7 partition named ``pistachio_dru``. It runs at
-1.18 GHz on ``core_clk``, with an AXI4-Lite register port on ``axi_clk`` at
-590 MHz. Its size parameter is the number of check lanes, ``CHECK_LANES``,
+The block is one flat ASAP7 partition named ``pistachio_dru``. It comes in
+two speed grades from one layout: 1.25 GHz on ``core_clk`` with an AXI4-Lite
+register port on ``axi_clk`` at 625 MHz (from release 2.0), and the base
+grade of 1.18 GHz with ``axi_clk`` at 590 MHz. Each grade has its own
+constraints and its own sign-off configuration, and both judge the one
+database. Its size parameter is the number of check lanes, ``CHECK_LANES``,
 which is 16 (two fetch blocks a cycle) or 8 (one block a cycle). The FTQ
 data sits in 18 ``fakeregfile_64x64`` register-file macros.
 
@@ -143,8 +146,10 @@ together.
 ============ ================================ ============================== =============
 Port         Role                             Period                         Domain reset
 ============ ================================ ============================== =============
-core_clk     core clock, every macro          0.847 ns (func), 10 ns (shift) core_rst_n
-axi_clk      AXI4-Lite clock                  1.694 ns (func), 10 ns (shift) axi_rst_n
+core_clk     core clock, every macro          0.800 or 0.847 ns (func),      core_rst_n
+                                              10 ns (shift)
+axi_clk      AXI4-Lite clock                  1.600 or 1.694 ns (func),      axi_rst_n
+                                              10 ns (shift)
 core_rst_n   core reset, active low           asynchronous assertion
 axi_rst_n    AXI reset (ARESETn), active low  asynchronous assertion
 ============ ================================ ============================== =============
@@ -219,8 +224,15 @@ Die            140.022 x 167.940 um, 23,515.3 um2
 Core           137.862 x 165.780 um (2,553 sites by 614 rows)
 Core margin    1.08 um on every side
 Aspect         1.199 (height over width)
-Utilization    62.03% at the floorplan
+Utilization    62.03% at the floorplan (release 1.0)
 ============== ==============================================
+
+From release 2.0 the outline, pins and pin order are those of release 1.1,
+so that the chip's floorplan takes either grade as a drop-in, and the
+utilization is what the netlist gives: 62.14% at the floorplan and 69.06%
+routed for the 2.0 netlist (``runs/closure.rst``, section 3). The floorplan
+check holds it to a routability ceiling of 63% at the floorplan, the sizing
+point plus its one-point tolerance.
 
 The data flows from north to east through the lanes and from west through
 the FTQ, and the layout follows it:
@@ -266,8 +278,10 @@ block must leave the block its 3%.
 8. Timing budget
 ================
 
-At SS, 0.63 V and 100 C, a core_clk stage has 847 ps. The budget of one
-stage is derived below.
+At SS, 0.63 V and 100 C, a core_clk stage has 800 ps at the 1.25 GHz grade
+and 847 ps at the base grade. The budget of one stage is derived below for
+the base grade; at 800 ps the logic and wire between flops have about 47 ps
+less.
 
 ========================================== ============
 Item                                       ps
@@ -282,7 +296,8 @@ Logic and wire between flops               about 650
 
 After a macro read, with its derated clock to output of 240 ps, about 510 ps
 remain. Placed timing at SS with scan flops, clock gates, OCV and
-uncertainty must be within 5% of the period (WNS no worse than -42 ps)
+uncertainty must be within 5% of the period (WNS no worse than -40 ps at
+800 ps)
 before the floorplan is trusted. The known long paths are the lane target
 funnel (16 targets into one select, then the arbiter), the enqueue fan-out
 into 18 macros, and the macro read into the repair and update outputs.
@@ -295,13 +310,15 @@ The targets and the check that measures each are listed below.
 ==================== ============================================= ==================================================
 Target               Value                                         Measured by
 ==================== ============================================= ==================================================
-core_clk             1.18 GHz at SS with OCV, hold at FF too       signoff timing, both modes
+core_clk             1.25 GHz and 1.18 GHz at SS with OCV, hold at signoff timing, both modes, in each grade's
+                     FF too, on one database                       configuration
 uncertainty          setup 25 ps, hold 8 ps                        signoff timing
 cells                61,239 at 16 lanes, never above 110,000       signoff size (ceiling 125,000), synthesis record
 throughput           2 blocks a cycle at 16 lanes, 1 at 8          goal on the workload run's figures
 IR drop              3% per rail at 1.25 times peak                signoff ir at 2.4%, goal ir_drop_at_125_pct
 signal layers        M1 to M7, a third of M7 left free             signoff routing, floorplan check script
-utilization          62% at the floorplan                          floorplan check script
+utilization          62% at the floorplan at release 1.0; from 2.0 floorplan check script
+                     at most 63% on the 1.1 outline
 SLVT share           at most 35% of cells                          floorplan check script
 scan                 16 chains, balanced within one flop           floorplan check script, shift simulation
 latencies            1, 3, 6 and 3 cycles                          testbench assertions

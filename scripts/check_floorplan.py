@@ -10,8 +10,16 @@ import os
 import re
 import sys
 
+# The outline is that of release 1.1, sized at 62% utilization at the
+# floorplan, so the utilization is what the netlist gives. Taps, the clock
+# tree and repair add about 7 points on the way to routing (62.03% to
+# 69.01% in release 1.1), and the layout has been seen to route clean up to
+# 69.2%. The routability ceiling is the sizing point plus its one-point
+# tolerance: a netlist past 63% at the floorplan would take the routed
+# design past 70%, where this layout has not been shown to route.
 UTILIZATION = 62.0
 UTILIZATION_TOLERANCE = 1.0
+UTILIZATION_CEILING = UTILIZATION + UTILIZATION_TOLERANCE
 CHANNEL_UM = 6.0
 CHAINS = 16
 M7_SHARE = 1.0 / 3.0
@@ -153,8 +161,8 @@ def check_utilization(floorplan, sizes):
     llx, lly = core_box(floorplan)
     core_area = (die[2] - 2 * llx) * (die[3] - 2 * lly)
     share = 100.0 * (cell_area + macro_area) / core_area
-    report("utilization at the floorplan", f"{share:.2f}% (target {UTILIZATION:.0f}%)",
-           abs(share - UTILIZATION) <= UTILIZATION_TOLERANCE)
+    report("utilization at the floorplan", f"{share:.2f}% (ceiling {UTILIZATION_CEILING:.1f}%)",
+           share <= UTILIZATION_CEILING)
     aspect = (die[3] - die[1]) / (die[2] - die[0])
     report("outline aspect (height / width)", f"{aspect:.3f}", abs(aspect - 1.2) < 0.01)
 

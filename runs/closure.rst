@@ -1,0 +1,145 @@
+.. ===========================================================================
+.. closure.rst : timing closure of the 1.25 GHz grade
+.. ===========================================================================
+
+===================================
+Closure of the 1.25 GHz speed grade
+===================================
+
+Release 2.0 closes core_clk at 800 ps and axi_clk at 1,600 ps (1.25 GHz and
+625 MHz) on the outline, pins, pin order and bump map of release 1.1, and
+the same database is signed off at the base grade of 847 ps. This record
+gives the baseline, each fix with its cause and figures before and after,
+the runs that failed, and the power by group. Every run is a row of
+``runs/runs.csv``. Slack figures of the flow are at SS with scan flops,
+clock gates, the 5% on-chip derate and the clock uncertainty in; "placed"
+is the detailed placement stage with ideal clocks and estimated wires,
+"global route" the estimate from the global routes, and "routed" the
+extraction after detailed routing.
+
+1. Baseline
+===========
+
+Run route-1250-base, commit b18f345: the revision 2 RTL as it was at the
+start, synthesized and placed with the 1.25 GHz constraints
+(``constraints/func_1250mhz.sdc``).
+
+- Synthesis reached its floor of 760 ps by its own estimate: 60,703 cells,
+  11,805 registers, 13.6% SLVT.
+- Placed: WNS -10.3 ps, TNS -127.7 ps, 33 failing endpoints.
+- After the tree and its repair: WNS -15.7 ps, TNS -134.0 ps.
+- Global route, before its repair: WNS -118.4 ps, TNS -3,578.8 ps, 337
+  failing endpoints; after its repair: WNS -6.9 ps, TNS -30.3 ps, 8
+  endpoints.
+- Routed, before the post-route ECO stage: WNS +0.1 ps, hold +8.6 ps at FF.
+  The stage had nothing to repair at its margin of the time (5 ps).
+
+The failing endpoints by class, as the stages write them
+(``build/layout/paths_STAGE.txt``, ``flow/path_classes.tcl``):
+
+==================== ============== ============== ========================================
+Class                Placed         Global route,  Worst path (placed; global route)
+                     (count, worst) before repair
+==================== ============== ============== ========================================
+ports                16, -10.3 ps   61, -13.0 ps   commit_valid to
+                                                   u_exec_in.port_distance; decode0_ready
+                                                   to u_decode_out.port_block
+lane target funnel   0              15, -28.4 ps   u_return_stack.pointer to a lane's
+                                                   lane_error
+arbiter              17, -7.5 ps    118, -32.7 ps  u_exec_in.port_qidx through the queue
+                                                   lookups to u_redirect_arb.winner_*
+update ready into    0              0
+the macros
+macro reads          0              0
+clock gate enables   0              8, -12.6 ps    u_exec_in.port_qidx to a clock gate's
+                                                   ENA
+other                0              135, -118.4 ps u_ftq.read_ptr to
+                                                   u_ftq.g_update[1].exit_slot
+==================== ============== ============== ========================================
+
+TNS by class at placement: ports -69.1 ps, arbiter -58.6 ps. The worst
+placed path runs from the commit port (its input budget ends at 440 ps)
+through the multiplexer on commit_valid and the whole 8-bit subtraction of
+each execute candidate's distance from the new age base.
+
+2. Fixes
+========
+
+2.1 Execute distances, at the commit port (commit 819bd8b)
+----------------------------------------------------------
+
+Cause: ``port_distance <= exec_qidx - (commit_valid ? commit_qidx - 1 :
+age_base)`` put commit_valid ahead of the subtractor. Fix: both differences
+are formed in parallel and commit_valid selects between them, one
+multiplexer ahead of the register. The value in every cycle is the same, so
+no port changes in any cycle; the locked bench passes unchanged and the
+proof of the synthesized netlist against the RTL covers it.
+
+Run route-1250-fix1:
+
+======================== ===================== =====================
+Figure                   Before (base)         After (fix1)
+======================== ===================== =====================
+Synthesis                60,703 cells, 13.6%   61,484 cells, 15.1%
+                         SLVT                  SLVT
+Placed WNS, TNS          -10.3 ps, -127.7 ps   +4.1 ps, 0
+Placed failing endpoints 33                    0
+After the tree repair    -15.7 ps, -134.0 ps   +3.5 ps, 0
+Global route, before     -118.4 ps,            -42.7 ps, -2,054.0 ps
+repair                   -3,578.8 ps
+Routed, before the ECO   +0.1 ps               -9.9 ps, -25.1 ps
+stage
+Routed, after the ECO    +0.1 ps (nothing      +5.1 ps (28 cells
+stage (5 ps margin)      repaired)             resized, 94 nets)
+Hold at FF               +8.6 ps               +5.7 ps
+======================== ===================== =====================
+
+The global route stage's own repair reached -4.2 ps in fix1 and was then
+taken back whole by the router, because it cost hold slack at the register
+files' write-address pins; the routed figure is thus the unrepaired global
+route, detailed routed and extracted. The global route estimate reads far
+worse than the extraction (-42.7 ps against -9.9 ps routed), as it did
+before the fix.
+
+2.2 Post-route repair margin (commit 3cc76b8)
+---------------------------------------------
+
+Cause: the ECO stage repaired to a margin of 5 ps, which left +5.1 ps of
+flow slack, while sign-off has read setup up to 1.2 ps worse than the
+flow's extraction. Fix: the stage repairs setup to a margin of 15 ps
+(``flow/eco.tcl``), by sizing only, on the routed database.
+
+Run route-1250-fix1b: the stage resized 137 cells and routed 459 nets again
+with 0 router violations; setup +8.0 ps, hold +5.7 ps at FF, and
+utilization 69.06% routed (79,093 cells, 12.6% SLVT).
+
+2.3 What was not needed
+-----------------------
+
+The placed WNS after fix 1 was positive, inside the 5% (40 ps) at which the
+plan routes, so no synthesis setting, SLVT share, placement setting or
+useful skew was changed: the clock-tree script has no useful skew, and SLVT
+stays at 12.6% of the routed cells against the 35% ceiling. No pipeline or
+floorplan change was made, so none needed the review that such a change
+gets, and the specification's pipeline is unchanged.
+
+3. Utilization
+==============
+
+On the outline of release 1.1 the utilization is what the 2.0 netlist
+gives: 62.14% at the floorplan (9,989.5 um2 of cells with scan flops and
+4,213.4 um2 of macros on a core of 137.862 x 165.780 um) and 69.06% routed
+(run route-1250-fix1b). The floorplan check holds it to a routability
+ceiling of 63%: the 62% at which the outline was sized plus its one-point
+tolerance, since taps, the tree and repair add about 7 points and the
+layout has been seen to route clean only up to about 69%. A floorplan with
+one macro more (63.17%) fails it (``make check-floorplan-damaged``).
+
+4. Failed runs
+==============
+
+- route-1250-mixed: a layout run and a second make target were started at
+  once in one build folder, so the second rebuilt synthesis and the first
+  stages from changed RTL while the first routed. Its figures mix two
+  netlists and were discarded; the baseline was run again alone
+  (route-1250-base).
