@@ -60,9 +60,12 @@ report_eco before
 # and only extracted after the reroute. At 800 ps the routed design arrived
 # at -9.9 ps: a setup margin of 5 ps left +5.1 ps after the stage (28 cells
 # resized, run route-1250-fix1), and 15 ps left +8.0 ps (137 resized, 459
-# nets rerouted, run route-1250-fix1b), room against that difference.
+# nets rerouted, run route-1250-fix1b), room against that difference. On
+# the pins of release 1.1 the routed design arrived at +18.0 ps setup and
+# +3.9 ps hold at FF, so hold is padded to 6 ps, which leaves about 5 ps at
+# sign-off.
 set setup_margin 15
-set hold_margin  3
+set hold_margin  6
 
 # Only the func constraints are read, as in the stages before. Shift mode
 # holds scan_en at 1 and runs both clocks at 10 ns, which leaves its hold

@@ -28,13 +28,16 @@ LAYOUT_ENV = LAYOUT_DIR=$(abspath $(LAYOUT_DIR)) \
 # Stages
 # ---------------------------------------------------------------------------
 
+# Files that a stage reads besides its script
+STAGE_INPUTS_pins := flow/pins_1.1.txt
+
 # Each stage reads the database of the one before and writes its own with a
 # DEF. A stage's stamp holds its script, the shared settings, the
 # constraints and the DEF of the stage before, so a run starts again from
 # the first stage whose inputs changed.
 define layout_stage
 $(LAYOUT_DIR)/$(1).sha256: $(3) FORCE
-	$$(call content_stamp,flow/setup.tcl flow/path_classes.tcl flow/$(2).tcl $$(wildcard $$(PNR_HOOK_DIR)/$(2).tcl) $$(SDC_FILES) $$(MACRO_LIB) $(3),$$(PNR_CMD) $$(PNR_VERSION))
+	$$(call content_stamp,flow/setup.tcl flow/path_classes.tcl flow/$(2).tcl $$(STAGE_INPUTS_$(2)) $$(wildcard $$(PNR_HOOK_DIR)/$(2).tcl) $$(SDC_FILES) $$(MACRO_LIB) $(3),$$(PNR_CMD) $$(PNR_VERSION))
 
 $(LAYOUT_DIR)/$(1).def: $(LAYOUT_DIR)/$(1).sha256
 	@echo "layout: $(1)"

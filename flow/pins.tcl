@@ -1,5 +1,5 @@
 # ===========================================================================
-# pins.tcl : ports by interface and edge
+# pins.tcl : ports on the pins of release 1.1
 # ===========================================================================
 
 source [file join [file dirname [info script]] setup.tcl]
@@ -10,94 +10,40 @@ set block [ord::get_db_block]
 set dbu   [$block getDbUnitsPerMicron]
 set die   [$block getDieArea]
 
-# Each interface gets a stretch of its edge in proportion to its port count.
-# Within it every bus is kept together in bit order. Stretches follow the
-# list from the south end of a side edge and from the west end of the top
-# and bottom edges.
-proc constrain_edge {edge interfaces} {
-    global die dbu
-    if {$edge in {left right}} {
-        set length [expr {double([$die yMax] - [$die yMin]) / $dbu}]
-    } else {
-        set length [expr {double([$die xMax] - [$die xMin]) / $dbu}]
+# The pins are those of release 1.1, so that the chip's floorplan takes the
+# block as a drop-in: every pin is placed on the layer and rectangle that
+# pins_1.1.txt gives, taken by scripts/pin_plan.py from the abstract that the
+# release run of c36cb1c built. Release 1.0 had placed them by interface and
+# edge, every bus together in bit order, and they stay so. A port missing
+# from the plan, or a plan entry without a port, stops the stage.
+set tech [[ord::get_db] getTech]
+set plan_file [file join [file dirname [info script]] pins_1.1.txt]
+set plan [open $plan_file]
+set placed 0
+foreach line [split [read $plan] "\n"] {
+    if {$line eq "" || [string index $line 0] eq "#"} {
+        continue
     }
-    set margin 2.0
-    set total  0
-    set groups {}
-    foreach patterns $interfaces {
-        set ports {}
-        foreach port [get_ports $patterns] {
-            lappend ports [get_name $port]
-        }
-        lappend groups [lsort -dictionary $ports]
-        incr total [llength $ports]
+    lassign $line name layer x1 y1 x2 y2
+    if {[$block findBTerm $name] eq "NULL"} {
+        error "pins: $name of the plan is not a port of the netlist"
     }
-    set begin  $margin
-    set usable [expr {$length - 2 * $margin}]
-    foreach ports $groups {
-        set end [expr {$begin + $usable * [llength $ports] / $total}]
-        set_io_pin_constraint -pin_names $ports -region [format "%s:%.3f-%.3f" $edge $begin $end]
-        set buses [dict create]
-        foreach name $ports {
-            dict lappend buses [regsub {\[[0-9]+\]$} $name ""] $name
-        }
-        dict for {bus bits} $buses {
-            if {[llength $bits] > 1} {
-                set_io_pin_constraint -pin_names $bits -group -order
-            }
-        }
-        set begin $end
+    set term [$block findBTerm $name]
+    foreach pin [$term getBPins] {
+        odb::dbBPin_destroy $pin
     }
+    set pin [odb::dbBPin_create $term]
+    odb::dbBox_create $pin [$tech findLayer $layer] \
+        [expr {round($x1 * $dbu)}] [expr {round($y1 * $dbu)}] \
+        [expr {round($x2 * $dbu)}] [expr {round($y2 * $dbu)}]
+    $pin setPlacementStatus PLACED
+    incr placed
 }
-
-# ---------------------------------------------------------------------------
-# West: repair, redirect, update and enqueue, south to north
-# ---------------------------------------------------------------------------
-
-constrain_edge left {
-    repair_*
-    redirect_*
-    update1_*
-    update0_*
-    enq1_*
-    enq0_*
+close $plan
+set ports [llength [$block getBTerms]]
+if {$placed != $ports} {
+    error "pins: the plan places $placed pins, the netlist has $ports ports"
 }
-
-# ---------------------------------------------------------------------------
-# East: decode
-# ---------------------------------------------------------------------------
-
-constrain_edge right {
-    decode_flush_*
-    decode1_*
-    decode0_*
-}
-
-# ---------------------------------------------------------------------------
-# North: fetch
-# ---------------------------------------------------------------------------
-
-constrain_edge top {
-    fetch0_*
-    fetch1_*
-}
-
-# ---------------------------------------------------------------------------
-# South: execute, commit, clocks, resets, scan and AXI4-Lite
-# ---------------------------------------------------------------------------
-
-constrain_edge bottom {
-    exec0_*
-    exec1_*
-    exec2_*
-    exec3_*
-    commit_*
-    {core_clk core_rst_n}
-    {scan_en scan_in* scan_out*}
-    {axi_clk axi_rst_n}
-    s_axi_*
-}
-
-place_pins -hor_layers {M4 M6} -ver_layers {M3 M5} -corner_avoidance 2.0
+puts "Pins: $placed of $ports ports placed from [file tail $plan_file]"
 
 save_stage 2_pins

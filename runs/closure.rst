@@ -113,15 +113,36 @@ Run route-1250-fix1b: the stage resized 137 cells and routed 459 nets again
 with 0 router violations; setup +8.0 ps, hold +5.7 ps at FF, and
 utilization 69.06% routed (79,093 cells, 12.6% SLVT).
 
-2.3 What was not needed
+2.3 Pins of release 1.1 (commit for run route-1250-pins)
+--------------------------------------------------------
+
+Cause: the pin stage had placed the pins by interface and edge with the
+pin placer, which follows the netlist, so the 2.0 netlist moved 2,211 of
+the 3,350 pins (``make check-dropin`` against the abstract of release 1.1
+failed on route-1250-fix1b). Fix: the pin stage places every pin on the
+layer and rectangle of release 1.1, from ``flow/pins_1.1.txt``, which
+``scripts/pin_plan.py`` wrote from the abstract that the release run of
+c36cb1c built. The DEF's PINS section then equals that of release 1.1, pin
+for pin.
+
+The 1.1 pins also suit the new netlist better. Run route-1250-pins: placed
++3.1 ps; global route -17.3 ps (TNS -56.6 ps, 12 endpoints) before its
+repair and +7.8 ps after; routed +18.0 ps before the ECO stage, with hold
++3.9 ps at FF. The ECO stage then padded hold to a margin of 6 ps in place
+of 3 ps (``flow/eco.tcl``): 7 buffers added, 5 cells resized, 24 nets
+rerouted, 0 router violations, hold +5.6 ps and setup +18.0 ps (finish
+stage +17.9 ps).
+
+2.4 What was not needed
 -----------------------
 
 The placed WNS after fix 1 was positive, inside the 5% (40 ps) at which the
 plan routes, so no synthesis setting, SLVT share, placement setting or
 useful skew was changed: the clock-tree script has no useful skew, and SLVT
-stays at 12.6% of the routed cells against the 35% ceiling. No pipeline or
-floorplan change was made, so none needed the review that such a change
-gets, and the specification's pipeline is unchanged.
+stays far under the 35% ceiling. No pipeline change was made, and the
+floorplan (outline, macros, pins) is that of release 1.1, so nothing needed
+the review that such a change gets, and the specification's pipeline is
+unchanged.
 
 3. Utilization
 ==============

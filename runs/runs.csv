@@ -26,3 +26,9 @@ eco-rev2-4,2026-12-21,f73db24,functional ECO,17.7,0,8.1,0,0,23515,78737,new cell
 release-1.1-try1,2026-12-21,f018feb,sign-off,19.1,0,7.0,0,0,23515,78737,make signoff SIGNOFF_ARGS=--record from a clean clone; 1 h 23 min; 1.0 configuration SIGNOFF PASS (29 passed and record within 2%) with the audit done in 72 min; revision 2 SIGNOFF FAIL: 12 checks found no patched sources or synthesized copy since make signoff did not build them; own checks passed; the 1.1 hand-off set stopped at its IR table; failed
 release-1.1,2026-12-21,c36cb1c,sign-off,19.1,0,7.0,0,0,23515,78737,make signoff SIGNOFF_ARGS=--record from a clean clone; both configurations SIGNOFF PASS with 29 checks (1.0 held to its record; revision 2 recorded); 1 h 25 min; audit 55 to 61 min a mode; own checks and both hand-off sets passed
 drc-draws,2026-12-21,c36cb1c,DRC draws,,,,,0,23515,78737,seeds 1 to 10 of the sign-off DRC on the 1.1 layout; each pass with 0 markers beyond the stock rules; 196 distinct windows (201 with the release run's draw) of 255
+route-1250-mixed,2026-12-21,3b1083f,routed,0.0,0,8.6,0,0,23515,,uncommitted grade constraints and 760 ps floor; a second make target rebuilt synthesis and the first stages from changed RTL in the same build folder while this run routed; figures mix two netlists; discarded; failed
+route-1250-base,2026-12-21,b18f345,routed,0.1,0,8.6,0,0,23515,,revision 2 RTL as it was at 800 ps; synthesis 60703 cells at its 760 ps floor; placed -10.3 (TNS -127.7; 16 port and 17 arbiter endpoints); global route -118.4 before and -6.9 after its repair; ECO stage at 5 ps margin repaired nothing
+route-1250-fix1,2026-12-21,819bd8b,routed,5.1,0,5.7,0,0,23515,,execute distances selected by commit_valid; synthesis 61484 cells; placed +4.1 (TNS 0); global route -42.7 (its repair taken back for hold at the register files); routed -9.9 before and +5.1 after the ECO stage (28 cells resized)
+route-1250-fix1b,2026-12-21,3cc76b8,routed,8.0,0,5.7,0,0,23515,79093,ECO stage setup margin 15 ps: 137 cells resized and 459 nets rerouted with 0 router violations; sign-off slack check at 800 ps func SS +7.9 and FF hold +4.6 and at 847 ps func SS +29.0; pins not those of 1.1 (check-dropin failed on 2211 of 3350 pins)
+route-1250-pins,2026-12-21,3cc76b8,routed,18.0,0,3.9,0,0,23515,,pins placed from the plan of release 1.1 (uncommitted flow/pins.tcl); placed +3.1; global route -17.3 before and +7.8 after its repair; ECO stage nothing to repair at setup 15 and hold 3 ps margins
+route-1250-hold6,2026-12-21,3cc76b8,routed,18.0,0,5.6,0,0,23515,,as route-1250-pins with the ECO stage's hold margin 6 ps (uncommitted): 7 buffers added and 5 cells resized and 24 nets rerouted with 0 router violations; finish +17.9 and hold +5.6; sign-off slack check func SS +17.1 and FF hold +6.5 at 800 ps and func SS +38.3 at 847 ps
