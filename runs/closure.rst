@@ -113,8 +113,8 @@ Run route-1250-fix1b: the stage resized 137 cells and routed 459 nets again
 with 0 router violations; setup +8.0 ps, hold +5.7 ps at FF, and
 utilization 69.06% routed (79,093 cells, 12.6% SLVT).
 
-2.3 Pins of release 1.1 (commit for run route-1250-pins)
---------------------------------------------------------
+2.3 Pins of release 1.1 (commit 200c892)
+----------------------------------------
 
 Cause: the pin stage had placed the pins by interface and edge with the
 pin placer, which follows the netlist, so the 2.0 netlist moved 2,211 of
