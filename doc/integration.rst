@@ -14,134 +14,157 @@ over the block is left to the chip. The interface datasheet
 (``doc/interface.rst``) remains the reference for ports, registers and
 protocol, and is not repeated here.
 
+The block comes in two speed grades from one layout: 1.25 GHz
+(``core_clk`` 800 ps, ``axi_clk`` 1,600 ps) and the base grade of 1.18 GHz
+(847 ps and 1,694 ps). The layout, abstract, netlist and parasitics are the
+same for both; each grade has its own SDCs, timing models and IR result,
+named ``pistachio_dru_1250mhz_*`` and ``pistachio_dru_1180mhz_*``. The chip
+takes the files of the grade at which it runs the block, and the abstract
+and bump map equal those of release 1.1, so its floorplan takes either grade
+as a drop-in (section 1.2).
+
 Unless a figure names another run, it comes from ``make route gds`` and
-``make handoff`` on release 1.1, which is revision 2 of the registers built
-on the routed database of release 1.0 (section 1.2). Every figure that
-rests on the register-file macros, whose view is abstract and typical
-only, is an estimate. This covers macro paths, power and IR drop.
+``make handoff`` on commit 9ce3fc4, the release commit of release 2.0, in
+the working build folder; the release run rebuilt the same database from a
+clean clone (``runs/release.rst``). Every figure that rests on the
+register-file macros, whose view is abstract and typical only, is an
+estimate. This covers macro paths, power and IR drop.
 
 1. Hand-off set
 ===============
 
-``make handoff`` builds the set of release 1.1 below into
+``make handoff`` builds the set of release 2.0 below into
 ``build/handoff/`` from a clean checkout, reads every view back, and then
 writes ``manifest.csv`` with the size and SHA-256 of each file. ``make
-views`` builds the files without the read-back. ``make handoff-1.0`` builds
-the set of release 1.0 into ``build/handoff_1.0/`` in the same way.
+views`` builds the files without the read-back. GRADE stands for
+``1250mhz`` (1.25 GHz) or ``1180mhz`` (1.18 GHz); the models and SDCs of the
+two grades differ in their library names and clock periods.
 
-============================ ========= ===================================================
-File                         Size      Content
-============================ ========= ===================================================
-``pistachio_dru.odb``        181.6 MB  database of the finished stage, behind the
-                                       post-route ECO, in the router's own format
-``pistachio_dru.def``        101.8 MB  the same layout as DEF, for tools that cannot
-                                       read that database
-``pistachio_dru.gds``        120.3 MB  merged layout, with the 18 register-file macros
-                                       as empty cells at their placements
-``pistachio_dru.lef``        0.54 MB   abstract with pins on their edges and layers,
-                                       M1 to M6, M8 and M9 blocked, M7 in stripes
-``pistachio_dru.v``          10.0 MB   routed netlist without taps, fillers and decaps
-                                       (78,755 instances)
-``pistachio_dru_ss.lib``     9.1 MB    timing model at SS, 0.63 V, 100 C
-``pistachio_dru_tt.lib``     9.2 MB    timing model at TT, 0.70 V, 25 C
-``pistachio_dru_ff.lib``     9.3 MB    timing model at FF, 0.77 V, 0 C
-``pistachio_dru.spef``       118.6 MB  routed extraction, one file for every corner
-``pistachio_dru_func.sdc``   1.5 MB    functional constraints, every value resolved
-``pistachio_dru_shift.sdc``  1.5 MB    scan shift constraints, every value resolved
-``pistachio_dru_bumps.csv``  803 B     net, centre and window of every bump
-``grid/power_grid.tcl``      4.4 kB    script that builds the grid (section 3.1)
-``grid/bump_map.py``         4.2 kB    script that writes the bump map and feed points
-``pistachio_dru_ir.csv``     410 B     IR drop per rail at peak and 1.25 x peak, with the
-                                       worst point (estimate)
-``ir_drop_125.png``          73 kB     drop map at 1.25 x peak (estimate), also
-                                       ``runs/ir_drop_125.png``
-``manifest.csv``                       file, size in bytes and SHA-256 of each file above
-============================ ========= ===================================================
+=================================== ========= ===================================================
+File                                Size      Content
+=================================== ========= ===================================================
+``pistachio_dru.odb``               179.9 MB  database of the finished stage, behind the
+                                              post-route ECO, in the router's own format
+``pistachio_dru.def``               101.3 MB  the same layout as DEF, for tools that cannot
+                                              read that database
+``pistachio_dru.gds``               119.6 MB  merged layout, with the 18 register-file macros
+                                              as empty cells at their placements
+``pistachio_dru.lef``               0.54 MB   abstract with pins on their edges and layers,
+                                              M1 to M6, M8 and M9 blocked, M7 in stripes;
+                                              equal to that of release 1.1
+``pistachio_dru.v``                 10.1 MB   routed netlist without taps, fillers and decaps
+                                              (79,733 instances)
+``pistachio_dru_GRADE_ss.lib``      9.1 MB    timing model at SS, 0.63 V, 100 C
+``pistachio_dru_GRADE_tt.lib``      9.2 MB    timing model at TT, 0.70 V, 25 C
+``pistachio_dru_GRADE_ff.lib``      9.3 MB    timing model at FF, 0.77 V, 0 C
+``pistachio_dru.spef``              120.8 MB  routed extraction, one file for every corner
+``pistachio_dru_GRADE_func.sdc``    1.5 MB    functional constraints of the grade, every value
+                                              resolved
+``pistachio_dru_GRADE_shift.sdc``   1.5 MB    scan shift constraints, every value resolved
+                                              (the grade sets only the reset bound)
+``pistachio_dru_bumps.csv``         803 B     net, centre and window of every bump
+``grid/power_grid.tcl``             4.4 kB    script that builds the grid (section 3.1)
+``grid/bump_map.py``                4.2 kB    script that writes the bump map and feed points
+``pistachio_dru_GRADE_ir.csv``      412 B     IR drop per rail at peak and 1.25 x peak of the
+                                              grade, with the worst point (estimate)
+``ir_drop_125_GRADE.png``           74-77 kB  drop map at 1.25 x peak of the grade (estimate)
+``manifest.csv``                              file, size in bytes and SHA-256 of each file above
+=================================== ========= ===================================================
 
 ASAP7 has one set of extraction rules, so the single SPEF serves every corner
 and no copies under corner names are delivered. The SPEF carries the routed
 stage's extraction. Its only unannotated drivers are 217 outputs that load
 nothing, such as unread macro read data and adder carries.
 
-The IR files are drawn from the voltage files of a sign-off output folder,
-which the make variable ``IR_RUN_DIR`` names. It defaults to
-``build/signoff/ir_1.1``, which a standalone ``make handoff`` fills with a
-run of the sign-off's ir check alone (``signoff run
-signoff/pistachio_dru_rev2.toml --only ir``, 9 to 13 minutes), and to
-``build/signoff/ir_1.0`` for the 1.0 set. After a whole sign-off the
-variable names the run of the set's configuration (``build/signoff/rev2``
-or ``build/signoff/full``), so that no second IR run is needed.
+The IR files of a grade are drawn from the voltage files of a sign-off
+output folder of that grade's configuration, which the make variable
+``IR_RUN_DIR_GRADE`` names. It defaults to ``build/signoff/ir_GRADE``, which
+a standalone ``make handoff`` fills with a run of the sign-off's ir check
+alone (``signoff run signoff/pistachio_dru_1250mhz.toml --only ir`` and
+``signoff run signoff/pistachio_dru.toml --only ir``). After a whole
+sign-off, ``make signoff`` names each grade's whole run
+(``build/signoff/GRADE``), so that no second IR run is needed.
 
 1.1 Read-back
 -------------
 
 Each view is read back in a fresh session, as listed below. The targets
-marked for CI run there after ``route``. The times are on four threads.
+marked for CI run there after ``route``; the others run in ``make handoff``
+and ``make signoff``.
 
-====================== =================================================== ======== ====
-Target                 Result                                              Time     CI
-====================== =================================================== ======== ====
-``check-abstract``     3,350 signal pins, each on a track of an allowed    2 s      yes
+====================== =================================================== ====
+Target                 Result                                              CI
+====================== =================================================== ====
+``check-dropin``       the abstract's SIZE and all 3,350 PIN sections and  yes
+                       the bump map equal those of release 1.1
+                       (``runs/abstract_1.1.digest``); a copy with
+                       ``redirect_valid`` moved 0.144 um fails
+``check-abstract``     3,350 signal pins, each on a track of an allowed    yes
                        layer of its edge, no supply pin, M1 to M6 and M8
                        to M9 blocked over the whole die, 729 of 2,188 M7
                        tracks free
-``check-netlist``      78,755 instances, no tap, filler or decap           1 s      yes
-``check-gds``          one top cell of the abstract's outline, 18 empty    6 s      no
-                       macro instances, all 148,760 DEF components at
+``check-netlist``      79,733 instances, no tap, filler or decap           yes
+``check-gds``          one top cell of the abstract's outline, 18 empty    no
+                       macro instances, all 144,022 DEF components at
                        their DEF location and orientation
-``check-timing-views`` every model against the flat netlist and SPEF at    3.4 min  no
-                       its corner, section 7
-``check-sdc``          each SDC read on the netlist and SPEF at SS         2.1 min  yes
-                       without a message, func setup +18.0 ps and hold
-                       +15.3 ps, shift +823.8 ps and +30.6 ps
-``check-sdc-damaged``  a copy with ``redirect_valid`` misspelt fails on    26 s     yes
-                       ``port 'redirect_vaild' not found``
-``check-bumps``        all 146 feed points that sign-off uses lie on       1 s      yes
+``check-timing-views`` every model of both grades against the flat         no
+                       netlist and SPEF at its corner and grade, section 7
+``check-sdc``          each SDC of both grades read on the netlist and     yes
+                       SPEF at SS without a message, its clocks at the
+                       grade's periods; func setup +13.6 ps (1.25 GHz)
+                       and +34.7 ps (1.18 GHz), hold +21.2 ps; shift
+                       setup +779.7 and +826.7 ps, hold +41.1 ps
+``check-sdc-damaged``  a copy with ``redirect_valid`` misspelt fails on    yes
+                       ``port 'redirect_vaild' not found``, and the
+                       1.18 GHz SDC read against the 1.25 GHz periods
+                       fails on the core_clk period
+``check-bumps``        all 146 feed points that sign-off uses lie on       yes
                        routed M9 straps inside their windows, and each
                        window uses every point its straps hold
-``check-views-``       a netlist with a filler, an abstract without        3 s      yes
+``check-views-``       a netlist with a filler, an abstract without        yes
 ``damaged``            ``redirect_valid`` and feed points short of one
                        point are each rejected
-``check-views-``       a GDS with one flop moved 0.27 um and an SS model   11 s     no
-``damaged-release``    with the clock-to-output of ``redirect_valid``
-                       scaled by 1.5 are each rejected
-====================== =================================================== ======== ====
+``check-views-``       a GDS with one flop moved 0.27 um and a 1.25 GHz    no
+``damaged-release``    SS model with the clock-to-output of
+                       ``redirect_valid`` scaled by 1.5 are each rejected
+====================== =================================================== ====
 
 The SDC read-back fails on any warning or error of ``read_sdc``, so a name
-that matches nothing fails it. The setup slack that it reports at SS agrees
-to within 1.5 ps with the +19.5 ps that sign-off measured on route-4
-(``runs/signoff.rst``), whose finished DEF equals this one.
+that matches nothing fails it. Its setup figures are those of the netlist
+and SPEF timed alone; sign-off's own figures are in ``runs/release.rst``.
 
 
-1.2 Release 1.1 against release 1.0
+1.2 Release 2.0 against release 1.1
 -----------------------------------
 
-Release 1.1 adds the register change of revision 2 (interface datasheet,
-section 8.1) to the routed 1.0 database by 193 gates in free sites. No pin,
-placed cell, clock-tree cell or supply wire of release 1.0 moved, so the
-chip's floorplan and top-level routing stay as they are. The files compare
-with the 1.0 set as listed below.
+Release 2.0 is a new layout of the revision 2 RTL, closed at 1.25 GHz on the
+outline, pins, pin order and bump map of release 1.1, with the registers of
+release 1.1 (ID bits 15:8 read 0x02 in both). The files compare with the 1.1
+set as listed below.
 
 =============================== ==============================================
-Files                           Against release 1.0
+Files                           Against release 1.1
 =============================== ==============================================
-abstract LEF, bump map, grid    equal, byte for byte
-scripts
-database, DEF, GDS, netlist,    193 cells and 434 rerouted nets added, all in
-SPEF                            the south-east corner by the AXI registers
-                                (``runs/eco.rst``)
-timing models, SDCs             written again from the changed database;
-                                of the ports that ``check-timing-views``
-                                measures, only the AXI ones moved: at SS the
-                                clock-to-output of ``s_axi_rdata[0]`` by
-                                +2.3 ps and the setup of ``s_axi_wdata[0]``
-                                by -43.8 ps
-IR table and map                worst VDD point moved 54 nm to a macro clock
-                                leaf, drop 0.001 mV higher
+abstract LEF                    SIZE and every PIN section equal; the file is
+                                equal byte for byte (SHA-256 821913b5...)
+bump map, grid scripts          equal, byte for byte
+database, DEF, GDS, netlist,    a new layout: 79,733 instances in the
+SPEF                            netlist against 78,755, on the same macro
+                                placement and grid
+SDCs                            one set for each grade: the 1.18 GHz set has
+                                the periods of release 1.1, the 1.25 GHz set
+                                800 and 1,600 ps and a reset bound of 800 ps
+timing models                   one set for each grade, written again from
+                                the new layout; at SS the clock-to-output of
+                                ``redirect_valid`` is 559.2 ps against 544.1
+                                ps, and the core_clk insertion reaches 281
+                                ps against 253 ps (section 4.1)
+IR table and map                one for each grade, at that grade's peak
+                                power (section 3.3)
 =============================== ==============================================
 
-Software tells the two apart by ID bits 15:8, 0x01 in release 1.0 and 0x02
-in release 1.1.
+Software tells releases 1.1 and 2.0 apart from 1.0 by ID bits 15:8 (0x02
+against 0x01); the grade is not visible in the registers.
 
 2. Physical interface
 =====================
@@ -309,31 +332,38 @@ window.
 3.3 IR drop
 -----------
 
-The limit is a static drop of 3% per rail at 1.25 times the peak power. This
-3% is the block's own share, and the chip's drop from its bumps and package
-adds to it. The grid is a linear resistive network with fixed load currents,
-so the drop scales exactly with the current. The figures at 1.25 x peak are
-therefore the sign-off's IR run (``--only ir``, the default input of ``make
-handoff``) scaled by 1.25. The run drew an estimated 73.9 mW at the peak
-workload, of which 28.8 mW are the specified 1.6 mW of each macro. Every
-figure in the table below is an estimate.
+The limit is a static drop of 3% per rail at 1.25 times the peak power of
+the grade at which the chip runs the block. This 3% is the block's own
+share, and the chip's drop from its bumps and package adds to it. The grid
+is a linear resistive network with fixed load currents, so the drop scales
+exactly with the current. The figures at 1.25 x peak are therefore the
+sign-off's IR run of the grade's configuration (``--only ir``, the default
+input of ``make handoff``) scaled by 1.25. The peak workload runs at the
+grade's clock, and each macro draws the configuration's figure (1.7 mW at
+1.25 GHz, 1.6 mW at 1.18 GHz); the power by group is in
+``runs/closure.rst``, section 5. Every figure in the table below is an
+estimate.
 
-===== ===================== ===================== =========================================
-Rail  Drop at peak          Drop at 1.25 x peak   Worst point (um)
-===== ===================== ===================== =========================================
-VDD   13.68 mV (1.955%)     17.10 mV (2.443%)     (9.612, 68.310), the macro clock leaf
-                                                  ``clkbuf_macro_10_core_clk`` on M1
-VSS   13.28 mV (1.897%)     16.60 mV (2.371%)     (9.612, 130.140), the macro clock leaf
-                                                  ``clkbuf_macro_1_core_clk`` on M1
-===== ===================== ===================== =========================================
+======== ===== ===================== ===================== =========================================
+Grade    Rail  Drop at peak          Drop at 1.25 x peak   Worst point (um)
+======== ===== ===================== ===================== =========================================
+1.25 GHz VDD   14.58 mV (2.083%)     18.23 mV (2.604%)     (111.780, 160.650), the clock leaf
+                                                           ``clkbuf_leaf_65_core_clk`` on M1
+1.25 GHz VSS   15.00 mV (2.143%)     18.75 mV (2.678%)     (9.612, 130.140), the macro clock leaf
+                                                           ``clkbuf_macro_1_core_clk`` on M1
+1.18 GHz VDD   13.77 mV (1.968%)     17.22 mV (2.460%)     the same point as at 1.25 GHz
+1.18 GHz VSS   14.16 mV (2.022%)     17.70 mV (2.528%)     the same point as at 1.25 GHz
+======== ===== ===================== ===================== =========================================
 
-.. image:: ../runs/ir_drop_125.png
+.. image:: ../runs/ir_drop_125_1250mhz.png
    :width: 640
-   :alt: drop maps of VDD and VSS at 1.25 times peak power
+   :alt: drop maps of VDD and VSS at 1.25 times peak power at 1.25 GHz
 
 The picture shows the worst drop of the rail pins in each 1 um square at
-1.25 x peak, an estimate, with the bump windows of the rail outlined and the
-worst point in red. The macros have no rail pins and are left blank.
+1.25 x peak at 1.25 GHz, an estimate, with the bump windows of the rail
+outlined and the worst point in red. The macros have no rail pins and are
+left blank. The map of the base grade, ``ir_drop_125_1180mhz.png``, has the
+same shape at about 94% of the drop.
 
 4. Clocks
 =========
@@ -341,38 +371,50 @@ worst point in red. The macros have no rail pins and are left blank.
 4.1 Clock ports
 ---------------
 
-The clocks are listed below by mode. The block has no clock divider, no
-clock multiplexer and no test mode pin. ``axi_clk`` enters on its own port in
-both modes, and the chip makes it from ``core_clk``.
+The clocks are listed below by mode and grade. The block has no clock
+divider, no clock multiplexer and no test mode pin. ``axi_clk`` enters on
+its own port in both modes, and the chip makes it from ``core_clk``.
 
-======== ======================= ================================================
-Mode     core_clk                axi_clk
-======== ======================= ================================================
-func     847 ps (1.18 GHz)       1,694 ps, core_clk divided by two, rising with
-                                 every other core_clk rise
-shift    10 ns (100 MHz)         10 ns, the same shift clock, rising with
-                                 core_clk
-======== ======================= ================================================
+======== ================================ ================================================
+Mode     core_clk                         axi_clk
+======== ================================ ================================================
+func     800 ps (1.25 GHz) or 847 ps      1,600 or 1,694 ps, core_clk divided by two,
+         (1.18 GHz)                       rising with every other core_clk rise
+shift    10 ns (100 MHz), either grade    10 ns, the same shift clock, rising with
+                                          core_clk
+======== ================================ ================================================
 
-Both SDCs create the two clocks at their ports with their first rise at 0 and
-time every path between them, so the block assumes the two port edges to be
-aligned. In functional mode at FF the paths from ``axi_clk`` to ``core_clk``
-have 30.8 ps of hold slack and those the other way 49.2 ps (at SS the least
-crossing slack is 78.6 ps, for setup). A rising edge of ``axi_clk`` at its
-pin must therefore arrive no more than 30 ps before and no more than 49 ps
-after the coincident ``core_clk`` edge, with the block's 8 ps hold
-uncertainty already counted.
+Both SDCs of a grade create the two clocks at their ports with their first
+rise at 0 and time every path between them, so the block assumes the two
+port edges to be aligned. The worst register-to-register crossings, from
+``scripts/clock_crossings.tcl`` on the hand-off netlist and SPEF with each
+grade's functional SDC, are listed below.
 
-The insertion delays of the models are listed below. They are each model's
-minimum and maximum clock tree paths for a sharp edge at the pin, and the
-chip's tree must allow for them.
+=========================== ============== ============== ============== ==============
+Crossing                    Hold at FF     Setup at SS,   Setup at SS,   Hold at SS
+                                           1.25 GHz       1.18 GHz
+=========================== ============== ============== ============== ==============
+axi_clk to core_clk         49.0 ps        20.6 ps        67.6 ps        130.8 ps
+core_clk to axi_clk         83.6 ps        73.3 ps        120.3 ps       129.6 ps
+=========================== ============== ============== ============== ==============
+
+A rising edge of ``axi_clk`` at its pin must therefore arrive no more than
+49 ps before the coincident ``core_clk`` edge, and no more than 20 ps after
+it at 1.25 GHz (67 ps at 1.18 GHz), with the block's uncertainty (8 ps
+hold, 25 ps setup) already counted. The late side at 1.25 GHz is bound by
+the setup of the path from the AXI reset register ``u_axi_reset.rst`` into
+the return stack.
+
+The insertion delays of the models are listed below, the same at both
+grades. They are each model's minimum and maximum clock tree paths for a
+sharp edge at the pin, and the chip's tree must allow for them.
 
 ======== ===================== =====================
 Corner   core_clk, min to max  axi_clk, min to max
 ======== ===================== =====================
-SS       193 to 253 ps         96 to 113 ps
-TT       147 to 197 ps         73 to 83 ps
-FF       121 to 169 ps         60 to 71 ps
+SS       194 to 281 ps         85 to 106 ps
+TT       149 to 228 ps         63 to 81 ps
+FF       124 to 200 ps         51 to 69 ps
 ======== ===================== =====================
 
 4.2 Scan shift
@@ -380,8 +422,8 @@ FF       121 to 169 ps         60 to 71 ps
 
 In scan shift both clock ports must carry the same 100 MHz clock, rising
 together, which is what the shift SDC times. The chip's clock controller
-must bypass its AXI clock divider for the whole shift. The nine chains that
-hold ``axi_clk`` flops (chains 7 to 15, section 6) would otherwise shift
+must bypass its AXI clock divider for the whole shift. The eight chains that
+hold ``axi_clk`` flops (chains 8 to 15, section 6) would otherwise shift
 their AXI part at half the rate and lose bits. The crossings of the shift
 mode have more hold slack at FF than those of the functional mode, so the
 window of section 4.1 covers both modes.
@@ -405,7 +447,8 @@ axi_rst_n    axi_clk   the same on axi_clk edges
 
 A reset may be asserted and released at any time, without regard to the
 clocks, and must stay low for at least two edges of its domain's clock. The
-block bounds the path from each reset pin to its synchronizer to 847 ps and
+block bounds the path from each reset pin to its synchronizer to one
+functional core_clk period of the grade (800 or 847 ps), in both modes, and
 has no hold check on it. A core reset alone restarts the queue at block 0
 and the commit pointer at 0, so the predictor, fetch and execute must be
 reset with it. During scan shift both resets are held high, as the shift
@@ -417,7 +460,8 @@ simulation does.
 The block has 16 scan chains between ``scan_in[15:0]`` and
 ``scan_out[15:0]``, with ``scan_en`` as the shift enable and as the test
 enable of every clock gate (1,000 ICGx1 cells). All three ports sit on the
-south edge at x = 90.7 to 93.8 um. ``scan_en`` is high for the whole shift.
+south edge at x = 90.7 to 93.8 um, as in release 1.1. ``scan_en`` is high
+for the whole shift.
 Every scan flop is an SDFH, which passes scan data on its inverting output,
 so a chain of odd length inverts. Within a chain the ``axi_clk`` flops come
 first, and a DLLx1 lockup latch on ``axi_clk``, open while the clock is low,
@@ -427,16 +471,15 @@ below from ``make scan-sim``, which loaded and unloaded every one.
 ========= ====== ================= ============================ =========
 Chains    Flops  axi_clk flops     Lockup latch after flop      Inverting
 ========= ====== ================= ============================ =========
-0 to 6    738    none              none                         no
-7         738    3                 3                            no
-8         738    1                 1                            no
-9         737    15                15                           yes
-10        737    19                19                           yes
-11        737    37                37                           yes
-12        737    31                31                           yes
-13        737    30                30                           yes
-14        737    28                28                           yes
-15        737    35                35                           yes
+0 to 7    738    none              none                         no
+8         738    4                 4                            no
+9         737    12                12                           yes
+10        737    14                14                           yes
+11        737    39                39                           yes
+12        737    35                35                           yes
+13        737    29                29                           yes
+14        737    29                29                           yes
+15        737    37                37                           yes
 ========= ====== ================= ============================ =========
 
 The 11,801 scan flops take 738 shift cycles to load and unload. The latch
@@ -448,39 +491,49 @@ adds no cycle. No capture mode has constraints of its own.
 7.1 Accuracy
 ------------
 
-Each model is written from the functional SDC without its driving cells, one
-corner to a session, so that the fast model keeps its own clock-to-output.
-``check-timing-views`` compares each with the flat hand-off netlist and SPEF
-at the same corner and constraints. The tolerance is 3% of the flat figure
-or 3 ps, whichever is larger. The table below gives, for each corner, the
-largest difference among the 16 figures of eight ports (an output's late
-and early arrival, an input's latest and earliest arrival that meet setup
-and hold). The figures of ``update0_startpc[0]`` and ``enq0_startpc[0]`` run
-to or from the macros and are estimates.
+Each model is written from its grade's functional SDC without its driving
+cells, one corner to a session, so that the fast model keeps its own
+clock-to-output. ``check-timing-views`` compares each with the flat
+hand-off netlist and SPEF at the same corner, grade and constraints. The
+tolerance is 3% of the flat figure or 3 ps, whichever is larger. The table
+below gives, for each corner, the largest difference among the 16 figures
+of eight ports (an output's late and early arrival, an input's latest and
+earliest arrival that meet setup and hold). The figures of
+``update0_startpc[0]`` and ``enq0_startpc[0]`` run to or from the macros and
+are estimates. Both grades gave the same figures, since the arcs do not
+depend on the period.
 
 ======== ================================== ===================== ===========
 Corner   Largest difference                 Other 15 figures      redirect_valid
                                                                   clock-to-output
 ======== ================================== ===================== ===========
-SS       -8.0 ps, decode0_valid early       within 1.9 ps         544.1 ps
-TT       -5.0 ps, decode0_valid early       within 0.8 ps         394.9 ps
-FF       -5.8 ps, decode0_valid early       within 0.5 ps         317.6 ps
+SS       +14.9 ps, fetch0_valid setup       within 6.6 ps         559.2 ps
+TT       +10.3 ps, fetch0_valid setup       within 5.0 ps         414.2 ps
+FF       +7.8 ps, fetch0_valid setup        within 3.8 ps         334.7 ps
 ======== ================================== ===================== ===========
 
-Where the model differs, it gives the earlier arrival, which is the
-pessimistic side for the chip's hold checks.
+The largest differences lie within the tolerance (2% of the flat setup
+figure at SS), and on the side that asks the chip for an earlier arrival,
+which is the pessimistic side for its setup checks.
 
 7.2 Limits
 ----------
 
 The models hold the functional mode only. Shift timing at the chip must use
-the netlist, the SPEF and ``pistachio_dru_shift.sdc``.
+the netlist, the SPEF and ``pistachio_dru_GRADE_shift.sdc``. A chip must
+load the models of the grade at which it runs the block: the library names
+(``pistachio_dru_1250mhz_ss`` and so on) tell them apart.
 
-The arcs of a model are written without the block's 5% on-chip derate,
-while its setup and hold values include it. The chip must therefore derate
-the model's cell delays, and not its checks, by 1.05 late and 0.95 early, as
-the block's SDC does for every cell. The figures of section 7.1 were taken
-with that derate.
+The arcs of a model, its clock-to-output arcs included, are written without
+the block's 5% on-chip derate, while its setup and hold values include it.
+This limit is kept in release 2.0: an NLDM arc has one table for both the
+late and the early analysis, so a derate written into it would be 1.05 for
+setup and wrong for hold, or 0.95 and wrong for setup, at the same corner,
+and the Liberty forms that carry separate late and early factors were not
+shown to be read by the timing tools of this flow. The chip must therefore
+derate the model's cell delays, and not its checks, by 1.05 late and 0.95
+early, as the block's SDC does for every cell. The figures of section 7.1
+were taken with that derate.
 
 Each model carries the block's clock tree as clock tree paths on its clock
 pins, so the chip must time it with propagated clocks, or the insertion
@@ -498,8 +551,8 @@ models carry no power.
 8. Constraints
 ==============
 
-The two SDCs were written from a session on the routed database with both
-corners loaded and the extracted wires read, and need nothing else to be
+The SDCs, two for each grade, were written from a session on the routed
+database with both corners loaded and the extracted wires read, and need nothing else to be
 read: no helper file, no variable and no procedure of this repository. They
 hold the clocks, uncertainty (25 ps setup, 8 ps hold), derates, case
 analysis, the bound on the reset paths, loads, driving cells and the port
