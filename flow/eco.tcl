@@ -45,6 +45,12 @@ proc report_eco {label} {
     puts "eco $label: slew_violations [sta::max_slew_violation_count]"
     puts "eco $label: cap_violations [sta::max_capacitance_violation_count]"
     puts "eco $label: fanout_violations [sta::max_fanout_violation_count]"
+    # The scan_en tree is counted with its case analysis lifted, as sign-off
+    # judges it.
+    unset_case_analysis [get_ports scan_en]
+    puts "eco $label: slew_violations_scan_en_free [sta::max_slew_violation_count]"
+    puts "eco $label: cap_violations_scan_en_free [sta::max_capacitance_violation_count]"
+    set_case_analysis 0 [get_ports scan_en]
 }
 
 read_extracted
@@ -87,7 +93,16 @@ foreach net [$block getNets] {
 }
 
 global_route -start_incremental
+
+# The functional constraints hold scan_en at 0 by case analysis, so the
+# flow's timing carries no slew on the scan_en tree and the earlier repairs
+# never saw it, while sign-off judges its slew in both modes: it read 362 ps
+# at SS, over the 320 ps limit, on an INVx1 driving eight INVx4 of one
+# branch over 20 um (release run of 9ce3fc4, stopped). The case analysis is
+# lifted for this electrical repair and set again for timing.
+unset_case_analysis [get_ports scan_en]
 repair_design
+set_case_analysis 0 [get_ports scan_en]
 
 # No cell is sized down. On route-1 the downsizing gained 0.5 ps of worst
 # slack and cost 45 ps of total negative slack.
