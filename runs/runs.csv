@@ -33,4 +33,4 @@ route-1250-fix1b,2026-12-21,3cc76b8,routed,8.0,0,5.7,0,0,23515,79093,ECO stage s
 route-1250-pins,2026-12-21,3cc76b8,routed,18.0,0,3.9,0,0,23515,,pins placed from the plan of release 1.1 (uncommitted flow/pins.tcl); placed +3.1; global route -17.3 before and +7.8 after its repair; ECO stage nothing to repair at setup 15 and hold 3 ps margins
 route-1250-hold6,2026-12-21,200c892,routed,18.0,0,5.6,0,0,23515,,as route-1250-pins with the ECO stage's hold margin 6 ps: 7 buffers added and 5 cells resized and 24 nets rerouted with 0 router violations; finish +17.9 and hold +5.6; sign-off slack check func SS +17.1 and FF hold +6.5 at 800 ps and func SS +38.3 at 847 ps
 release-2.0-try1,2026-12-21,9ce3fc4,sign-off,17.1,0,6.5,0,0,23515,79733,make signoff SIGNOFF_ARGS=--record from a clean clone; stopped by hand after 62 min when electrical failed in both configurations (slew 362 ps against 320 at SS on 9 inputs of a scan_en branch that the flow's case analysis hid); every other finished check passed; failed
-route-1250-slew,2026-12-21,9ce3fc4,routed,18.0,0,5.6,0,0,23515,,ECO stage with scan_en's case analysis lifted for repair_design (uncommitted): 9 slew violations of the scan_en tree found and repaired (7 cells added and 6 changed and 26 nets rerouted with 0 router violations); setup +17.9 and hold +5.6 at finish
+route-1250-slew,2026-12-21,05a0f00,routed,18.0,0,5.6,0,0,23515,,ECO stage with scan_en's case analysis lifted for repair_design: 9 slew violations of the scan_en tree found and repaired (7 cells added and 6 changed and 26 nets rerouted with 0 router violations); setup +17.9 and hold +5.6 at finish
