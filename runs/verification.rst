@@ -146,3 +146,23 @@ block, so saturation by 2 or 3 and by 9 to 15 events is not simulated; the
 proof of ``runs/eco.rst`` section 6 covers it. The run places its events
 one or two core cycles before the write's axi_clk edge, since the datasheet
 does not say to which cycle an event on that edge belongs.
+
+5. Release 2.0
+==============
+
+From release 2.0 the saturation change is part of ``rtl/`` and ``tb/``, and
+the bench is locked: ``tb/dru_ref_model.sv``, ``tb/dru_stimulus.sv`` and
+``tb/pistachio_dru_tb.sv`` equal the locked copies (sign-off's lock check,
+3 of 3 items). The only RTL change for timing, in ``dru_exec_in``, forms
+both execute distances in parallel and lets ``commit_valid`` select
+(``runs/closure.rst``, section 2.1); it changes no value in any cycle, and
+the locked bench passes unchanged.
+
+Under the sign-off command with the 1.25 GHz configuration (``signoff run
+signoff/pistachio_dru_1250mhz.toml --only lock,design,bench,coverage,mutants``,
+on the RTL and bench of commit 819bd8b, which the release commit keeps
+unchanged), the 11 runs pass
+(bench 15 of 15 items), coverage passes (3 of 3 items) and the mutants pass
+their bars (2 of 2 items). The survivors are again 24, 28, 93 and 106, with
+the reasons of section 3; the draw gave no new survivor. The release run
+gave the same result in both configurations (``runs/release.rst``).
