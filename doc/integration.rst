@@ -23,10 +23,9 @@ takes the files of the grade at which it runs the block, and the abstract
 and bump map equal those of release 1.1, so its floorplan takes either grade
 as a drop-in (section 1.2).
 
-Unless a figure names another run, it comes from ``make route gds`` and
-``make handoff`` on commit 9ce3fc4, the release commit of release 2.0, in
-the working build folder; the release run rebuilt the same database from a
-clean clone (``runs/release.rst``). Every figure that rests on the
+Unless a figure names another run, it comes from the release run of
+release 2.0 (commit 9b239d3, run release-2.0, ``runs/release.rst``), which
+built the database, the hand-off set and its read-back from a clean clone. Every figure that rests on the
 register-file macros, whose view is abstract and typical only, is an
 estimate. This covers macro paths, power and IR drop.
 
@@ -47,7 +46,7 @@ File                                Size      Content
                                               post-route ECO, in the router's own format
 ``pistachio_dru.def``               101.3 MB  the same layout as DEF, for tools that cannot
                                               read that database
-``pistachio_dru.gds``               119.6 MB  merged layout, with the 18 register-file macros
+``pistachio_dru.gds``               119.7 MB  merged layout, with the 18 register-file macros
                                               as empty cells at their placements
 ``pistachio_dru.lef``               0.54 MB   abstract with pins on their edges and layers,
                                               M1 to M6, M8 and M9 blocked, M7 in stripes;
@@ -67,7 +66,7 @@ File                                Size      Content
 ``grid/bump_map.py``                4.2 kB    script that writes the bump map and feed points
 ``pistachio_dru_GRADE_ir.csv``      412 B     IR drop per rail at peak and 1.25 x peak of the
                                               grade, with the worst point (estimate)
-``ir_drop_125_GRADE.png``           74-77 kB  drop map at 1.25 x peak of the grade (estimate)
+``ir_drop_125_GRADE.png``           74-76 kB  drop map at 1.25 x peak of the grade (estimate)
 ``manifest.csv``                              file, size in bytes and SHA-256 of each file above
 =================================== ========= ===================================================
 
@@ -349,10 +348,10 @@ Grade    Rail  Drop at peak          Drop at 1.25 x peak   Worst point (um)
 ======== ===== ===================== ===================== =========================================
 1.25 GHz VDD   14.58 mV (2.083%)     18.23 mV (2.604%)     (111.780, 160.650), the clock leaf
                                                            ``clkbuf_leaf_65_core_clk`` on M1
-1.25 GHz VSS   15.00 mV (2.143%)     18.75 mV (2.678%)     (9.612, 130.140), the macro clock leaf
+1.25 GHz VSS   15.00 mV (2.143%)     18.75 mV (2.679%)     (9.612, 130.140), the macro clock leaf
                                                            ``clkbuf_macro_1_core_clk`` on M1
 1.18 GHz VDD   13.77 mV (1.968%)     17.22 mV (2.460%)     the same point as at 1.25 GHz
-1.18 GHz VSS   14.16 mV (2.022%)     17.70 mV (2.528%)     the same point as at 1.25 GHz
+1.18 GHz VSS   14.16 mV (2.023%)     17.70 mV (2.528%)     the same point as at 1.25 GHz
 ======== ===== ===================== ===================== =========================================
 
 .. image:: ../runs/ir_drop_125_1250mhz.png

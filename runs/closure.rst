@@ -133,7 +133,25 @@ of 3 ps (``flow/eco.tcl``): 7 buffers added, 5 cells resized, 24 nets
 rerouted, 0 router violations, hold +5.6 ps and setup +18.0 ps (finish
 stage +17.9 ps).
 
-2.4 What was not needed
+2.4 Slew of the scan enable tree (commit 05a0f00)
+-------------------------------------------------
+
+Cause: the functional constraints hold ``scan_en`` at 0 by case analysis, so
+the flow's timing carried no slew on the scan enable tree and no repair of
+the flow saw it, while sign-off judges the tree's slew in both modes. The
+first release run of 2.0 (release-2.0-try1, commit 9ce3fc4) failed its
+electrical check in both configurations: 362 ps at SS against the 320 ps
+limit on nine inputs of one branch, an INVx1 driving eight INVx4 over 20 um.
+The flow read the same net at 370 ps once the case analysis was lifted.
+Fix: the post-route ECO stage lifts the case analysis for its electrical
+repair and sets it again for timing, and its report counts the tree so.
+
+Run route-1250-slew: 9 slew violations of the tree before the stage and 0
+after, with 7 cells added, 6 changed and 26 nets routed again, 0 router
+violations; setup +17.9 ps and hold +5.6 ps at the finish stage. Sign-off's
+electrical check then passed in both configurations (13 of 13 items).
+
+2.5 What was not needed
 -----------------------
 
 The placed WNS after fix 1 was positive, inside the 5% (40 ps) at which the
@@ -156,9 +174,64 @@ tolerance, since taps, the tree and repair add about 7 points and the
 layout has been seen to route clean only up to about 69%. A floorplan with
 one macro more (63.17%) fails it (``make check-floorplan-damaged``).
 
-4. Failed runs
+4. Results at both grades
+=========================
+
+The release run of commit 9b239d3 (release-2.0, ``runs/release.rst``)
+signed the one database off in both configurations. Its figures, with the
+base of release 1.1 (run release-1.1, 1.18 GHz on the 1.1 layout):
+
+=========================== =============== =============== ===============
+Figure                      2.0 at 1.25 GHz 2.0 at 1.18 GHz 1.1 at 1.18 GHz
+=========================== =============== =============== ===============
+Setup, func SS              +17.1 ps        +38.3 ps        +19.1 ps
+Setup, shift SS             +4,324.5 ps     +4,324.5 ps     +4,251.9 ps
+Reset recovery, shift SS    +780.3 ps       +827.3 ps       +824.1 ps
+Hold, FF, both modes        +6.5 ps         +6.5 ps         +7.0 ps
+Clock-pin slew, TT          27.2 ps         27.2 ps         29.4 ps
+Port registers, core_clk    29.2 ps         29.2 ps         13.4 to 14.6 ps
+(sign-off, SS)
+IR drop at peak             2.143%          2.023%          1.955%
+IR drop at 1.25 x peak      2.679%          2.528%          2.443%
+Routed cells                79,715          79,715          78,737
+=========================== =============== =============== ===============
+
+The reset ports' bound follows the grade's core_clk period in both modes
+(800 or 847 ps), so the recovery figure of the shift mode differs between
+the grades while its setup does not. The sign-off's setup_slack figure of
+the shift mode is the smaller of the two, +780.3 ps and +827.3 ps.
+
+5. Power by group
+=================
+
+Power at the peak workload (``+test=workload``), at TT in the functional
+mode, as the sign-off's power check reports it, in mW. The workload runs at
+each configuration's clock, and each macro draws the configuration's 1.7 mW
+(1.25 GHz) or 1.6 mW (1.18 GHz). Every figure rests on the abstract macro
+view and is an estimate; glitch power is left out.
+
+=============== =============== =============== =========================
+Group           2.0 at 1.25 GHz 2.0 at 1.18 GHz 1.1 at 1.18 GHz (base)
+=============== =============== =============== =========================
+Clock           13.15           12.42           12.50
+Sequential      14.65           13.84           13.91
+Combinational   19.89           18.79           18.15
+Macro           31.16           29.33           29.34
+Leakage         0.25            0.25            0.22
+Total           78.85           74.38           73.89
+=============== =============== =============== =========================
+
+At 1.18 GHz the 2.0 layout draws 0.5 mW (0.7%) more than release 1.1, most
+of it in the combinational group of the faster netlist. From 1.18 to 1.25
+GHz the dynamic groups grow by the clock ratio (5.9%) and the macros by the
+configured 1.7 against 1.6 mW.
+
+6. Failed runs
 ==============
 
+- release-2.0-try1: the first release run, of commit 9ce3fc4, stopped by
+  hand after 62 minutes once the electrical check had failed in both
+  configurations (section 2.4).
 - route-1250-mixed: a layout run and a second make target were started at
   once in one build folder, so the second rebuilt synthesis and the first
   stages from changed RTL while the first routed. Its figures mix two

@@ -1,15 +1,175 @@
 .. ===========================================================================
-.. release.rst : releases 1.1 and 1.0 of the block
+.. release.rst : releases 2.0, 1.1 and 1.0 of the block
 .. ===========================================================================
 
 ========
 Releases
 ========
 
-1. Release 1.1
+1. Release 2.0
 ==============
 
 1.1 Release run
+---------------
+
+Release 2.0 is commit 9b239d3 of main: the revision 2 RTL closed at 1.25 GHz
+on the outline, pins and bump map of release 1.1 (``runs/closure.rst``).
+Its release run was ``make signoff SIGNOFF_ARGS=--record`` on a clean clone
+of that commit, beside the project's lock, with an empty build folder, from
+13:10 to 16:14 (3 hours 4 minutes). It built the database, ran both sign-off
+configurations side by side on it, each in one run, then the project's own
+checks and the hand-off set of both grades with its read-back, and ended
+with ``signoff: every run and check passed``. The two configurations ended
+as below:
+
+::
+
+   signoff/pistachio_dru_1250mhz.toml (1.25 GHz, recorded)
+   PASS  slack        42 of 42 items passed, 450 s
+   PASS  electrical   13 of 13 items passed, 448 s
+   PASS  drc          3 of 3 items passed, 1366 s
+   PASS  sdc          21 of 21 items passed, 9404 s
+   PASS  goals        8 of 8 items passed, 0 s
+   N/A   record       18 figures were written to runs/signoff.csv, not compared
+   SIGNOFF PASS pistachio_dru_1250mhz: 28 passed; not applicable: frozen,
+   antenna, rebuilt, levels, faults, record
+
+   signoff/pistachio_dru.toml (1.18 GHz, recorded)
+   PASS  slack        42 of 42 items passed, 508 s
+   PASS  sdc          21 of 21 items passed, 9828 s
+   PASS  goals        8 of 8 items passed, 0 s
+   N/A   record       18 figures were written to runs/signoff.csv, not compared
+   SIGNOFF PASS pistachio_dru: 28 passed; not applicable: frozen, antenna,
+   rebuilt, levels, faults, record
+
+Both configurations were recorded: ``runs/signoff.csv`` holds the figures
+of this run under ``pistachio_dru_1250mhz`` and ``pistachio_dru``, and keeps
+those of release 1.1 under ``pistachio_dru_rev2``. The main figures are
+listed below; ``runs/closure.rst`` (sections 4 and 5) gives them beside
+release 1.1, with the power by group.
+
+=========================== =================== ===================
+Figure                      1.25 GHz            1.18 GHz
+=========================== =================== ===================
+Setup, func SS              +17.1 ps            +38.3 ps
+Setup, func TT and FF       +99.5 and +147.3 ps +120.7 and +168.5 ps
+Setup, shift SS             +4,324.5 ps         +4,324.5 ps
+Hold, FF, both modes        +6.5 ps             +6.5 ps
+Clock-pin slew, TT          27.2 ps             27.2 ps
+Port registers, core_clk    29.2 ps (at most    29.2 ps (at most
+                            40)                 42.35)
+IR drop at peak             2.143%              2.023%
+IR drop at 1.25 x peak      2.679%              2.528%
+Power at peak workload      78.85 mW            74.38 mW
+Routed cells                79,715              79,715
+Router and DRC violations   0 and 0             0 and 0
+=========================== =================== ===================
+
+``signoff/pending`` lists no open item. The constraint audit of the four
+sessions (two modes in each configuration) took 2 hours 26 to 2 hours 43
+minutes (``runs/signoff.rst``, section 7). The run before it, of commit
+9ce3fc4, failed (section 1.5).
+
+The own checks passed in the same run: utilization 62.14% at the floorplan
+(ceiling 63%) and 69.58% routed, SLVT 15.6% of the routed cells, port
+registers within 28.1 ps of their mean (limit 30), the 16 scan chains
+loaded and unloaded, the four-state reset, and the proofs of the
+synthesized and routed netlists against the RTL.
+
+1.2 Hand-off set
+----------------
+
+The files of ``build/handoff/`` and their checksums are listed below, as
+``manifest.csv`` of the release run gives them. The GDS carries a time
+stamp, so its checksum changes from build to build. The abstract, the bump
+map and the grid scripts equal those of release 1.1, byte for byte.
+
+=================================== =========== ================================================================
+File                                      Bytes SHA-256
+=================================== =========== ================================================================
+``pistachio_dru.odb``               179,915,767 01c3b9e2d9e2f1d8d08b6e73c733f9a5e7439bae6011115fa9a3ef0ea5835083
+``pistachio_dru.def``               101,273,021 dcaf1e12b846ac776a8eb34439a3c9a2253bde08fac27b4318caa52a811a9a62
+``pistachio_dru.gds``               119,653,488 1788495717d7c5bcb33318d2551aa7f371abe41c7eb423278d269b95dbf1fb07
+``pistachio_dru.lef``                   542,495 821913b55005dcc992228c77f3cec8e2e948c02f660f33be537d1d9b905ecbf7
+``pistachio_dru.v``                  10,051,680 59ac883447ef33a651f340fea46acfe5075742d9c193f9b948ab0767f105fc90
+``pistachio_dru_1250mhz_ss.lib``      9,063,764 b154855bdaf6450d2387960bcdbe23670fece684afe139cc8444c4e41b88adef
+``pistachio_dru_1250mhz_tt.lib``      9,198,337 0628faec10ecfc0d5d8d26f5bddedec326e865ff9b069203d8e0c5f1fa8377b8
+``pistachio_dru_1250mhz_ff.lib``      9,313,747 422d288aeb54a373bc29043b8929aabe574e0b6c6ef839095bcd076138eb2112
+``pistachio_dru_1180mhz_ss.lib``      9,063,764 999b72766b6a52227fd728b471c34b64097301fc593af19a4f75a7f83f28c4ea
+``pistachio_dru_1180mhz_tt.lib``      9,198,337 b3360ba1cb32549bb08bbb4620cac964938aa24d185e05758f9d679a704d7e9e
+``pistachio_dru_1180mhz_ff.lib``      9,313,747 128200b5998de4ff156cc3674028c099592d48e6b1483a10ae4d7924ca0bcc7e
+``pistachio_dru.spef``              120,754,064 2e08a01a14f18d685762025318a969b8dc437d71447b93ffad47dfc9450f295b
+``pistachio_dru_1250mhz_func.sdc``    1,483,691 fc962b9da18e78b79a23b4984dc95c3cedc7399ea6837f229e6a893918a28db6
+``pistachio_dru_1250mhz_shift.sdc``   1,487,360 06af179dee0bc96c25e2c8880c1bb1b1784d1309690410cfa2d0090ecdf1e63f
+``pistachio_dru_1180mhz_func.sdc``    1,483,691 4f7cbabea7003d4fb3bc665618ea45164a4b0f4e3cb2f9946bee4fe5c01786d4
+``pistachio_dru_1180mhz_shift.sdc``   1,487,360 b46c151d22c75fd5ef81a43fd3adb7a78b14df80949e28379f523c344516583e
+``pistachio_dru_bumps.csv``                 803 1d7f5b43c4575a49d0416b06dc9040bfaa220adbac4813f665982a8ac487f10b
+``grid/power_grid.tcl``                   4,375 090a2e48be71af9d27db38a1df61ce7811e21c7465c4e65164b19a70e3731882
+``grid/bump_map.py``                      4,211 1bd82a0f3e335543f08ed297f52c11718585309dd090d8d337d0ceca122b46a0
+``pistachio_dru_1250mhz_ir.csv``            412 9741c49f488350aee36cd5e0c74b932437345ed5fbbb08781284dae2ce4b049b
+``ir_drop_125_1250mhz.png``              76,420 c523aa14cf211e3a2ff268630df2c8b0be92d5bd30b836eb027bb5a6eb4b9b3d
+``pistachio_dru_1180mhz_ir.csv``            412 26c73a9a7e1f9f6ceaaa1288f8f6a81b2943c94147d43931fb8c85e7f37593b7
+``ir_drop_125_1180mhz.png``              73,722 552dc01914c9731a691f1d1800e21680cdf02e40211cfbb183469d25fbe752c9
+=================================== =========== ================================================================
+
+1.3 DRC draws
+-------------
+
+On the 2.0 layout the sign-off's DRC was run again with seeds 1 and 2, by
+``scripts/drc_draws.py signoff/pistachio_dru_1250mhz.toml --def
+build/layout/16_finish.def --seeds 1 2`` on the working build, whose
+finished DEF equals the release run's (run drc-draws-2.0). The draws of
+seeds 3 to 5 were stopped, since they slowed the release run's audit to
+half its rate.
+
+====== ======== ================= ============= ======== =====================
+Seed   Verdict  Markers beyond    Stock markers New      Windows checked
+                the stock rules                 windows  so far
+====== ======== ================= ============= ======== =====================
+1      pass     0                 49,374        51       51
+2      pass     0                 50,789        32       83
+====== ======== ================= ============= ======== =====================
+
+With the release run's own draw (51 windows, the same in both
+configurations, 29 of them new) the deck has checked 112 distinct windows of
+the 2.0 layout, none with a marker beyond the rules that stock blocks break
+too; 143 windows were never drawn.
+
+1.4 What was run and what was not
+---------------------------------
+
+- The register-file macros have no layout, so the GDS holds them as empty
+  boxes and DRC and LVS take them as black boxes with their LEF pins. Macro
+  paths rest on their typical view with a 10% derate, and macro power and
+  the IR drop on the 1.7 mW (1.25 GHz) or 1.6 mW (1.18 GHz) that each
+  configuration states for a macro. These figures are estimates.
+- The DRC deck ran on 51 windows in the release run, and on 112 of 255
+  with the draws of section 1.3.
+- ASAP7 has no LVS deck. LVS traced the GDS's metal and vias to the cells'
+  pins and extracted no devices.
+- The kit has no antenna rules, so antennas were not checked.
+- Power activity comes from the workload run without cell delays, so glitch
+  power is left out.
+- Mutants 24, 28, 93 and 106 survive, as in 1.1 (``runs/verification.rst``).
+- The SDC read-back of the hand-off set runs at SS only. No scan capture
+  mode is constrained.
+- The timing models carry no on-chip derate on their arcs
+  (``doc/integration.rst``, section 7.2).
+
+1.5 Failed runs
+---------------
+
+- release-2.0-try1: the first release run of 2.0, commit 9ce3fc4, stopped by
+  hand after 62 minutes, once the electrical check had failed in both
+  configurations on the slew of a scan enable branch (362 ps against 320 ps
+  at SS). Every other check that had ended by then passed. The fix is in
+  ``runs/closure.rst``, section 2.4.
+
+
+2. Release 1.1
+==============
+
+2.1 Release run
 ---------------
 
 Release 1.1 is commit c36cb1c of main: revision 2 of the registers on the
@@ -63,9 +223,9 @@ The figures of revision 2 were recorded in ``runs/signoff.csv`` under
 ``pistachio_dru_rev2``, and those of 1.0 were held within 2% of their
 record. ``signoff/pending`` lists no open item. The audit and the run's
 length are given in ``runs/signoff.rst``, section 6. The run before it, of
-commit f018feb, failed (section 1.5).
+commit f018feb, failed (section 2.5).
 
-1.2 Hand-off set
+2.2 Hand-off set
 ----------------
 
 The files of ``build/handoff/`` and their checksums are listed below, as
@@ -96,9 +256,9 @@ File                              Bytes SHA-256
 =========================== =========== ================================================================
 
 The 1.0 set was built in the same run into ``build/handoff_1.0/``. Its
-files equal those of section 2.2 but the GDS, whose time stamp differs.
+files equal those of section 3.2 but the GDS, whose time stamp differs.
 
-1.3 DRC draws
+2.3 DRC draws
 -------------
 
 The sign-off's DRC deck runs on 51 of the die's 255 windows (a grid of 15
@@ -147,7 +307,7 @@ clipped GDS keeps: every shape meets the window, so the window lies between
 the largest left edge and the smallest right edge. It placed each draw's 51
 windows apart, and it fails on a whole-die GDS, which is no window.
 
-1.4 What was run and what was not
+2.4 What was run and what was not
 ---------------------------------
 
 The release run left out or estimated the items below, each as the
@@ -159,7 +319,7 @@ sign-off command or the project's checks report it.
   the IR drop on the 1.6 mW that the configuration states for each macro.
   These figures are estimates.
 - The DRC deck ran on 51 windows in the release run, and on 201 of 255 with
-  the draws of section 1.3. 54 windows, 50 of them over the macros, were
+  the draws of section 2.3. 54 windows, 50 of them over the macros, were
   never checked.
 - ASAP7 has no LVS deck. LVS traced the GDS's metal and vias to the cells'
   pins and extracted no devices.
@@ -177,7 +337,7 @@ sign-off command or the project's checks report it.
   retry after a pin without an access point, and its slew, capacitance and
   fanout repair, have not been exercised on any layout.
 
-1.5 Failed runs
+2.5 Failed runs
 ---------------
 
 Two whole runs did not pass and are kept as failed runs in
@@ -191,10 +351,10 @@ Two whole runs did not pass and are kept as failed runs in
   12 revision 2 checks found no patched sources or synthesized copy
   (``runs/signoff.rst``, section 6).
 
-2. Release 1.0
+3. Release 1.0
 ==============
 
-2.1 Release run
+3.1 Release run
 ---------------
 
 Release 1.0 is commit 25e1b7d of main. Its release run was ``make signoff
@@ -227,9 +387,9 @@ is most of it. The audit took 100 minutes in shift and 106 in func in this
 run, and 55 to 61 minutes in the release run of 1.1 on the same machine. On
 another machine of the same kind it ran at a third of this rate, and a run
 of commit fa3cf2e there was killed by the time-out of patience 3 after 3
-hours 26 minutes (section 1.5). Patience has been 6 since.
+hours 26 minutes (section 2.5). Patience has been 6 since.
 
-2.2 Hand-off set
+3.2 Hand-off set
 ----------------
 
 The files of the 1.0 set (then ``build/handoff/``, now
@@ -259,7 +419,7 @@ File                              Bytes SHA-256
 ``ir_drop_125.png``              72,996 84084ce8b4572c7c5e52d5bc3bf362a6463ca52dd91a6a9c848b92a765e861c1
 =========================== =========== ================================================================
 
-2.3 What was run and what was not
+3.3 What was run and what was not
 ---------------------------------
 
 The release run left out or estimated the items below, each as the

@@ -34,3 +34,5 @@ route-1250-pins,2026-12-21,3cc76b8,routed,18.0,0,3.9,0,0,23515,,pins placed from
 route-1250-hold6,2026-12-21,200c892,routed,18.0,0,5.6,0,0,23515,,as route-1250-pins with the ECO stage's hold margin 6 ps: 7 buffers added and 5 cells resized and 24 nets rerouted with 0 router violations; finish +17.9 and hold +5.6; sign-off slack check func SS +17.1 and FF hold +6.5 at 800 ps and func SS +38.3 at 847 ps
 release-2.0-try1,2026-12-21,9ce3fc4,sign-off,17.1,0,6.5,0,0,23515,79733,make signoff SIGNOFF_ARGS=--record from a clean clone; stopped by hand after 62 min when electrical failed in both configurations (slew 362 ps against 320 at SS on 9 inputs of a scan_en branch that the flow's case analysis hid); every other finished check passed; failed
 route-1250-slew,2026-12-21,05a0f00,routed,18.0,0,5.6,0,0,23515,,ECO stage with scan_en's case analysis lifted for repair_design: 9 slew violations of the scan_en tree found and repaired (7 cells added and 6 changed and 26 nets rerouted with 0 router violations); setup +17.9 and hold +5.6 at finish
+release-2.0,2026-12-21,9b239d3,sign-off,17.1,0,6.5,0,0,23515,79715,make signoff SIGNOFF_ARGS=--record from a clean clone; both configurations SIGNOFF PASS with 28 checks and recorded; 1.25 GHz func SS +17.1 and 1.18 GHz +38.3; hold +6.5 FF; IR 2.143% and 2.023% at peak; 78.85 and 74.38 mW; 3 h 4 min; audit 2 h 26 to 2 h 43 min; own checks and hand-off of both grades passed
+drc-draws-2.0,2026-12-21,9b239d3,DRC draws,,,,,0,23515,79715,seeds 1 and 2 of the sign-off DRC on the 2.0 layout (seeds 3 to 5 stopped for the audit's sake); each pass with 0 markers beyond the stock rules; 83 distinct windows; 112 of 255 with the release run's draw

@@ -247,3 +247,41 @@ The audits of this run were faster than those of the release run of 1.0
 (100 to 106 minutes) on the same machine and layout. The measured lengths
 of one audit are therefore 55 to 106 minutes here and about 250 minutes on
 the slower machine of section 5, against a time-out of six hours.
+
+7. Release runs of 2.0
+======================
+
+The release run of 9b239d3 (release-2.0) ran the two configurations of the
+one database side by side from 13:15, each with seven cores, after the
+layout flow had rebuilt the database from a clean clone. Every check but the
+constraint audit had ended by 13:42 (the mutants, 1,562 s). The audit's four
+sessions (the two modes of each configuration) ran from 13:16 and ended at
+15:42 and 15:43 (shift) and at 15:52 and 15:59 (func), 2 hours 26 to 2 hours
+43 minutes. The audit was counted as in section 3.1, as ports of 3,345 done:
+
+====== ================ ================ ================ ================
+Time   1.25 GHz func    1.25 GHz shift   1.18 GHz func    1.18 GHz shift
+====== ================ ================ ================ ================
+14:08  1,597 (first)    1,667 (first)    1,462 (first)    1,667 (first)
+14:22  2,028 (first)    2,166 (first)    1,866 (first)    2,132 (first)
+14:32  2,545 (first)    3,345 (first)    2,128 (first)    3,345 (first)
+14:42  651 (second)     795 (second)     3,335 (first)    795 (second)
+15:02  1,144 (second)   1,322 (second)   966 (second)     1,322 (second)
+15:22  1,628 (second)   1,836 (second)   1,457 (second)   1,836 (second)
+15:42  2,134 (second)   ended 15:42      1,932 (second)   ended 15:43
+15:51  3,328 (second)                    2,169 (second)
+====== ================ ================ ================ ================
+
+The audit ran at two to four times the time a port of release 1.1 (about
+1.6 s a port in the first pass, against 0.56 s). Part of that is the
+machine's load: a CI run (13:34 to 13:57) and the DRC draws of
+``runs/release.rst``, section 1.3 (13:43 to 14:09) ran beside it, and once
+the draws were stopped the first pass of 1.25 GHz func went from 16 to 33
+ports a minute. The rate also changes along the port list, slowest in its
+middle in both passes. The longest audit, 2 hours 43 minutes, lies within
+the six-hour time-out of patience 6; the measured lengths of one audit are
+now 55 minutes to 2 hours 43 minutes on this machine.
+
+The first release run of 2.0, of commit 9ce3fc4, was stopped after 62
+minutes, before its audit ended, once the electrical check had failed
+(``runs/release.rst``, section 1.5).
