@@ -71,16 +71,18 @@ scan-sim-damaged: $(FINAL_NETLIST)
 
 XPROP_DIR    := $(VERIF_DIR)/xprop
 XPROP_RUN     = python3 tests/xprop/xprop_reset.py --models $(KIT_MODELS)
+XPROP_PERIOD := $(shell awk "BEGIN { printf \"%.3f\", $(FLOW_CORE_PERIOD) / 1000 }")
+XPROP_SIM     = $(call SIM_RUN,xprop_reset_tb,$(1)) +period_ns=$(XPROP_PERIOD)
 
 xprop-sim: xprop-sim-rtl xprop-sim-synth
 
 xprop-sim-rtl:
 	@$(XPROP_RUN) --sources $(RTL_FILES) $(MACRO_MODEL) --out $(XPROP_DIR)/rtl \
-	    -- $(call SIM_RUN,xprop_reset_tb,$(XPROP_DIR)/rtl/files.f)
+	    -- $(call XPROP_SIM,$(XPROP_DIR)/rtl/files.f)
 
 xprop-sim-synth: $(SYNTH_NETLIST)
 	@$(XPROP_RUN) --netlist $< --sources $(MACRO_MODEL) --out $(XPROP_DIR)/synth \
-	    -- $(call SIM_RUN,xprop_reset_tb,$(XPROP_DIR)/synth/files.f)
+	    -- $(call XPROP_SIM,$(XPROP_DIR)/synth/files.f)
 
 # A copy of the RTL whose redirect register has lost its reset must fail.
 XPROP_DAMAGED     := $(XPROP_DIR)/damaged
@@ -94,7 +96,7 @@ xprop-sim-damaged:
 	@if cmp -s $(filter %/dru_redirect_out.sv,$(RTL_FILES)) $(XPROP_DAMAGED)/rtl/dru_redirect_out.sv; then \
 	  echo "four-state reset, damaged RTL: the reset line was not found  FAIL"; exit 1; fi
 	@$(XPROP_RUN) --sources $(XPROP_DAMAGED_RTL) $(MACRO_MODEL) --out $(XPROP_DAMAGED) \
-	    -- $(call SIM_RUN,xprop_reset_tb,$(XPROP_DAMAGED)/files.f); \
+	    -- $(call XPROP_SIM,$(XPROP_DAMAGED)/files.f); \
 	status=$$?; \
 	if [ $$status -ne 1 ]; then echo "four-state reset, damaged RTL: exit $$status, expected 1  FAIL"; exit 1; fi; \
 	echo "four-state reset, damaged RTL: rejected as expected  PASS"

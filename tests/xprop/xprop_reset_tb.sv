@@ -20,15 +20,23 @@ module xprop_reset_tb;
   // Clocks
   // ---------------------------------------------------------------------------
 
-  // axi_clk rises with every other core_clk rising edge.
+  // The core_clk period comes from the flow grade (+period_ns), as in the
+  // testbench. axi_clk rises with every other core_clk rising edge.
+  real period_ns;
+  real high_ns;
+
   initial begin
+    if (!$value$plusargs("period_ns=%f", period_ns) || period_ns <= 0.0) begin
+      $fatal(1, "XPROP FAIL: no +period_ns given");
+    end
+    high_ns  = period_ns / 2.0;
     core_clk = 0;
     axi_clk  = 0;
     forever begin
-      #0.424;
+      #(period_ns - high_ns);
       core_clk = 1;
       axi_clk  = ~axi_clk;
-      #0.423;
+      #(high_ns);
       core_clk = 0;
     end
   end
@@ -81,7 +89,7 @@ module xprop_reset_tb;
   // Outputs are read a fifth of a core period after the falling edge, once
   // the inputs driven on that edge have settled.
   always @(negedge core_clk) begin
-    #0.17;
+    #(period_ns / 5.0);
     if (core_out_of_reset) begin
       check("fetch0_ready",       fetch0_ready,       CORE);
       check("fetch1_ready",       fetch1_ready,       CORE);
