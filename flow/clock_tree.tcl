@@ -41,6 +41,7 @@ puts "Clock tree: [llength $macro_clock_pins] macro clock pins taken off core_cl
 # ---------------------------------------------------------------------------
 
 set tree_buffer   BUFx12f_ASAP7_75t_SL
+set tree_sizes    {BUFx4f_ASAP7_75t_SL BUFx6f_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL}
 set tree_slew     55
 set tree_skew     35
 set cluster_size  24
@@ -53,9 +54,12 @@ set_max_transition $tree_slew -clock_path [all_clocks]
 set tree_options {}
 run_hook clock_tree
 
+# Each clock gate gets a leaf of its own, which a BUFx12f drove in release
+# 2.0 at 3.3 fJ a cycle for four to six registers. The builder sizes each
+# cell to its load from three SLVT drives, and the root keeps the largest.
 clock_tree_synthesis \
     -root_buf                     $tree_buffer \
-    -buf_list                     $tree_buffer \
+    -buf_list                     $tree_sizes \
     -sink_clustering_size         $cluster_size \
     -sink_clustering_max_diameter $cluster_reach \
     {*}$tree_options
@@ -104,15 +108,21 @@ puts "Clock tree: [llength $leaves] register leaves on core_clk"
 # A macro clock pin loads as much as fifty register clock pins, so every
 # macro gets a leaf buffer of its own. It hangs on the net that feeds the
 # nearest register leaf, which puts both macro clocks at the depth of the
-# registers.
+# registers. Each such net takes one macro leaf at most: in release 2.0 six
+# hung on one net, whose slow edge (61 ps at SS) made the registers of its
+# own leaf the latest port registers of the block.
 set buffer_master [[ord::get_db] findMaster $tree_buffer]
 set macro_index   0
+set macro_parents {}
 foreach {read_pin write_pin} $macro_clock_pins {
     set macro [$read_pin getInst]
     lassign [centre [$read_pin getBBox]] pin_x pin_y
     set best      ""
     set best_span 0
     foreach leaf $leaves {
+        if {[dict exists $macro_parents [[[$leaf findITerm A] getNet] getName]]} {
+            continue
+        }
         lassign [centre [$leaf getBBox]] x y
         set span [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
         if {$best eq "" || $span < $best_span} {
@@ -121,6 +131,7 @@ foreach {read_pin write_pin} $macro_clock_pins {
         }
     }
     set parent [[$best findITerm A] getNet]
+    dict set macro_parents [$parent getName] 1
     set buffer [odb::dbInst_create $block $buffer_master "clkbuf_macro_${macro_index}_core_clk"]
     set net    [odb::dbNet_create $block "clknet_macro_${macro_index}_core_clk"]
     $net setSigType CLOCK
@@ -134,6 +145,34 @@ foreach {read_pin write_pin} $macro_clock_pins {
         [$macro getName] [$buffer getName] [$best getName]]
     incr macro_index
 }
+
+# ---------------------------------------------------------------------------
+# Leaves behind clock gates
+# ---------------------------------------------------------------------------
+
+# The builder roots the tree behind each clock gate in the root cell, so
+# each gate of four to six registers drove a BUFx12f (3.3 fJ a cycle). A
+# BUFx4f (1.1 fJ) carries such a load at under half the slew aim, and its
+# smaller input speeds up the gate's own weak output, so the gated
+# registers move about 5 ps earlier at SS.
+set gate_leaf_master [[ord::get_db] findMaster BUFx4f_ASAP7_75t_SL]
+set gate_leaf_limit  8
+set gate_leaves      0
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] ne $tree_buffer} {
+        continue
+    }
+    set driver [[[$inst findITerm A] getNet] getFirstOutput]
+    if {$driver eq "NULL" || ![string match ICG* [[[$driver getInst] getMaster] getName]]} {
+        continue
+    }
+    set loads [llength [lsearch -all -not [lmap iterm [[[$inst findITerm Y] getNet] getITerms] {$iterm isOutputSignal}] 1]]
+    if {$loads <= $gate_leaf_limit} {
+        $inst swapMaster $gate_leaf_master
+        incr gate_leaves
+    }
+}
+puts "Clock tree: $gate_leaves leaves behind clock gates sized to BUFx4f"
 
 # ---------------------------------------------------------------------------
 # Legal placement and tree report

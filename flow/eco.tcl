@@ -107,7 +107,9 @@ set_case_analysis 0 [get_ports scan_en]
 # No cell is sized down. On route-1 the downsizing gained 0.5 ps of worst
 # slack and cost 45 ps of total negative slack.
 repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -skip_size_down
+unset_dont_use $hold_cells
 repair_timing -hold -hold_margin $hold_margin {*}$hold_options
+set_dont_use $hold_cells
 
 # Hold repair can leave a few ends under the margin (RSZ-0064). Each of them
 # gets a buffer in front of its pin where setup can spare the delay.

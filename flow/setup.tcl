@@ -81,6 +81,11 @@ set tap_master     TAPCELL_ASAP7_75t_R
 set lockup_master  DLLx1_ASAP7_75t_R
 set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* DFFLQ* ICG* SDF*}
 
+# Hold repair may also use the RVT delay cells, barred elsewhere with the
+# other xp sizes. One HB4xp67 gives about 36 ps at FF for 0.36 fJ a
+# transition, where a chain of BUFx2 takes two or three cells at 0.6 fJ each.
+set hold_cells {HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R}
+
 # Scan twins of the plain flops, by drive strength. SDFH has only QN, so a
 # swapped flop keeps its polarity and the chains invert at every stage.
 set scan_twins {

@@ -33,14 +33,18 @@ repair_timing -setup -setup_margin $setup_margin -repair_tns 100
 detailed_placement
 
 estimate_parasitics -placement
+unset_dont_use $hold_cells
 repair_timing -hold -hold_margin $hold_margin
+set_dont_use $hold_cells
 detailed_placement
 
 # Hold buffers on long port and scan wires can break the slew limit, and
 # their repair can take back some hold slack, so hold is repaired once more.
 estimate_parasitics -placement
 repair_design
+unset_dont_use $hold_cells
 repair_timing -hold -hold_margin $hold_margin
+set_dont_use $hold_cells
 detailed_placement
 check_placement -verbose
 
