@@ -54,9 +54,8 @@ set_max_transition $tree_slew -clock_path [all_clocks]
 set tree_options {}
 run_hook clock_tree
 
-# Each clock gate gets a leaf of its own, which a BUFx12f drove in release
-# 2.0 at 3.3 fJ a cycle for four to six registers. The builder sizes each
-# cell to its load from three SLVT drives, and the root keeps the largest.
+# The builder sizes each cell of the tree to its load from three SLVT
+# drives, and the root keeps the largest.
 clock_tree_synthesis \
     -root_buf                     $tree_buffer \
     -buf_list                     $tree_sizes \
@@ -150,11 +149,11 @@ foreach {read_pin write_pin} $macro_clock_pins {
 # Leaves behind clock gates
 # ---------------------------------------------------------------------------
 
-# The builder roots the tree behind each clock gate in the root cell, so
-# each gate of four to six registers drove a BUFx12f (3.3 fJ a cycle). A
-# BUFx4f (1.1 fJ) carries such a load at under half the slew aim, and its
-# smaller input speeds up the gate's own weak output, so the gated
-# registers move about 5 ps earlier at SS.
+# The builder starts the tree behind each clock gate with the root cell, so
+# every gate of four to six registers drove a BUFx12f (3.3 fJ a cycle). A
+# BUFx4f (1.1 fJ) carries such a load well within the slew aim, and its
+# smaller input speeds up the gate's weak output, so the gated registers
+# move about 4 ps earlier at SS.
 set gate_leaf_master [[ord::get_db] findMaster BUFx4f_ASAP7_75t_SL]
 set gate_leaf_limit  8
 set gate_leaves      0
