@@ -197,7 +197,7 @@ CI_TARGETS += signoff-function early stage-slack
 SIGNOFF_ARGS  ?=
 SIGNOFF_DIR   := $(BUILD)/signoff
 SIGNOFF_CORES := 7
-SIGNOFF_OWN_CHECKS := check-floorplan check-routed port-clocks scan-sim xprop-sim equiv
+SIGNOFF_OWN_CHECKS := check-floorplan check-routed port-clocks-tree port-clocks scan-sim xprop-sim equiv
 .PHONY: signoff-runs
 
 signoff-runs: route gds

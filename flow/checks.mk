@@ -10,11 +10,11 @@ PORT_CLOCK_ENV = $(LAYOUT_ENV) \
                  ROUTED_ODB=$(abspath $(ROUTED_DEF:.def=.odb)) \
                  ROUTED_SPEF=$(abspath $(ROUTED_DEF:.def=.spef))
 
-CI_TARGETS  += port-clocks port-clocks-damaged
+CI_TARGETS  += port-clocks port-clocks-tree port-clocks-damaged
 
 CLEAN_DIRS += $(PORT_CLOCK_DIR)
 
-.PHONY: port-clocks port-clocks-damaged
+.PHONY: port-clocks port-clocks-tree port-clocks-damaged
 
 # ---------------------------------------------------------------------------
 # Clock trees and port register clocks
@@ -39,6 +39,24 @@ port-clocks: $(ROUTED_DEF) $(PORT_CLOCK_SCRIPT)
 	    $(call port_clock_run,$$corner,$(PORT_CLOCK_DIR)/$$corner.log); \
 	    sed -n '/^Port clocks: corner/,$$p' $(PORT_CLOCK_DIR)/$$corner.log; \
 	    echo "port clocks: $$corner exit $$status in $$(( $$(date +%s) - start )) s"; \
+	    [ $$status -eq 0 ] || failed=1; \
+	done; \
+	exit $$failed
+
+# The same check on the clock-tree stage, before routing, with wires
+# estimated from the placement
+TREE_STAGE_DEF := $(LAYOUT_DIR)/12_tree_repair.def
+
+port-clocks-tree: $(TREE_STAGE_DEF) $(PORT_CLOCK_SCRIPT)
+	@mkdir -p $(PORT_CLOCK_DIR)
+	@failed=0; \
+	for corner in $(PORT_CLOCK_CORNERS); do \
+	    $(LAYOUT_ENV) ROUTED_ODB=$(abspath $(TREE_STAGE_DEF:.def=.odb)) ROUTED_SPEF= PORT_CLOCK_CORNER=$$corner \
+	        $(PNR_CMD) $(PORT_CLOCK_SCRIPT) > $(PORT_CLOCK_DIR)/tree_$$corner.log 2>&1; \
+	    status=$$?; \
+	    sed -n '/^Port clocks: corner/,$$p' $(PORT_CLOCK_DIR)/tree_$$corner.log; \
+	    grep -q '^Port clocks: corner' $(PORT_CLOCK_DIR)/tree_$$corner.log || tail -20 $(PORT_CLOCK_DIR)/tree_$$corner.log; \
+	    echo "port clocks, tree stage: $$corner exit $$status"; \
 	    [ $$status -eq 0 ] || failed=1; \
 	done; \
 	exit $$failed

@@ -88,7 +88,16 @@ if {$damage eq "tree"} {
     move_onto_port "[lindex [lsort $macros] 0]/rclk" core_clk
 }
 
-read_spef -corner $corner $::env(ROUTED_SPEF)
+# Before routing, a stage without a SPEF is read with wires estimated from
+# the placement, and the annotation row is left out.
+set estimated [expr {![info exists ::env(ROUTED_SPEF)] || $::env(ROUTED_SPEF) eq ""}]
+if {$estimated} {
+    source $platform/setRC.tcl
+    set_wire_rc -clock -layer M5
+    estimate_parasitics -placement
+} else {
+    read_spef -corner $corner $::env(ROUTED_SPEF)
+}
 set_propagated_clock [all_clocks]
 
 # Ideal or weak leaf of the first core_clk register
@@ -282,7 +291,11 @@ foreach clock $clocks {
     add_count_row $clock "pins without a buffer"   $bare
     add_count_row $clock "pins off the tree"       $logic
     add_count_row $clock "pins with ideal latency" $ideal
-    add_count_row $clock "unannotated tree nets"   $tree_unannotated
+    if {$estimated} {
+        add_row $clock "tree nets" "estimated" "" info "no SPEF before routing"
+    } else {
+        add_count_row $clock "unannotated tree nets" $tree_unannotated
+    }
     if {[llength $unread]} {
         add_count_row $clock "unread arrivals" $unread
     }
@@ -382,7 +395,7 @@ foreach clock $clocks {
 # Report
 # ---------------------------------------------------------------------------
 
-puts "Port clocks: corner $corner, times in ps"
+puts "Port clocks: corner $corner, times in ps, [expr {$estimated ? {estimated wires} : {extracted wires}}]"
 puts [format "%-10s %-26s %9s %7s %-6s %s" clock item figure limit result note]
 foreach row $rows {
     puts [format "%-10s %-26s %9s %7s %-6s %s" {*}$row]
