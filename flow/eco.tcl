@@ -100,8 +100,12 @@ global_route -start_incremental
 # at SS, over the 320 ps limit, on an INVx1 driving eight INVx4 of one
 # branch over 20 um (release run of 9ce3fc4, stopped). The case analysis is
 # lifted for this electrical repair and set again for timing.
+# Sign-off extracts SS at maximum RC and read 325 ps on a scan_en branch
+# that this stage's extraction put at 313 ps, so 5% of each slew limit is
+# kept in hand.
+set slew_margin 5
 unset_case_analysis [get_ports scan_en]
-repair_design
+repair_design -slew_margin $slew_margin
 set_case_analysis 0 [get_ports scan_en]
 
 # No cell is sized down. On route-1 the downsizing gained 0.5 ps of worst
