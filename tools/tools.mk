@@ -56,6 +56,10 @@ $(SYNTH_NETLIST): $(SYNTH_DIR)/inputs.sha256
 # scan chains behind clock gates and buffers shift without races.
 SIM_RUN = $(SIM_CMD) -nospecify --threads $(THREADS) --top $(1) -f $(2)
 
+# $(call SIM_DUMP,FILE) has a run write every signal of the design, the
+# cells' ports included, to a VCD file.
+SIM_DUMP = -vcd $(1)
+
 # ---------------------------------------------------------------------------
 # Equivalence
 # ---------------------------------------------------------------------------
