@@ -86,6 +86,7 @@ include tools/tools.mk
 -include tests/tests.mk
 -include flow/checks.mk
 -include flow/views.mk
+-include flow/power.mk
 
 # ---------------------------------------------------------------------------
 # Lint
