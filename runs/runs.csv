@@ -17,7 +17,7 @@ route-4,2026-12-20,9141597,routed,17.7,0,8.1,0,0,23515,78544,port nets held unto
 eco-1,2026-12-20,78e0819,post-route ECO,-37.8,-520.5,9.2,0,0,23146,,synth-4 netlist rebuilt as route-1; 7 cells resized and 23 nets rerouted; sign-off func SS -29.1 to -27.2
 eco-2,2026-12-20,78e0819,post-route ECO,17.7,0,8.1,0,0,23515,78544,frozen netlist; nothing to repair; 16_finish equals route-4's finished DEF
 signoff-full-1,2026-12-20,7543c65,sign-off,19.5,0,7.0,0,0,23515,78544,make signoff from a clean clone; 2 h 1 min; sdc constrained exceptions clocks pass; record failed (4 new audit figures not recorded)
-release-1.0,2026-12-21,25e1b7d,sign-off,19.5,0,7.0,0,0,23515,78544,make signoff SIGNOFF_ARGS=--record from a clean clone; SIGNOFF PASS, 28 checks; 2 h 5 min; audit 100 min shift and 106 min func
+release-1.0,2026-12-21,25e1b7d,sign-off,19.5,0,7.0,0,0,23515,78544,make signoff SIGNOFF_ARGS=--record from a clean clone; SIGNOFF PASS with 28 checks; 2 h 5 min; audit 100 min shift and 106 min func
 release-1.0-other,2026-12-21,fa3cf2e,sign-off,19.5,0,7.0,0,0,23515,78544,make signoff on another machine of the same kind with patience 3; SIGNOFF FAIL after 3 h 26 min; audit killed at its 180 min time-out (second pass 1779 of 3345 ports func and 1853 shift); sdc constrained exceptions clocks failed as time-outs and record unmeasured; own checks and hand-off not run
 eco-rev2-1,2026-12-21,1a2d2fa,functional ECO,-94.6,,8.1,0,0,23515,78694,first layout script (uncommitted): clamp from bit 31 of the next count; 150 gates; counter inputs -94.6 ps at SS against +76.3 before; failed
 eco-rev2-2,2026-12-21,1a2d2fa,functional ECO,11.4,0,8.1,0,0,23515,78736,clamp from bit 2 or 4 of the next count and an all-ones tree of the upper bits; 192 gates; counter inputs +37.8 ps; reset register net slowed a core_clk path from +17.7 to +11.4
@@ -36,3 +36,12 @@ release-2.0-try1,2026-12-21,9ce3fc4,sign-off,17.1,0,6.5,0,0,23515,79733,make sig
 route-1250-slew,2026-12-21,05a0f00,routed,18.0,0,5.6,0,0,23515,,ECO stage with scan_en's case analysis lifted for repair_design: 9 slew violations of the scan_en tree found and repaired (7 cells added and 6 changed and 26 nets rerouted with 0 router violations); setup +17.9 and hold +5.6 at finish
 release-2.0,2026-12-21,9b239d3,sign-off,17.1,0,6.5,0,0,23515,79715,make signoff SIGNOFF_ARGS=--record from a clean clone; both configurations SIGNOFF PASS with 28 checks and recorded; 1.25 GHz func SS +17.1 and 1.18 GHz +38.3; hold +6.5 FF; IR 2.143% and 2.023% at peak; 78.85 and 74.38 mW; 3 h 4 min; audit 2 h 26 to 2 h 43 min; own checks and hand-off of both grades passed
 drc-draws-2.0,2026-12-21,9b239d3,DRC draws,,,,,0,23515,79715,seeds 1 and 2 of the sign-off DRC on the 2.0 layout (seeds 3 to 5 stopped for the audit's sake); each pass with 0 markers beyond the stock rules; 83 distinct windows; 112 of 255 with the release run's draw
+power-flow-2.0,2026-12-21,07879be,power report,,,,,,23515,79715,the flow's own power report on the release-2.0 database: 79.58 mW at global route and 79.44 mW routed against the sign-off's 78.85 mW; the difference is switching power on the flow's extracted wires
+power-1,2026-12-21,3cebbd4,routed,13.7,0,6.3,0,0,23515,77678,hold repair with the RVT delay cells and the tree builder given BUFx4f/BUFx6f/BUFx12f (the three drives of 71ecb6c); power 74.80 mW (sign-off power check); hold cells 4396 at 1.46 mW; clock buffers 10.10 mW
+power-gates,2026-12-21,3cebbd4,routed,5.4,0,6.8,0,0,23515,76839,power-1 with synthesis gates of up to 24 registers (459 gates); power 73.37 mW (sign-off power check); synthesis 767 ps against its 760 ps floor; setup after the ECO stage +5.4 ps under the grade's +10 ps; left out
+tree-leaf-probes,2026-12-21,71ecb6c,clock tree,,,,,,23515,,port-clock check with estimated wires on tree-builder databases: leaves behind the gates as BUFx12f/BUFx6f/BUFx4f/BUFx2 on the 2.0 tree and the three-drive tree; port spread at SS 25.6/27.8 (2.0 tree) and 24.1/28.0/27.2/31.2 ps (three drives); BUFx2 fails the 30 ps limit; one macro leaf per parent net 16.5 ps
+power-recover-gr,2026-12-21,71ecb6c,global route,7.2,0,9.7,0,,23515,,power-2 with the repair's power recovery (15 ps setup margin) after global-route repair: no cell changed; left out
+power-2,2026-12-21,71ecb6c,routed,17.1,0,9.3,0,0,23515,77743,power-1 with BUFx4f leaves behind the 972 small clock gates and one macro leaf per parent net; power 73.17 mW (sign-off power check); clock buffers 8.66 mW; port spread 16.5 ps at SS on the tree stage
+power-recover-eco,2026-12-21,71ecb6c,routed,17.1,0,9.3,0,0,23515,77743,power-2 with the repair's power recovery (15 ps setup margin) in the ECO stage: no cell changed; left out
+power-2-check,2026-12-21,71ecb6c,sign-off,,,,0,0,23515,77743,signoff --only slack crossings electrical clocks on power-2: crossings passed; electrical failed with 325.4 ps against 320 ps at SS on a scan_en SE pin that the flow put at 312.6 ps; stopped during the clocks check's port audit
+power-3,2026-12-21,70cc5b2,sign-off,18.1,0,5.4,0,0,23515,77745,power-2 with 5% of the slew limit kept in the ECO stage's repair (2 cells added): signoff --only slack electrical power passed; func SS +18.1 ps and FF hold +5.4 ps; power 73.17 mW from the power table; flow power report 74.01 mW at global route and 73.76 mW routed; stopped during the clocks check's port audit
