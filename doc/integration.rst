@@ -20,19 +20,20 @@ The block comes in two speed grades from one layout: 1.25 GHz
 same for both; each grade has its own SDCs, timing models and IR result,
 named ``pistachio_dru_1250mhz_*`` and ``pistachio_dru_1180mhz_*``. The chip
 takes the files of the grade at which it runs the block, and the abstract
-and bump map equal those of release 1.1, so its floorplan takes either grade
-as a drop-in (section 1.2).
+and bump map equal those of releases 1.1 and 2.0, so its floorplan takes
+either grade as a drop-in (sections 1.2 and 1.3).
 
 Unless a figure names another run, it comes from the release run of
-release 2.0 (commit 9b239d3, run release-2.0, ``runs/release.rst``), which
-built the database, the hand-off set and its read-back from a clean clone. Every figure that rests on the
+release 2.1 (commit b38742c, run release-2.1, ``runs/release.rst``), which
+built the database, the hand-off set and its read-back from a clean clone.
+Every figure that rests on the
 register-file macros, whose view is abstract and typical only, is an
 estimate. This covers macro paths, power and IR drop.
 
 1. Hand-off set
 ===============
 
-``make handoff`` builds the set of release 2.0 below into
+``make handoff`` builds the set of release 2.1 below into
 ``build/handoff/`` from a clean checkout, reads every view back, and then
 writes ``manifest.csv`` with the size and SHA-256 of each file. ``make
 views`` builds the files without the read-back. GRADE stands for
@@ -42,21 +43,21 @@ two grades differ in their library names and clock periods.
 =================================== ========= ===================================================
 File                                Size      Content
 =================================== ========= ===================================================
-``pistachio_dru.odb``               179.9 MB  database of the finished stage, behind the
+``pistachio_dru.odb``               178.3 MB  database of the finished stage, behind the
                                               post-route ECO, in the router's own format
-``pistachio_dru.def``               101.3 MB  the same layout as DEF, for tools that cannot
+``pistachio_dru.def``               100.6 MB  the same layout as DEF, for tools that cannot
                                               read that database
-``pistachio_dru.gds``               119.7 MB  merged layout, with the 18 register-file macros
+``pistachio_dru.gds``               118.6 MB  merged layout, with the 18 register-file macros
                                               as empty cells at their placements
 ``pistachio_dru.lef``               0.54 MB   abstract with pins on their edges and layers,
                                               M1 to M6, M8 and M9 blocked, M7 in stripes;
-                                              equal to that of release 1.1
-``pistachio_dru.v``                 10.1 MB   routed netlist without taps, fillers and decaps
-                                              (79,733 instances)
-``pistachio_dru_GRADE_ss.lib``      9.1 MB    timing model at SS, 0.63 V, 100 C
-``pistachio_dru_GRADE_tt.lib``      9.2 MB    timing model at TT, 0.70 V, 25 C
-``pistachio_dru_GRADE_ff.lib``      9.3 MB    timing model at FF, 0.77 V, 0 C
-``pistachio_dru.spef``              120.8 MB  routed extraction, one file for every corner
+                                              equal to that of releases 1.1 and 2.0
+``pistachio_dru.v``                 9.9 MB    routed netlist without taps, fillers and decaps
+                                              (77,763 instances)
+``pistachio_dru_GRADE_ss.lib``      8.9 MB    timing model at SS, 0.63 V, 100 C
+``pistachio_dru_GRADE_tt.lib``      9.1 MB    timing model at TT, 0.70 V, 25 C
+``pistachio_dru_GRADE_ff.lib``      9.2 MB    timing model at FF, 0.77 V, 0 C
+``pistachio_dru.spef``              118.2 MB  routed extraction, one file for every corner
 ``pistachio_dru_GRADE_func.sdc``    1.5 MB    functional constraints of the grade, every value
                                               resolved
 ``pistachio_dru_GRADE_shift.sdc``   1.5 MB    scan shift constraints, every value resolved
@@ -64,15 +65,15 @@ File                                Size      Content
 ``pistachio_dru_bumps.csv``         803 B     net, centre and window of every bump
 ``grid/power_grid.tcl``             4.4 kB    script that builds the grid (section 3.1)
 ``grid/bump_map.py``                4.2 kB    script that writes the bump map and feed points
-``pistachio_dru_GRADE_ir.csv``      412 B     IR drop per rail at peak and 1.25 x peak of the
+``pistachio_dru_GRADE_ir.csv``      410 B     IR drop per rail at peak and 1.25 x peak of the
                                               grade, with the worst point (estimate)
-``ir_drop_125_GRADE.png``           74-76 kB  drop map at 1.25 x peak of the grade (estimate)
+``ir_drop_125_GRADE.png``           67-70 kB  drop map at 1.25 x peak of the grade (estimate)
 ``manifest.csv``                              file, size in bytes and SHA-256 of each file above
 =================================== ========= ===================================================
 
 ASAP7 has one set of extraction rules, so the single SPEF serves every corner
 and no copies under corner names are delivered. The SPEF carries the routed
-stage's extraction. Its only unannotated drivers are 217 outputs that load
+stage's extraction. Its only unannotated drivers are 215 outputs that load
 nothing, such as unread macro read data and adder carries.
 
 The IR files of a grade are drawn from the voltage files of a sign-off
@@ -102,17 +103,17 @@ Target                 Result                                              CI
                        layer of its edge, no supply pin, M1 to M6 and M8
                        to M9 blocked over the whole die, 729 of 2,188 M7
                        tracks free
-``check-netlist``      79,733 instances, no tap, filler or decap           yes
+``check-netlist``      77,763 instances, no tap, filler or decap           yes
 ``check-gds``          one top cell of the abstract's outline, 18 empty    no
-                       macro instances, all 144,022 DEF components at
+                       macro instances, all 148,487 DEF components at
                        their DEF location and orientation
 ``check-timing-views`` every model of both grades against the flat         no
                        netlist and SPEF at its corner and grade, section 7
 ``check-sdc``          each SDC of both grades read on the netlist and     yes
                        SPEF at SS without a message, its clocks at the
-                       grade's periods; func setup +13.6 ps (1.25 GHz)
-                       and +34.7 ps (1.18 GHz), hold +21.2 ps; shift
-                       setup +779.7 and +826.7 ps, hold +41.1 ps
+                       grade's periods; func setup +14.5 ps (1.25 GHz)
+                       and +35.7 ps (1.18 GHz), hold +17.5 ps; shift
+                       setup +781.2 and +828.2 ps, hold +36.2 ps
 ``check-sdc-damaged``  a copy with ``redirect_valid`` misspelt fails on    yes
                        ``port 'redirect_vaild' not found``, and the
                        1.18 GHz SDC read against the 1.25 GHz periods
@@ -133,7 +134,41 @@ that matches nothing fails it. Its setup figures are those of the netlist
 and SPEF timed alone; sign-off's own figures are in ``runs/release.rst``.
 
 
-1.2 Release 2.0 against release 1.1
+1.2 Release 2.1 against release 2.0
+-----------------------------------
+
+Release 2.1 is a new layout of the same netlist as release 2.0, with its
+power recovered at 1.25 GHz by changes to the clock tree and to hold repair
+(``runs/power.rst``). Function, registers (ID bits 15:8 read 0x02), outline,
+pins, pin order and bump map are those of release 2.0. For the chip, power
+and IR drop are lower, and the timing models and clock windows move by a
+few picoseconds, as listed below.
+
+=============================== ==============================================
+Files                           Against release 2.0
+=============================== ==============================================
+abstract LEF, bump map, grid    equal, byte for byte
+scripts
+database, DEF, GDS, netlist,    a new layout: 77,763 instances in the netlist
+SPEF                            against 79,733, on the same placement of
+                                macros, pins and grid
+SDCs                            the same constraints; the port budgets name
+                                another reference register, the one at the
+                                new tree's mean arrival
+timing models                   written again: at SS the clock-to-output of
+                                ``redirect_valid`` is 515.9 ps against 559.2
+                                ps, and the core_clk insertion reaches 257 ps
+                                against 281 ps (section 4.1)
+power at the peak workload      73.17 mW against 78.85 mW at 1.25 GHz, 69.02
+                                mW against 74.38 mW at 1.18 GHz
+IR table and map                1.937% against 2.143% at peak at 1.25 GHz
+                                (section 3.3)
+clock window (section 4.1)      axi_clk may lead core_clk by 34 ps, against
+                                49 ps, and lag it by 24 ps, against 20 ps,
+                                at 1.25 GHz
+=============================== ==============================================
+
+1.3 Release 2.0 against release 1.1
 -----------------------------------
 
 Release 2.0 is a new layout of the revision 2 RTL, closed at 1.25 GHz on the
@@ -162,7 +197,7 @@ IR table and map                one for each grade, at that grade's peak
                                 power (section 3.3)
 =============================== ==============================================
 
-Software tells releases 1.1 and 2.0 apart from 1.0 by ID bits 15:8 (0x02
+Software tells releases 1.1, 2.0 and 2.1 apart from 1.0 by ID bits 15:8 (0x02
 against 0x01); the grade is not visible in the registers.
 
 2. Physical interface
@@ -340,18 +375,18 @@ sign-off's IR run of the grade's configuration (``--only ir``, the default
 input of ``make handoff``) scaled by 1.25. The peak workload runs at the
 grade's clock, and each macro draws the configuration's figure (1.7 mW at
 1.25 GHz, 1.6 mW at 1.18 GHz); the power by group is in
-``runs/closure.rst``, section 5. Every figure in the table below is an
+``runs/release.rst``, section 1.1. Every figure in the table below is an
 estimate.
 
 ======== ===== ===================== ===================== =========================================
 Grade    Rail  Drop at peak          Drop at 1.25 x peak   Worst point (um)
 ======== ===== ===================== ===================== =========================================
-1.25 GHz VDD   14.58 mV (2.083%)     18.23 mV (2.604%)     (111.780, 160.650), the clock leaf
-                                                           ``clkbuf_leaf_65_core_clk`` on M1
-1.25 GHz VSS   15.00 mV (2.143%)     18.75 mV (2.679%)     (9.612, 130.140), the macro clock leaf
+1.25 GHz VDD   12.81 mV (1.831%)     16.02 mV (2.288%)     (9.612, 67.770), the macro clock leaf
+                                                           ``clkbuf_macro_10_core_clk`` on M1
+1.25 GHz VSS   13.56 mV (1.937%)     16.95 mV (2.421%)     (9.612, 130.140), the macro clock leaf
                                                            ``clkbuf_macro_1_core_clk`` on M1
-1.18 GHz VDD   13.77 mV (1.968%)     17.22 mV (2.460%)     the same point as at 1.25 GHz
-1.18 GHz VSS   14.16 mV (2.023%)     17.70 mV (2.528%)     the same point as at 1.25 GHz
+1.18 GHz VDD   12.09 mV (1.727%)     15.11 mV (2.159%)     the same point as at 1.25 GHz
+1.18 GHz VSS   12.79 mV (1.828%)     15.99 mV (2.285%)     the same point as at 1.25 GHz
 ======== ===== ===================== ===================== =========================================
 
 .. image:: ../runs/ir_drop_125_1250mhz.png
@@ -393,13 +428,13 @@ grade's functional SDC, are listed below.
 Crossing                    Hold at FF     Setup at SS,   Setup at SS,   Hold at SS
                                            1.25 GHz       1.18 GHz
 =========================== ============== ============== ============== ==============
-axi_clk to core_clk         49.0 ps        20.6 ps        67.6 ps        130.8 ps
-core_clk to axi_clk         83.6 ps        73.3 ps        120.3 ps       129.6 ps
+axi_clk to core_clk         34.0 ps        24.7 ps        71.7 ps        104.8 ps
+core_clk to axi_clk         86.9 ps        70.1 ps        117.1 ps       139.7 ps
 =========================== ============== ============== ============== ==============
 
 A rising edge of ``axi_clk`` at its pin must therefore arrive no more than
-49 ps before the coincident ``core_clk`` edge, and no more than 20 ps after
-it at 1.25 GHz (67 ps at 1.18 GHz), with the block's uncertainty (8 ps
+34 ps before the coincident ``core_clk`` edge, and no more than 24 ps after
+it at 1.25 GHz (71 ps at 1.18 GHz), with the block's uncertainty (8 ps
 hold, 25 ps setup) already counted. The late side at 1.25 GHz is bound by
 the setup of the path from the AXI reset register ``u_axi_reset.rst`` into
 the return stack.
@@ -411,9 +446,9 @@ sharp edge at the pin, and the chip's tree must allow for them.
 ======== ===================== =====================
 Corner   core_clk, min to max  axi_clk, min to max
 ======== ===================== =====================
-SS       194 to 281 ps         85 to 106 ps
-TT       149 to 228 ps         63 to 81 ps
-FF       124 to 200 ps         51 to 69 ps
+SS       190 to 257 ps         78 to 102 ps
+TT       144 to 197 ps         58 to 75 ps
+FF       119 to 166 ps         46 to 61 ps
 ======== ===================== =====================
 
 4.2 Scan shift
@@ -506,9 +541,9 @@ depend on the period.
 Corner   Largest difference                 Other 15 figures      redirect_valid
                                                                   clock-to-output
 ======== ================================== ===================== ===========
-SS       +14.9 ps, fetch0_valid setup       within 6.6 ps         559.2 ps
-TT       +10.3 ps, fetch0_valid setup       within 5.0 ps         414.2 ps
-FF       +7.8 ps, fetch0_valid setup        within 3.8 ps         334.7 ps
+SS       +16.9 ps, fetch0_valid setup       within 9.0 ps         515.9 ps
+TT       +10.6 ps, fetch0_valid setup       within 5.1 ps         382.3 ps
+FF       +7.8 ps, fetch0_valid setup        within 4.2 ps         309.4 ps
 ======== ================================== ===================== ===========
 
 The largest differences lie within the tolerance (2% of the flat setup
@@ -525,7 +560,7 @@ load the models of the grade at which it runs the block: the library names
 
 The arcs of a model, its clock-to-output arcs included, are written without
 the block's 5% on-chip derate, while its setup and hold values include it.
-This limit is kept in release 2.0: an NLDM arc has one table for both the
+This limit is kept in releases 2.0 and 2.1: an NLDM arc has one table for both the
 late and the early analysis, so a derate written into it would be 1.05 for
 setup and wrong for hold, or 0.95 and wrong for setup, at the same corner,
 and the Liberty forms that carry separate late and early factors were not

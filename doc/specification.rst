@@ -346,31 +346,34 @@ and not on the lanes. On the workload run of 16 lanes the two are 2,000 and
 ===============
 
 ``core_clk`` and ``axi_clk`` each get a buffered tree from their port,
-built at the slow corner after placement. Every tree buffer is a BUFx12f in
-SLVT, because the lower insertion delay cuts the part of the tree that OCV
-derates on port paths. Clock wires are estimated on M5 while the tree is
+built at the slow corner after placement. Every tree buffer is SLVT,
+because the lower insertion delay cuts the part of the tree that OCV
+derates on port paths, and the builder sizes each one to its load from
+BUFx4f, BUFx6f and BUFx12f, with a BUFx12f at the root. Clock wires are estimated on M5 while the tree is
 built (the platform's default estimate is nearly three times M5's
 resistance) and are routed on M4 to M7. The figures that the tree is built
-to and what the routed layouts of the last two netlists reached are listed
-below. Latencies are late arrivals at the clock pins with the 5% derate,
-from extracted wires.
+to and what the routed layout of release 2.1 reached are listed below.
+Latencies are late arrivals at the clock pins with the 5% derate, from the
+flow's extracted wires.
 
 =============================== ====================== ==========================
 Item                            Setting                Routed result
 =============================== ====================== ==========================
-Buffer, root and branches       BUFx12f_ASAP7_75t_SL   about 1,430 on core_clk,
-                                                       52 on axi_clk, 18 macro
-                                                       leaves
+Buffers                         BUFx4f, BUFx6f and     1,584 in all: 1,346
+                                BUFx12f, SLVT; BUFx4f  BUFx4f (972 behind
+                                behind a gate of up to gates), 156 BUFx6f, 82
+                                eight registers        BUFx12f, 18 of them
+                                                       macro leaves
 Wire estimate, routing layers   M5, M4 to M7
 Leaf cluster                    24 sinks, 40 um
-Slew at register clock pins     55 ps at SS            46 ps at SS
+Slew at register clock pins     55 ps at SS            48.5 ps at SS
 Skew bound                      35 ps at SS            25 to 28 ps at SS and FF
-core_clk insertion, registers   about 250 ps at SS     237 to 269 ps (SS),
-                                                       147 to 177 ps (FF)
-core_clk insertion, macros      register leaf depth    256 to 290 ps (SS),
-                                                       163 to 192 ps (FF)
-axi_clk insertion               about 150 ps at SS     125 to 155 ps (SS),
-                                                       74 to 96 ps (FF)
+core_clk insertion, registers   about 250 ps at SS,    228 to 268 ps (SS),
+                                at most 269 ps         140 to 167 ps (FF)
+core_clk insertion, macros      register leaf depth    254 to 285 ps (SS),
+                                                       160 to 181 ps (FF)
+axi_clk insertion               about 150 ps at SS     107 to 125 ps (SS),
+                                                       60 to 72 ps (FF)
 =============================== ====================== ==========================
 
 The slew aim is the 60 ps limit on clock pins at the typical corner less
@@ -382,16 +385,18 @@ The 18 macros are not given a tree of their own. The tree builder would put
 their 36 clock pins on a separate macro tree, balanced apart from the
 registers, so the pins are taken off ``core_clk`` before the tree is built.
 Afterwards every macro gets one BUFx12f leaf of its own, placed at its clock
-pins and driven from the net that feeds the nearest register leaf. Both
+pins and driven from the net that feeds the nearest register leaf whose
+net carries no other macro leaf. Both
 macro clocks then sit at the depth of the register leaves. A separate leaf
 is needed because a macro clock pin loads 25 fF, as much as fifty register
 clock pins. The macros come out 10 to 40 ps after the register mean. This
 helps hold into their inputs and costs setup on their read paths, which are
 timed with the derated 240 ps clock to output.
 
-About 6,700 of the 11,550 ``core_clk`` registers sit behind 977 clock
-gates, mostly in groups of six or seven, and 93 of the 209 ``axi_clk``
-registers sit behind 15 gates. The tree
+In release 2.1, 6,833 of the block's 11,805 registers sit behind 1,000
+clock gates: 996 that synthesis infers, each for four to six registers, and
+the four of the FTQ's update and bank registers, for 328 to 333 each
+(``runs/power.rst``, section 4). The tree
 builder treats each gated branch as a subtree, times the gate into it and
 balances it against the free branches, so gated and free registers end
 within the same skew bound. Gates are never copied. After the tree, the

@@ -6,10 +6,154 @@
 Releases
 ========
 
-1. Release 2.0
+1. Release 2.1
 ==============
 
 1.1 Release run
+---------------
+
+Release 2.1 is commit b38742c of main: release 2.0 with its power recovered
+at 1.25 GHz by changes to the layout flow alone (``runs/power.rst``), on the
+function, outline, pins, pin order and bump map of release 2.0. Its release
+run was ``make signoff SIGNOFF_ARGS=--record`` on a clean clone of that
+commit, beside the project's lock, with an empty build folder and nothing
+else running on the machine, from 18:17 to 20:40 (2 hours 23 minutes). It
+rebuilt the database, ran both sign-off configurations side by side on it,
+then the project's own checks and the hand-off set of both grades with its
+read-back, and ended with ``signoff: every run and check passed``. The
+synthesized netlist equals that of release 2.0 (SHA-256 29ff7def...), and
+the finished DEF equals that of run power-3 (SHA-256 26ffbf97...). The two
+configurations ended as below:
+
+::
+
+   signoff/pistachio_dru_1250mhz.toml (1.25 GHz, recorded)
+   PASS  slack        42 of 42 items passed, 734 s
+   PASS  electrical   13 of 13 items passed, 733 s
+   PASS  power        4 of 4 items passed, 879 s
+   PASS  ir           2 of 2 items passed, 1100 s
+   PASS  drc          3 of 3 items passed, 1335 s
+   PASS  goals        9 of 9 items passed, 0 s
+   SIGNOFF PASS pistachio_dru_1250mhz: 28 passed; not applicable: frozen,
+   antenna, rebuilt, levels, faults, record
+
+   signoff/pistachio_dru.toml (1.18 GHz, recorded)
+   PASS  goals        8 of 8 items passed, 0 s
+   SIGNOFF PASS pistachio_dru: 28 passed; not applicable: frozen, antenna,
+   rebuilt, levels, faults, record
+
+Both configurations recorded their figures in ``runs/signoff.csv`` under
+``pistachio_dru_1250mhz`` and ``pistachio_dru``. The main figures are
+listed below beside those of release 2.0 (run release-2.0).
+
+=========================== =================== =================== ===================
+Figure                      1.25 GHz            1.18 GHz            1.25 GHz, release
+                                                                    2.0
+=========================== =================== =================== ===================
+Power at peak workload      73.17 mW            69.02 mW            78.85 mW
+Power goal                  at most 73.9 mW     none                none
+Setup, func SS              +18.1 ps            +39.3 ps            +17.1 ps
+Setup, func TT and FF       +100.8 and +145.8   +121.9 and +167.0   +99.5 and +147.3
+                            ps                  ps                  ps
+Hold, FF, both modes        +5.4 ps             +5.4 ps             +6.5 ps
+Clock-pin slew, TT          29.8 ps             29.8 ps             27.2 ps
+Port registers, core_clk    22.2 ps (at most    22.2 ps (at most    29.2 ps
+                            40)                 42.35)
+IR drop at peak             1.937%              1.828%              2.143%
+IR drop at 1.25 x peak      2.421%              2.285%              2.679%
+Routed cells                77,745              77,745              79,715
+Router and DRC violations   0 and 0             0 and 0             0 and 0
+=========================== =================== =================== ===================
+
+The power by group is given in mW below, at the peak workload, with release
+1.1 (run release-1.1, 1.18 GHz, 1.6 mW a macro) for the base grade.
+
+============= ======== ======== ======== ================
+Group         2.1,     2.1,     2.0,     1.1 (1.18 GHz)
+              1.25 GHz 1.18 GHz 1.25 GHz
+============= ======== ======== ======== ================
+Clock            9.59     9.06    13.15    12.50
+Sequential      14.53    13.72    14.65    13.91
+Combinational   17.89    16.90    19.89    18.15
+Macro           31.16    29.33    31.16    29.34
+Leakage          0.19     0.19     0.25     0.22
+Total           73.17    69.02    78.85    73.89
+============= ======== ======== ======== ================
+
+``signoff/pending`` lists no open item. The constraint audit's four
+sessions ran alone on the machine. They started at 18:34 and 18:35 and
+ended between 20:22 and 20:30, after 1 hour 47 minutes to 1 hour 55 minutes,
+under two hours (``runs/signoff.rst``, section 8).
+
+The own checks passed in the same run: utilization 62.14% at the floorplan
+(ceiling 63%) and 67.62% routed, SLVT 15.7% of the routed cells, the port
+registers of core_clk within 16.5 ps of their mean at SS on the tree stage
+and 22.0 ps routed (limit 30), the 16 scan chains loaded and unloaded, the
+four-state reset at 800 ps, and the proofs of the synthesized and routed
+netlists against the RTL.
+
+1.2 Hand-off set
+----------------
+
+The hand-off set of both grades was built and read back in the release run.
+The abstract LEF (SHA-256 821913b5...), the bump map (1d7f5b43...) and the
+grid scripts are equal byte for byte to those of releases 1.1 and 2.0. The
+database, DEF, GDS, netlist and SPEF are of the new layout, and the timing
+models, SDCs and IR files of each grade were written again from it. The
+sizes and checksums below are those of ``manifest.csv``.
+
+=================================== =========== ================================================================
+File                                Bytes       SHA-256
+=================================== =========== ================================================================
+``pistachio_dru.odb``               178,273,311 a761f5b55e1a214726265108eb12b7c1ae3d1724ec8d186eea0135b14c4f7acb
+``pistachio_dru.def``               100,579,949 26ffbf970a037f75c052cf7ce6d512e1f2e669acc1382799be8fdf54b21bd549
+``pistachio_dru.gds``               118,620,050 fcfd66b8a2410207deadc263b487f803a564779ad5c0a5834aafce6c17b1c0a5
+``pistachio_dru.lef``                   542,495 821913b55005dcc992228c77f3cec8e2e948c02f660f33be537d1d9b905ecbf7
+``pistachio_dru.v``                   9,909,328 0966b28ae77bf8889aacd5c073629b6ca69dce50d3865e925953cc44c45c67d7
+``pistachio_dru_1250mhz_ss.lib``      8,910,116 dba72d0b641cef0082727c57fb9c5ce1190b31d66dffd28c0be11e54c246b41a
+``pistachio_dru_1250mhz_tt.lib``      9,093,995 7e969f67529c1cbec4c6a3f55a01888ea533e577c98875477170da2ce76c1315
+``pistachio_dru_1250mhz_ff.lib``      9,221,299 3d57edae146a2fb6543c458f41dabdffd6f560fca674b66f24988d1610b299cf
+``pistachio_dru_1180mhz_ss.lib``      8,910,116 53f6e3aa787d63fb901bba39b7caf406bfd8b80c01ebcd8ebef2aa786f50a878
+``pistachio_dru_1180mhz_tt.lib``      9,093,995 90128840e29a304c90b59815be7a7290006cd79ddfadde3db2643af997c999a3
+``pistachio_dru_1180mhz_ff.lib``      9,221,299 bd90fecb09b3819c0530857eb13d138d4ac546f5246d0afdf71bd9d0c772ae97
+``pistachio_dru.spef``              118,159,451 802b7add7a1ee32f73f17c8df4c8a49154af912840bc10bc71cb74ec40b0553b
+``pistachio_dru_1250mhz_func.sdc``    1,517,141 9c8b395be00cf3622f6ed00436e1aefef65a1b8711f6e03f6ff77d2fff03f53a
+``pistachio_dru_1250mhz_shift.sdc``   1,520,820 39ff5b8b4a061ea2be3923249d99d5b9c6c5416fa9780689017e0a7bc8fde702
+``pistachio_dru_1180mhz_func.sdc``    1,517,141 965fc302232ad52049510a9f56f89bae2b6948aa69f060e98676938515af3eb3
+``pistachio_dru_1180mhz_shift.sdc``   1,520,820 981b588046789a34aa5f967c8e3142877329e39d2b8c2c27299208c4099f537b
+``pistachio_dru_bumps.csv``                 803 1d7f5b43c4575a49d0416b06dc9040bfaa220adbac4813f665982a8ac487f10b
+``grid/power_grid.tcl``                   4,375 090a2e48be71af9d27db38a1df61ce7811e21c7465c4e65164b19a70e3731882
+``grid/bump_map.py``                      4,211 1bd82a0f3e335543f08ed297f52c11718585309dd090d8d337d0ceca122b46a0
+``pistachio_dru_1250mhz_ir.csv``            410 ddba327907d0a2a7e235f6dfad30763742e59274fe214e069fb4292c63beaca8
+``ir_drop_125_1250mhz.png``              69,994 10ebcf7c381953fc75caf140bc92b757917a85c265a6788159e827d60850124e
+``pistachio_dru_1180mhz_ir.csv``            410 a27182a9911bf54f211529ca832bdf967262b29770253ec8fdeffa678acafec8
+``ir_drop_125_1180mhz.png``              67,276 ff2b5ff6e9c153471b55f44fa30fc1d9a03026c622317b81f83997832adea867
+=================================== =========== ================================================================
+
+1.3 DRC draws
+-------------
+
+DRCDRAWS
+
+1.4 What was run and what was not
+---------------------------------
+
+- Every check of both configurations ran, in both modes at SS, TT and FF.
+  The checks that did not apply are those of release 2.0: frozen, antenna,
+  rebuilt, levels, faults and the record comparison.
+- No RTL file, bench file or synthesis setting changed, so no output
+  comparison against 9b239d3 was run (``runs/verification.rst``, section
+  6). The bench, coverage and mutant checks ran again in both configurations
+  and passed.
+- The macro figures (power, IR, macro paths) rest on the abstract model and
+  are estimates. LVS traced metal and vias to the cells' pins.
+- The repair's power recovery of spare slack and the gates of up to 24
+  registers were run and left out (``runs/power.rst``, section 7).
+
+2. Release 2.0
+==============
+
+2.1 Release run
 ---------------
 
 Release 2.0 is commit 9b239d3 of main: the revision 2 RTL closed at 1.25 GHz
@@ -76,7 +220,7 @@ registers within 28.1 ps of their mean (limit 30), the 16 scan chains
 loaded and unloaded, the four-state reset, and the proofs of the
 synthesized and routed netlists against the RTL.
 
-1.2 Hand-off set
+2.2 Hand-off set
 ----------------
 
 The files of ``build/handoff/`` and their checksums are listed below, as
@@ -112,7 +256,7 @@ File                                      Bytes SHA-256
 ``ir_drop_125_1180mhz.png``              73,722 552dc01914c9731a691f1d1800e21680cdf02e40211cfbb183469d25fbe752c9
 =================================== =========== ================================================================
 
-1.3 DRC draws
+2.3 DRC draws
 -------------
 
 On the 2.0 layout the sign-off's DRC was run again with seeds 1 and 2, by
@@ -135,7 +279,7 @@ configurations, 29 of them new) the deck has checked 112 distinct windows of
 the 2.0 layout, none with a marker beyond the rules that stock blocks break
 too; 143 windows were never drawn.
 
-1.4 What was run and what was not
+2.4 What was run and what was not
 ---------------------------------
 
 - The register-file macros have no layout, so the GDS holds them as empty
@@ -156,7 +300,7 @@ too; 143 windows were never drawn.
 - The timing models carry no on-chip derate on their arcs
   (``doc/integration.rst``, section 7.2).
 
-1.5 Failed runs
+2.5 Failed runs
 ---------------
 
 - release-2.0-try1: the first release run of 2.0, commit 9ce3fc4, stopped by
@@ -166,10 +310,10 @@ too; 143 windows were never drawn.
   ``runs/closure.rst``, section 2.4.
 
 
-2. Release 1.1
+3. Release 1.1
 ==============
 
-2.1 Release run
+3.1 Release run
 ---------------
 
 Release 1.1 is commit c36cb1c of main: revision 2 of the registers on the
@@ -225,7 +369,7 @@ record. ``signoff/pending`` lists no open item. The audit and the run's
 length are given in ``runs/signoff.rst``, section 6. The run before it, of
 commit f018feb, failed (section 2.5).
 
-2.2 Hand-off set
+3.2 Hand-off set
 ----------------
 
 The files of ``build/handoff/`` and their checksums are listed below, as
@@ -258,7 +402,7 @@ File                              Bytes SHA-256
 The 1.0 set was built in the same run into ``build/handoff_1.0/``. Its
 files equal those of section 3.2 but the GDS, whose time stamp differs.
 
-2.3 DRC draws
+3.3 DRC draws
 -------------
 
 The sign-off's DRC deck runs on 51 of the die's 255 windows (a grid of 15
@@ -307,7 +451,7 @@ clipped GDS keeps: every shape meets the window, so the window lies between
 the largest left edge and the smallest right edge. It placed each draw's 51
 windows apart, and it fails on a whole-die GDS, which is no window.
 
-2.4 What was run and what was not
+3.4 What was run and what was not
 ---------------------------------
 
 The release run left out or estimated the items below, each as the
@@ -337,7 +481,7 @@ sign-off command or the project's checks report it.
   retry after a pin without an access point, and its slew, capacitance and
   fanout repair, have not been exercised on any layout.
 
-2.5 Failed runs
+3.5 Failed runs
 ---------------
 
 Two whole runs did not pass and are kept as failed runs in
@@ -351,10 +495,10 @@ Two whole runs did not pass and are kept as failed runs in
   12 revision 2 checks found no patched sources or synthesized copy
   (``runs/signoff.rst``, section 6).
 
-3. Release 1.0
+4. Release 1.0
 ==============
 
-3.1 Release run
+4.1 Release run
 ---------------
 
 Release 1.0 is commit 25e1b7d of main. Its release run was ``make signoff
@@ -389,7 +533,7 @@ another machine of the same kind it ran at a third of this rate, and a run
 of commit fa3cf2e there was killed by the time-out of patience 3 after 3
 hours 26 minutes (section 2.5). Patience has been 6 since.
 
-3.2 Hand-off set
+4.2 Hand-off set
 ----------------
 
 The files of the 1.0 set (then ``build/handoff/``, now
@@ -419,7 +563,7 @@ File                              Bytes SHA-256
 ``ir_drop_125.png``              72,996 84084ce8b4572c7c5e52d5bc3bf362a6463ca52dd91a6a9c848b92a765e861c1
 =========================== =========== ================================================================
 
-3.3 What was run and what was not
+4.3 What was run and what was not
 ---------------------------------
 
 The release run left out or estimated the items below, each as the

@@ -3,38 +3,38 @@ pistachio_dru,bench_blocks_per_kcycle,2000
 pistachio_dru,bench_check_lanes,16
 pistachio_dru,bench_delivered_blocks_per_kcycle,1375
 pistachio_dru,blocks_per_kcycle_per_8_lanes,1000
-pistachio_dru,cell_area_um2,11689.8
+pistachio_dru,cell_area_um2,11240.9
 pistachio_dru,core_area_um2,22854.8
 pistachio_dru,die_area_um2,23515.3
 pistachio_dru,excepted_endpoints,16
 pistachio_dru,exceptions,4
-pistachio_dru,hold_slack_ns,0.0065
-pistachio_dru,ir_drop_at_125_pct,2.52839
+pistachio_dru,hold_slack_ns,0.005435
+pistachio_dru,ir_drop_at_125_pct,2.28464
 pistachio_dru,max_delays_ns,0.847
 pistachio_dru,period_ns,0.847
-pistachio_dru,power_mw,74.3832
-pistachio_dru,setup_slack_ns,0.038269
+pistachio_dru,power_mw,69.0189
+pistachio_dru,setup_slack_ns,0.039271
 pistachio_dru,synth_cells,61484
 pistachio_dru,timed_endpoints,55300
-pistachio_dru,wire_length_um,720456
+pistachio_dru,wire_length_um,705768
 pistachio_dru_1250mhz,bench_blocks_per_kcycle,2000
 pistachio_dru_1250mhz,bench_check_lanes,16
 pistachio_dru_1250mhz,bench_delivered_blocks_per_kcycle,1375
 pistachio_dru_1250mhz,blocks_per_kcycle_per_8_lanes,1000
-pistachio_dru_1250mhz,cell_area_um2,11689.8
+pistachio_dru_1250mhz,cell_area_um2,11240.9
 pistachio_dru_1250mhz,core_area_um2,22854.8
 pistachio_dru_1250mhz,die_area_um2,23515.3
 pistachio_dru_1250mhz,excepted_endpoints,16
 pistachio_dru_1250mhz,exceptions,4
-pistachio_dru_1250mhz,hold_slack_ns,0.0065
-pistachio_dru_1250mhz,ir_drop_at_125_pct,2.67875
+pistachio_dru_1250mhz,hold_slack_ns,0.005435
+pistachio_dru_1250mhz,ir_drop_at_125_pct,2.42071
 pistachio_dru_1250mhz,max_delays_ns,0.8
 pistachio_dru_1250mhz,period_ns,0.8
-pistachio_dru_1250mhz,power_mw,78.846
-pistachio_dru_1250mhz,setup_slack_ns,0.01712
+pistachio_dru_1250mhz,power_mw,73.1702
+pistachio_dru_1250mhz,setup_slack_ns,0.018121
 pistachio_dru_1250mhz,synth_cells,61484
 pistachio_dru_1250mhz,timed_endpoints,55300
-pistachio_dru_1250mhz,wire_length_um,720456
+pistachio_dru_1250mhz,wire_length_um,705768
 pistachio_dru_rev2,bench_blocks_per_kcycle,2000
 pistachio_dru_rev2,bench_check_lanes,16
 pistachio_dru_rev2,bench_delivered_blocks_per_kcycle,1375

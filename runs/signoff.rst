@@ -275,7 +275,7 @@ Time   1.25 GHz func    1.25 GHz shift   1.18 GHz func    1.18 GHz shift
 The audit ran at two to four times the time a port of release 1.1 (about
 1.6 s a port in the first pass, against 0.56 s). Part of that is the
 machine's load: a CI run (13:34 to 13:57) and the DRC draws of
-``runs/release.rst``, section 1.3 (13:43 to 14:09) ran beside it, and once
+``runs/release.rst``, section 2.3 (13:43 to 14:09) ran beside it, and once
 the draws were stopped the first pass of 1.25 GHz func went from 16 to 33
 ports a minute. The rate also changes along the port list, slowest in its
 middle in both passes. The longest audit, 2 hours 43 minutes, lies within
@@ -284,4 +284,36 @@ now 55 minutes to 2 hours 43 minutes on this machine.
 
 The first release run of 2.0, of commit 9ce3fc4, was stopped after 62
 minutes, before its audit ended, once the electrical check had failed
-(``runs/release.rst``, section 1.5).
+(``runs/release.rst``, section 2.5).
+
+8. Release run of 2.1
+=====================
+
+The release run of b38742c (release-2.1) ran alone on the machine. The two
+configurations started at 18:22, after the flow had rebuilt the database,
+and every check but the constraint audit had ended by 18:47 (the mutants,
+1,488 s). The audit's four sessions were started at 18:34 and 18:35 and
+ended as below. Their lengths count from the session's command file, and
+three of the four processes began 2 to 4 minutes after it.
+
+=============== ======== ======== ===================
+Session         Command  Ended    Length
+=============== ======== ======== ===================
+1.25 GHz func   18:34    20:27    1 hour 53 minutes
+1.25 GHz shift  18:34    20:22    1 hour 48 minutes
+1.18 GHz func   18:35    20:30    1 hour 55 minutes
+1.18 GHz shift  18:35    20:22    1 hour 47 minutes
+=============== ======== ======== ===================
+
+Every session is under two hours, against 2 hours 26 to 2 hours 43 minutes
+in the release run of 2.0 beside a CI run and DRC draws (section 7), and 55
+to 61 minutes in that of 1.1. The number of rows that the 1.25 GHz func
+session wrote to its ``audit.tsv`` was read every 20 s. Its first pass over
+the 3,345 ports ran from 18:39 to 19:39, and its second from 19:42 to 20:27.
+In the second pass the ports ran in name order at about 35 to 45 a minute
+from ``enq0_*`` through ``exec*`` and ``fetch*`` (about 1.5 s a port), and
+at about 140 a minute for the ``commit_*``, ``decode*``, ``s_axi_*`` and
+``update*`` ports, which matches the slow middle of the port list seen in
+release 2.0. The log gives no times of its own, so it does not show why a
+port of these groups takes longer than in release 1.1, whose audit wrote
+the same rows (27,651 timed ends, 3,345 ports in each pass).

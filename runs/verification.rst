@@ -166,3 +166,27 @@ unchanged), the 11 runs pass
 their bars (2 of 2 items). The survivors are again 24, 28, 93 and 106, with
 the reasons of section 3; the draw gave no new survivor. The release run
 gave the same result in both configurations (``runs/release.rst``).
+
+6. Release 2.1
+==============
+
+Release 2.1 changes the layout flow only. No file of ``rtl/`` or ``tb/``
+differs from release 2.0 (commit 9b239d3), so every port keeps its 2.0
+value in every cycle by construction, and no output comparison against
+9b239d3 is needed. The synthesis script is unchanged as well, so the
+synthesized netlist of release 2.1 equals that of release 2.0 byte for
+byte (61,484 cells, 11,805 registers, SHA-256 29ff7def... in both release
+runs). The proofs of the synthesized and routed netlists against the RTL and
+the sign-off's function checks ran again in the release run of 2.1 and
+passed: 11 of 11 bench runs (15 of 15 items), coverage 100% of lines and
+branches, and mutants 28 of 30 and 18 of 20 with the survivors 24, 28, 93
+and 106 of section 3.
+
+The four-state reset simulation now takes its core_clk period from the flow
+grade, as the testbench does (``+period_ns``, 0.800 ns at 1.25 GHz), where
+it ran at 847 ps before. Its clock is high for half the period and outputs
+are read a fifth of a period after the falling edge. Without ``+period_ns``
+the bench stops at time 0 with ``XPROP FAIL: no +period_ns given``, and the
+check fails for want of a verdict. At 800 ps the RTL run gave 3,648 core and
+1,115 AXI samples with no unknown output, and the damaged RTL copy is still
+rejected (``make xprop-sim-damaged``).
