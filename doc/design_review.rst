@@ -136,23 +136,23 @@ ID    Severity Failing case                                       Fix           
 ===== ======== ================================================== ================================================== ======================================
 P1    high     A tree resized to a higher slew aim or to mixed    The tree stays SLVT at the 55 ps aim, with its     port-clocks-tree at SS, TT and FF on
                thresholds costs about 10 ps of clock-to-output at insertion capped at 269 ps at SS. Leaves behind    the tree stage (16.5 ps at SS), and
-               SS at every launching register, against 7 ps of    the gates take BUFx4f, and each parent net takes   the sign-off's slack and clocks
-               headroom, and skews the tree at FF, where hold     one macro leaf.                                    checks at SS and FF in the release
-               has 6.5 ps.                                                                                           run (release-2.1)
+               SS at every launching register, against 7 ps of    the gates take BUFx4f, and each parent net takes   the sign-off's slack and clocks checks
+               headroom, and skews the tree at FF, where hold has one macro leaf.                                    at SS and FF in the release run
+               6.5 ps.                                                                                               (release-2.1)
 P2    high     The locked bench reads data outputs only on        No RTL module changes in release 2.1, so every     the release run's equivalence and
-               handshakes and the netlist proof matches registers output keeps its 2.0 value by construction. A     bench checks; a later RTL change
+               handshakes and the netlist proof matches registers output keeps its 2.0 value by construction. A      bench checks; a later RTL change
                one to one, so an output that changes while valid  later RTL change needs an outputs-every-cycle      carries its own comparison
                is low passes both, and a new enable fails the     proof or lockstep comparison against 9b239d3.
                proof outright.
 P3    medium   A new enable stuck at 1 changes no output, or only No new enable is added. Gates come from the        the mutant group of the release run
                in invalid cycles, so the mutant survives, and the enables already in the RTL.                        (survivors as in release 2.0)
                locked bench cannot get a test for it.
-P4    medium   Valid-based gating buys little on a workload that  Gates are judged by the measured enable rates and  runs/power.rst, sections 4 and 7;
-               fills every slot and reads every macro each cycle. group sizes. Merging gates to 24 registers was run  run power-gates
+P4    medium   Valid-based gating buys little on a workload that  Gates are judged by the measured enable rates and  runs/power.rst, sections 4 and 7; run
+               fills every slot and reads every macro each cycle. group sizes. Merging gates to 24 registers was run power-gates
                An always-on gate adds clock power, and its enable and left out, because it cost setup at the gate
                adds a setup path.                                 enables (+5.4 ps after the ECO stage).
-P5    medium   Building the scan enable tree at placement saves   Out of this release. The ECO stage keeps its       electrical check of both grades in
-               no power, since scan_en is constant in the         repair, now with 5% of the slew limit in hand.     the release run
+P5    medium   Building the scan enable tree at placement saves   Out of this release. The ECO stage keeps its       electrical check of both grades in the
+               no power, since scan_en is constant in the         repair, now with 5% of the slew limit in hand.     release run
                workload, and lifting the case analysis leaves the
                scan enable pins unconstrained in func.
 ===== ======== ================================================== ================================================== ======================================
