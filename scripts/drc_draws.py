@@ -49,6 +49,35 @@ def die_and_wires(def_path):
     return width, height, windows
 
 
+def macro_windows(def_path, lef_path, width, height):
+    """Windows that any macro outline overlaps, from the DEF's placed macros."""
+    size = re.search(r"SIZE\s+([\d.]+)\s+BY\s+([\d.]+)", Path(lef_path).read_text())
+    if size is None:
+        sys.exit("drc_draws: no SIZE in " + lef_path)
+    macro_width, macro_height = float(size.group(1)), float(size.group(2))
+    name = Path(lef_path).stem
+    placed = re.compile(r"^\s*-\s+\S+\s+" + re.escape(name) + r"\s+\+\s+(?:FIXED|PLACED)\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)\s+(\S+)")
+    scale = 1000.0
+    windows = set()
+    with open(def_path) as handle:
+        for line in handle:
+            if line.startswith("UNITS DISTANCE MICRONS"):
+                scale = float(line.split()[3])
+            match = placed.match(line)
+            if not match:
+                continue
+            x, y = int(match.group(1)) / scale, int(match.group(2)) / scale
+            turned = match.group(3) in ("E", "W", "FE", "FW")
+            right = x + (macro_height if turned else macro_width)
+            top = y + (macro_width if turned else macro_height)
+            first = window_of(x, y, width, height)
+            last = window_of(right - 1e-6, top - 1e-6, width, height)
+            for column in range(first[0], last[0] + 1):
+                for row in range(first[1], last[1] + 1):
+                    windows.add((column, row))
+    return windows
+
+
 def window_of(x, y, width, height):
     column = min(int(x / (width / COLUMNS)), COLUMNS - 1)
     row = min(int(y / (height / ROWS)), ROWS - 1)
@@ -101,10 +130,16 @@ def main():
     parser.add_argument("--cores", type=int, default=8)
     parser.add_argument("--table", required=True, help="CSV of the draws")
     parser.add_argument("--reuse", action="store_true", help="read a draw whose report exists instead of running it")
+    parser.add_argument("--macro-lef", required=True, help="LEF of the macro, whose placed outlines the DEF gives")
     args = parser.parse_args()
 
     width, height, wired = die_and_wires(args.def_file)
     print(f"drc draws: {len(wired)} of {COLUMNS * ROWS} windows hold signal wire")
+    covered = macro_windows(args.def_file, args.macro_lef, width, height)
+    if not covered:
+        sys.exit("drc_draws: no placed macro found in " + args.def_file)
+    outside = wired - covered
+    print(f"drc draws: {len(outside)} of them lie outside every macro outline")
 
     checked = set()
     rows = []
@@ -151,7 +186,11 @@ def main():
             table.write(",".join(str(value) for value in row) + "\n")
     missing = sorted(wired - checked)
     print(f"drc draws: {len(rows)} draws reached {len(checked)} distinct windows, "
-          f"{len(checked & wired)} of the {len(wired)} with signal wire")
+          f"{len(checked & wired)} of the {len(wired)} with signal wire, "
+          f"{len(checked & outside)} of the {len(outside)} outside the macros")
+    if outside - checked:
+        print("drc draws: windows outside the macros never drawn (column, row): "
+              + " ".join(f"{c},{r}" for c, r in sorted(outside - checked)))
     if missing:
         print("drc draws: wired windows never drawn (column, row): " + " ".join(f"{c},{r}" for c, r in missing))
     if failed:
