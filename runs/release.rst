@@ -133,7 +133,33 @@ File                                Bytes       SHA-256
 1.3 DRC draws
 -------------
 
-DRCDRAWS
+On the 2.1 layout the sign-off's DRC was run again with seeds 1 to 17, after
+the release run had ended and with nothing else on the machine, by
+``scripts/drc_draws.py signoff/pistachio_dru_1250mhz.toml --def
+build/layout/16_finish.def --macro-lef
+$FLOW_HOME/platforms/asap7/lef/fakeregfile_64x64.lef --seeds 1 ... 17`` in
+the release run's clone, whose finished DEF is the release's (run
+drc-draws-2.1). The release run's own draw was read as seed 0. Every draw
+passed with 0 markers beyond the stock rules. The windows drawn by the first
+draws, in order, are listed below.
+
+============== ================== ======================= ===========================
+Draws          Windows drawn      Windows outside the     Windows never drawn
+               (of 255)           macros drawn (of 169)
+============== ================== ======================= ===========================
+release        51                 not counted             204
+release, 1-5   170                not counted             85
+release, 1-11  202                165                     53
+release, 1-17  211                168                     44, of them 1 outside the
+                                                          macros (column 14, row 11)
+============== ================== ======================= ===========================
+
+A window lies outside the macros when no macro outline overlaps it. The 43
+windows never drawn that a macro overlaps lie in columns 1 to 7, where the
+macros stand in columns, and the draws reach them seldom: seeds 15 and 16
+found no new window and seed 17 two. The draws were stopped after seed 17 to
+leave the record its time. Window (14, 11), on the east side, was never
+drawn.
 
 1.4 What was run and what was not
 ---------------------------------

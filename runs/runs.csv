@@ -46,3 +46,4 @@ power-recover-eco,2026-12-21,71ecb6c,routed,17.1,0,9.3,0,0,23515,77743,power-2 w
 power-2-check,2026-12-21,71ecb6c,sign-off,,,,0,0,23515,77743,signoff --only slack crossings electrical clocks on power-2: crossings passed; electrical failed with 325.4 ps against 320 ps at SS on a scan_en SE pin that the flow put at 312.6 ps; stopped during the clocks check's port audit
 power-3,2026-12-21,70cc5b2,sign-off,18.1,0,5.4,0,0,23515,77745,power-2 with 5% of the slew limit kept in the ECO stage's repair (2 cells added): signoff --only slack electrical power passed; func SS +18.1 ps and FF hold +5.4 ps; power 73.17 mW from the power table; flow power report 74.01 mW at global route and 73.76 mW routed; stopped during the clocks check's port audit
 release-2.1,2026-12-21,b38742c,sign-off,18.1,0,5.4,0,0,23515,77745,make signoff SIGNOFF_ARGS=--record from a clean clone alone on the machine; both configurations SIGNOFF PASS with 28 checks and recorded; power goal met with 73.17 mW at 1.25 GHz (69.02 mW at 1.18 GHz); 1.25 GHz func SS +18.1 and 1.18 GHz +39.3; hold +5.4 FF; IR 1.937% and 1.828% at peak; 2 h 23 min; audit 1 h 47 to 1 h 55 min; own checks and hand-off of both grades passed
+drc-draws-2.1,2026-12-21,b38742c,DRC draws,,,,,0,23515,77745,seeds 1 to 17 of the sign-off DRC on the 2.1 layout after the release run with nothing beside them; each pass with 0 markers beyond the stock rules; with the release run's draw 211 of 255 windows and 168 of the 169 outside the macros; window 14 11 never drawn; stopped after seed 17
