@@ -3,8 +3,9 @@
 # ===========================================================================
 
 # Included by pistachio_dru.toml (1.18 GHz) and pistachio_dru_1250mhz.toml
-# (1.25 GHz), which add the grade's limits, design file and constraints.
-# Both judge the one database that the layout flow builds.
+# (1.25 GHz), which add the grade's limits, design file, constraints and the
+# one 16-lane database that both judge, and by pistachio_dru_8lane.toml, the
+# 8-lane derivative at the base grade with its own database.
 
 # core_clk and axi_clk come from one source with aligned rising edges
 related_clocks = [["core_clk", "axi_clk"]]
@@ -17,11 +18,6 @@ related_clocks = [["core_clk", "axi_clk"]]
 # killed it. The time-out is at least 1.4 times the slowest audit measured:
 # six hours against 250 minutes.
 patience = 6
-
-[files]
-synth = "build/synth/pistachio_dru.v"
-def   = "build/layout/16_finish.def"
-gds   = "build/layout/pistachio_dru.gds"
 
 # ---------------------------------------------------------------------------
 # Ports

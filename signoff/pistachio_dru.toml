@@ -8,6 +8,12 @@ include = ["signoff/pistachio_dru.limits.toml", "signoff/pistachio_dru.bumps.tom
            "signoff/pistachio_dru.common.toml"]
 design  = "design.json"
 
+# The 16-lane database that both grades judge
+[files]
+synth = "build/synth/pistachio_dru.v"
+def   = "build/layout/16_finish.def"
+gds   = "build/layout/pistachio_dru.gds"
+
 # ---------------------------------------------------------------------------
 # Modes, with the constraints of this grade
 # ---------------------------------------------------------------------------

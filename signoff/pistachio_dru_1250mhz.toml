@@ -8,6 +8,12 @@ include = ["signoff/pistachio_dru_1250mhz.limits.toml", "signoff/pistachio_dru.b
            "signoff/pistachio_dru.common.toml"]
 design  = "design_1250mhz.json"
 
+# The 16-lane database that both grades judge
+[files]
+synth = "build/synth/pistachio_dru.v"
+def   = "build/layout/16_finish.def"
+gds   = "build/layout/pistachio_dru.gds"
+
 # ---------------------------------------------------------------------------
 # Modes, with the constraints of this grade
 # ---------------------------------------------------------------------------
