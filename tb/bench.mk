@@ -2,9 +2,14 @@
 # bench.mk : build and run every testbench run in Verilator
 # ===========================================================================
 
-BENCH_DIR      ?= build/tb
+BENCH_DIR      ?= $(BUILD)/tb
 BENCH_THREADS  ?= 4
-BENCH_PERIOD   ?= $(shell awk "BEGIN { printf \"%.3f\", $(FLOW_CORE_PERIOD) / 1000 }")
+
+# The 8-lane derivative is signed off at the base grade, the 16-lane block
+# at the flow grade
+BENCH_GRADE    := $(if $(filter 8,$(LANES)),1180mhz,$(FLOW_GRADE))
+BENCH_PERIOD   ?= $(shell awk "BEGIN { printf \"%.3f\", $(call grade_period,$(BENCH_GRADE),core) / 1000 }")
+BENCH_DEFINES  := $(addprefix -D,$(RTL_DEFINES))
 
 BENCH_RTL      := rtl/dru_pkg.sv $(filter-out rtl/dru_pkg.sv,$(sort $(wildcard rtl/*.sv))) models/fakeregfile_64x64.sv
 BENCH_TB       := tb/dru_ref_model.sv tb/dru_stimulus.sv tb/pistachio_dru_tb.sv
@@ -32,12 +37,22 @@ BENCH_RUNS     := \
 # Build
 # ---------------------------------------------------------------------------
 
-$(BENCH_BIN): $(BENCH_RTL) $(BENCH_TB) $(BENCH_CELLS) $(BENCH_KIT)
-	mkdir -p $(BENCH_DIR)/obj
-	verilator --binary --timing -j $(BENCH_THREADS) --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -Wno-MODDUP \
-	  --top-module pistachio_dru_tb --Mdir $(BENCH_DIR)/obj \
-	  $(BENCH_RTL) $(BENCH_CELLS) $(BENCH_TB) -v $(BENCH_KIT) > $(BENCH_DIR)/build.log 2>&1 \
-	  || (tail -30 $(BENCH_DIR)/build.log; false)
+BENCH_VERILATOR = verilator --binary --timing -j $(BENCH_THREADS) --timescale 1ns/1ps \
+  -Wno-fatal -Wno-lint -Wno-style -Wno-MODDUP --top-module pistachio_dru_tb
+
+# $(call bench_build,DIR,SOURCES,DEFINES) builds a bench in DIR/obj
+define bench_build
+	@mkdir -p $(1)/obj
+	$(BENCH_VERILATOR) $(3) --Mdir $(1)/obj $(2) -v $(BENCH_KIT) > $(1)/build.log 2>&1 \
+	  || (tail -30 $(1)/build.log; false)
+endef
+
+# A change of the lane count rebuilds the bench
+$(BENCH_DIR)/inputs.sha256: FORCE
+	$(call content_stamp,$(BENCH_RTL) $(BENCH_CELLS) $(BENCH_TB),$(BENCH_VERILATOR) $(BENCH_DEFINES) $(BENCH_KIT))
+
+$(BENCH_BIN): $(BENCH_DIR)/inputs.sha256
+	$(call bench_build,$(BENCH_DIR),$(BENCH_RTL) $(BENCH_CELLS) $(BENCH_TB),$(BENCH_DEFINES))
 
 # ---------------------------------------------------------------------------
 # Runs
