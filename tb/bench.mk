@@ -80,3 +80,52 @@ bench: $(BENCH_BIN)
 	done; \
 	echo "$$((total - failed)) passed, $$failed failed"; \
 	[ $$failed -eq 0 ]
+
+# ---------------------------------------------------------------------------
+# Comparison with the bench of release 2.1
+# ---------------------------------------------------------------------------
+
+# The bench of release 2.1 and this bench run on the RTL of release 2.1 at
+# 16 lanes, and every line that they print must be the same, with and
+# without the model's trace. The damaged copy of this bench skips the
+# repair check, and its comparison must fail (exit 1), not merely fail to
+# run.
+COMPARE_RELEASE := b38742c
+COMPARE_DIR     := $(BUILD)/bench_compare
+COMPARE_SOURCE  := $(COMPARE_DIR)/release/source
+COMPARE_RTL     := $(addprefix $(COMPARE_SOURCE)/,$(BENCH_RTL))
+COMPARE_PERIOD  := $(shell awk "BEGIN { printf \"%.3f\", $(FLOW_CORE_PERIOD) / 1000 }")
+COMPARE_RUN      = python3 tests/bench_compare.py --runs design.json --period $(COMPARE_PERIOD) \
+                   --reference $(COMPARE_DIR)/release/obj/Vpistachio_dru_tb
+
+.PHONY: bench-compare bench-compare-damaged
+
+$(COMPARE_SOURCE)/commit.txt:
+	@rm -rf $(COMPARE_SOURCE) && mkdir -p $(COMPARE_SOURCE)
+	git archive $(COMPARE_RELEASE) rtl models tb | tar -x -C $(COMPARE_SOURCE)
+	@echo $(COMPARE_RELEASE) > $@
+
+$(COMPARE_DIR)/release/obj/Vpistachio_dru_tb: $(COMPARE_SOURCE)/commit.txt
+	$(call bench_build,$(COMPARE_DIR)/release,$(COMPARE_RTL) $(addprefix $(COMPARE_SOURCE)/,$(BENCH_CELLS) $(BENCH_TB)))
+
+$(COMPARE_DIR)/current/obj/Vpistachio_dru_tb: $(COMPARE_SOURCE)/commit.txt $(BENCH_CELLS) $(BENCH_TB)
+	$(call bench_build,$(COMPARE_DIR)/current,$(COMPARE_RTL) $(BENCH_CELLS) $(BENCH_TB))
+
+$(COMPARE_DIR)/damaged/obj/Vpistachio_dru_tb: $(COMPARE_SOURCE)/commit.txt $(BENCH_CELLS) $(BENCH_TB)
+	@rm -rf $(COMPARE_DIR)/damaged/tb && mkdir -p $(COMPARE_DIR)/damaged/tb
+	@cp $(BENCH_CELLS) $(BENCH_TB) $(COMPARE_DIR)/damaged/tb/
+	@sed -i '/^ *check_repair(o);$$/d' $(COMPARE_DIR)/damaged/tb/dru_ref_model.sv
+	@if cmp -s tb/dru_ref_model.sv $(COMPARE_DIR)/damaged/tb/dru_ref_model.sv; then \
+	  echo "bench comparison, damaged bench: the repair check was not found  FAIL"; exit 1; fi
+	$(call bench_build,$(COMPARE_DIR)/damaged,$(COMPARE_RTL) $(addprefix $(COMPARE_DIR)/damaged/,$(BENCH_CELLS) $(BENCH_TB)))
+
+bench-compare: $(COMPARE_DIR)/release/obj/Vpistachio_dru_tb $(COMPARE_DIR)/current/obj/Vpistachio_dru_tb
+	@$(COMPARE_RUN) --candidate $(COMPARE_DIR)/current/obj/Vpistachio_dru_tb --out $(COMPARE_DIR)/current
+
+bench-compare-damaged: $(COMPARE_DIR)/release/obj/Vpistachio_dru_tb $(COMPARE_DIR)/damaged/obj/Vpistachio_dru_tb
+	@$(COMPARE_RUN) --candidate $(COMPARE_DIR)/damaged/obj/Vpistachio_dru_tb --out $(COMPARE_DIR)/damaged; \
+	status=$$?; \
+	if [ $$status -ne 1 ]; then echo "bench comparison, damaged bench: exit $$status, expected 1  FAIL"; exit 1; fi; \
+	echo "bench comparison, damaged bench: rejected as expected  PASS"
+
+CI_TARGETS += bench-compare bench-compare-damaged
