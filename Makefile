@@ -3,16 +3,26 @@
 # ===========================================================================
 
 SHELL     := /bin/bash
-BUILD     := build
 DESIGN    := pistachio_dru
 
 FLOW_HOME ?= /opt/orfs/flow
 PLATFORM  := $(FLOW_HOME)/platforms/asap7
 export FLOW_HOME
 
-# LANES=8 selects the 8-lane build
+# LANES=8 selects the 8-lane derivative. It has its own build folder,
+# layout settings and sign-off configuration, and only the base grade.
 LANES       ?= 16
-RTL_DEFINES := $(if $(filter 8,$(LANES)),DRU_LANES_8)
+ifeq ($(LANES),8)
+VARIANT     := 8lane
+BUILD       := build/8lane
+RTL_DEFINES := DRU_LANES_8
+else ifeq ($(LANES),16)
+VARIANT     := 16lane
+BUILD       := build
+RTL_DEFINES :=
+else
+$(error LANES is 8 or 16, not $(LANES))
+endif
 
 # ---------------------------------------------------------------------------
 # Sources
@@ -23,8 +33,8 @@ RTL_FILES   := rtl/dru_pkg.sv $(filter-out rtl/dru_pkg.sv,$(sort $(wildcard rtl/
 # grade 1180mhz (847 ps). Each grade's periods are set once, in
 # constraints/grade_GRADE.sdc, and read from there. The layout flow closes
 # the faster grade, and one database is signed off at both.
-GRADES      := 1250mhz 1180mhz
-FLOW_GRADE  := 1250mhz
+GRADES      := $(if $(filter 8lane,$(VARIANT)),1180mhz,1250mhz 1180mhz)
+FLOW_GRADE  := $(if $(filter 8lane,$(VARIANT)),1180mhz,1250mhz)
 MODES       := func shift
 
 # $(call grade_period,GRADE,core|axi) is the grade's period in ps
@@ -56,9 +66,10 @@ MACRO_LIB     := $(VIEW_DIR)/fakeregfile_64x64.lib
 SYNTH_NETLIST := $(SYNTH_DIR)/$(DESIGN).v
 # Each grade has its own sign-off configuration and design file:
 # pistachio_dru_1250mhz for 1.25 GHz and pistachio_dru for the base grade.
-grade_name      = $(if $(filter 1180mhz,$(1)),$(DESIGN),$(DESIGN)_$(1))
+# The derivative's are pistachio_dru_8lane, at the base grade.
+grade_name      = $(if $(filter 8lane,$(VARIANT)),$(DESIGN)_8lane,$(if $(filter 1180mhz,$(1)),$(DESIGN),$(DESIGN)_$(1)))
 grade_config    = signoff/$(call grade_name,$(1)).toml
-grade_design    = $(if $(filter 1180mhz,$(1)),design.json,design_$(1).json)
+grade_design    = $(if $(filter 8lane,$(VARIANT)),design_8lane.json,$(if $(filter 1180mhz,$(1)),design.json,design_$(1).json))
 FLOW_NAME      := $(call grade_name,$(FLOW_GRADE))
 SIGNOFF_CONFIG := $(call grade_config,$(FLOW_GRADE))
 
@@ -134,12 +145,11 @@ synth: $(SYNTH_NETLIST)
 # Without a placed design the early check reads the synthesized netlist.
 EARLY_INPUT = $(or $(PLACED_DEF),$(SYNTH_NETLIST))
 
-# The early check runs in both configurations, one after the other.
+# The early check runs in each configuration of the build, one after the
+# other.
 early: $(EARLY_INPUT)
-	@for grade in $(GRADES); do \
-	    config=signoff/$$( [ $$grade = 1180mhz ] && echo $(DESIGN) || echo $(DESIGN)_$$grade ).toml; \
-	    signoff run $$config --early $(EARLY_INPUT) --out $(BUILD)/signoff/early_$$grade || exit 1; \
-	done
+	@$(foreach grade,$(GRADES),signoff run $(call grade_config,$(grade)) --early $(EARLY_INPUT) \
+	    --out $(BUILD)/signoff/early_$(grade) || exit 1;)
 
 # ---------------------------------------------------------------------------
 # Grades
@@ -151,13 +161,17 @@ early: $(EARLY_INPUT)
 .PHONY: check-grades
 grade_limits = signoff/$(call grade_name,$(1)).limits.toml
 
+# The 16-lane block is checked with its damaged 1.25 GHz copy, the
+# derivative with a copy of its design file at the 1.25 GHz period.
+DAMAGE_GRADE_16lane := sed 's/"period_ns": 0.8,/"period_ns": 0.847,/' design_1250mhz.json
+DAMAGE_GRADE_8lane  := sed 's/"period_ns": 0.847,/"period_ns": 0.8,/' design_8lane.json
 check-grades:
 	@$(foreach grade,$(GRADES),python3 scripts/check_grades.py constraints/grade_$(grade).sdc \
 	    $(call grade_design,$(grade)) $(call grade_limits,$(grade)) || exit 1;)
 	@mkdir -p $(BUILD)/grades
-	@sed 's/"period_ns": 0.8,/"period_ns": 0.847,/' $(call grade_design,1250mhz) > $(BUILD)/grades/damaged.json
-	@if python3 scripts/check_grades.py constraints/grade_1250mhz.sdc $(BUILD)/grades/damaged.json \
-	    $(call grade_limits,1250mhz) > $(BUILD)/grades/damaged.log 2>&1; then \
+	@$(DAMAGE_GRADE_$(VARIANT)) > $(BUILD)/grades/damaged.json
+	@if python3 scripts/check_grades.py constraints/grade_$(FLOW_GRADE).sdc $(BUILD)/grades/damaged.json \
+	    $(call grade_limits,$(FLOW_GRADE)) > $(BUILD)/grades/damaged.log 2>&1; then \
 	    echo "grades: FAIL, a design file with the wrong period passed"; exit 1; \
 	else echo "grades: design file with the wrong period rejected, as it must be"; fi
 

@@ -47,10 +47,8 @@ set m           $core_margin
 # Outline frozen at RTL freeze. It was sized at 62% from the frozen netlist
 # with scan flops: (W - 2m)(aspect W - 2m) = area / utilization, with the
 # core rounded to whole sites and rows.
-set sites       2553
-set rows        614
-set core_width  [expr {$sites * $site_width}]
-set core_height [expr {$rows * $row_height}]
+set core_width  [expr {$outline_sites * $site_width}]
+set core_height [expr {$outline_rows * $row_height}]
 set die_width   [expr {$core_width + 2 * $m}]
 set die_height  [expr {$core_height + 2 * $m}]
 

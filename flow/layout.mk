@@ -11,10 +11,14 @@ PICTURE_CMD ?= QT_QPA_PLATFORM=offscreen openroad -no_init -exit
 
 CLEAN_DIRS  += $(LAYOUT_DIR)
 
+# Outline, pins, macros and grid of the build
+BUILD_SETTINGS := flow/settings_$(VARIANT).tcl
+PIN_PLAN       := flow/$(shell sed -n 's/^set pin_plan *//p' $(BUILD_SETTINGS))
+
 # The feed points are a committed include of the sign-off configuration.
 # The outline follows the netlist, so every route writes them again and a
 # new outline shows as a change of the file.
-BUMP_SOURCES := signoff/$(DESIGN).bumps.toml
+BUMP_SOURCES := signoff/$(if $(filter 8lane,$(VARIANT)),$(DESIGN)_8lane,$(DESIGN)).bumps.toml
 
 CI_TARGETS  += place check-floorplan-damaged route check-routed
 
@@ -22,14 +26,15 @@ LAYOUT_ENV = LAYOUT_DIR=$(abspath $(LAYOUT_DIR)) \
              NETLIST=$(abspath $(SYNTH_NETLIST)) \
              SDC_FILE=$(abspath $(FUNC_SDC)) \
              MACRO_LIB=$(abspath $(MACRO_LIB)) \
-             HOOK_DIR=$(abspath $(PNR_HOOK_DIR))
+             HOOK_DIR=$(abspath $(PNR_HOOK_DIR)) \
+             BUILD_SETTINGS=$(abspath $(BUILD_SETTINGS))
 
 # ---------------------------------------------------------------------------
 # Stages
 # ---------------------------------------------------------------------------
 
 # Files that a stage reads besides its script
-STAGE_INPUTS_pins := flow/pins_1.1.txt
+STAGE_INPUTS_pins := $(PIN_PLAN)
 
 # Each stage reads the database of the one before and writes its own with a
 # DEF. A stage's stamp holds its script, the shared settings, the
@@ -37,7 +42,7 @@ STAGE_INPUTS_pins := flow/pins_1.1.txt
 # the first stage whose inputs changed.
 define layout_stage
 $(LAYOUT_DIR)/$(1).sha256: $(3) FORCE
-	$$(call content_stamp,flow/setup.tcl flow/path_classes.tcl flow/$(2).tcl $$(STAGE_INPUTS_$(2)) $$(wildcard $$(PNR_HOOK_DIR)/$(2).tcl) $$(SDC_FILES) $$(MACRO_LIB) $(3),$$(PNR_CMD) $$(PNR_VERSION))
+	$$(call content_stamp,flow/setup.tcl $$(BUILD_SETTINGS) flow/path_classes.tcl flow/$(2).tcl $$(STAGE_INPUTS_$(2)) $$(wildcard $$(PNR_HOOK_DIR)/$(2).tcl) $$(SDC_FILES) $$(MACRO_LIB) $(3),$$(PNR_CMD) $$(PNR_VERSION))
 
 $(LAYOUT_DIR)/$(1).def: $(LAYOUT_DIR)/$(1).sha256
 	@echo "layout: $(1)"
@@ -124,3 +129,17 @@ check-floorplan-damaged: $(LAYOUT_DIR)/6_scan_swap.def $(PLACED_DEF)
 	! python3 scripts/check_floorplan.py --floorplan $(LAYOUT_DIR)/damaged_floorplan.def \
 	    --placed $(PLACED_DEF) --setup flow/setup.tcl
 
+
+# ---------------------------------------------------------------------------
+# Pin plan
+# ---------------------------------------------------------------------------
+
+# A build's plan is written once from its pin regions and then committed,
+# so that later netlists keep the pins. The 16-lane plan comes from the
+# release 1.1 abstract instead and has no regions.
+.PHONY: pin-plan
+pin-plan: $(LAYOUT_DIR)/1_floorplan.def
+	@grep -q '^set pin_regions' $(BUILD_SETTINGS) || { echo "pin plan: $(BUILD_SETTINGS) has no pin regions"; exit 1; }
+	$(LAYOUT_ENV) PIN_PLAN_FILE=$(abspath $(PIN_PLAN)) $(PNR_CMD) flow/pin_plan.tcl > $(LAYOUT_DIR)/pin_plan.log 2>&1 \
+	    || { tail -20 $(LAYOUT_DIR)/pin_plan.log; exit 1; }
+	@grep "^Pin plan" $(LAYOUT_DIR)/pin_plan.log

@@ -1,5 +1,5 @@
 # ===========================================================================
-# pins.tcl : ports on the pins of release 1.1
+# pins.tcl : ports on the pins of the build's plan
 # ===========================================================================
 
 source [file join [file dirname [info script]] setup.tcl]
@@ -10,14 +10,15 @@ set block [ord::get_db_block]
 set dbu   [$block getDbUnitsPerMicron]
 set die   [$block getDieArea]
 
-# The pins are those of release 1.1, so that the chip's floorplan takes the
-# block as a drop-in: every pin is placed on the layer and rectangle that
-# pins_1.1.txt gives, taken by scripts/pin_plan.py from the abstract that the
-# release run of c36cb1c built. Release 1.0 had placed them by interface and
-# edge, every bus together in bit order, and they stay so. A port missing
-# from the plan, or a plan entry without a port, stops the stage.
+# Every pin is placed on the layer and rectangle of the build's pin plan, so
+# that the chip's floorplan takes the block as a drop-in. The 16-lane plan,
+# pins_1.1.txt, was taken by scripts/pin_plan.py from the abstract that the
+# release run of c36cb1c built. Release 1.0 had placed those pins by
+# interface and edge, every bus together in bit order, and they stay so. A
+# port missing from the plan, or a plan entry without a port, stops the
+# stage.
 set tech [[ord::get_db] getTech]
-set plan_file [file join [file dirname [info script]] pins_1.1.txt]
+set plan_file [file join [file dirname [info script]] $pin_plan]
 set plan [open $plan_file]
 set placed 0
 foreach line [split [read $plan] "\n"] {

@@ -56,8 +56,17 @@ add_pdn_stripe -grid core -layer M5 -width 0.120 -spacing 0.072 -pitch 5.400 -of
 add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.400 -offset 0.513
 add_pdn_stripe -grid core -layer M7 -width $m7_width -spacing $m7_spacing \
     -pitch [expr {2 * $m7_period}] -offset $m7_offset
-add_pdn_stripe -grid core -layer M8 -width 1.600 -spacing 2.400 -pitch 8.000 -offset 1.000
-add_pdn_stripe -grid core -layer M9 -width 1.600 -spacing 2.400 -pitch 8.000 -offset 1.000
+foreach mesh $grid_meshes {
+    lassign $mesh layer nets width spacing pitch offset count
+    set options [list -grid core -layer $layer -width $width -spacing $spacing -pitch $pitch -offset $offset]
+    if {$nets ne "both"} {
+        lappend options -nets $nets
+    }
+    if {$count > 0} {
+        lappend options -number_of_straps $count
+    }
+    add_pdn_stripe {*}$options
+}
 
 # Vias above M6 need wider cut pitches than the defaults, which break the
 # cut spacing rules of V6, V7 and V8.

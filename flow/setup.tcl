@@ -8,6 +8,9 @@ set platform    $::env(FLOW_HOME)/platforms/asap7
 set lib_dir     $platform/lib/NLDM
 set vt_flavours {RVT LVT SLVT}
 
+# Outline, pins, macros and grid of the build
+source $::env(BUILD_SETTINGS)
+
 # ---------------------------------------------------------------------------
 # Physical views
 # ---------------------------------------------------------------------------

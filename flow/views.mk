@@ -55,7 +55,7 @@ CI_TARGETS += check-dropin check-abstract check-netlist check-sdc check-sdc-dama
 $(HANDOFF_LAYOUT_ODB) $(HANDOFF_LAYOUT_SPEF): $(HANDOFF_LAYOUT_DEF) ;
 
 $(HANDOFF_SCRATCH)/inputs.sha256: $(HANDOFF_LAYOUT_ODB) $(HANDOFF_LAYOUT_SPEF) $(MACRO_LIB) FORCE
-	$(call content_stamp,flow/setup.tcl flow/views.tcl flow/timing_view.tcl flow/sdc_view.tcl $(MACRO_LIB) $(HANDOFF_LAYOUT_ODB) $(HANDOFF_LAYOUT_SPEF),$(PNR_CMD) $(PNR_VERSION))
+	$(call content_stamp,flow/setup.tcl $(BUILD_SETTINGS) flow/views.tcl flow/timing_view.tcl flow/sdc_view.tcl $(MACRO_LIB) $(HANDOFF_LAYOUT_ODB) $(HANDOFF_LAYOUT_SPEF),$(PNR_CMD) $(PNR_VERSION))
 
 # ---------------------------------------------------------------------------
 # Layout
