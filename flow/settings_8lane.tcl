@@ -1,0 +1,76 @@
+# ===========================================================================
+# settings_8lane.tcl : outline, pins, macros and grid, 8 lanes
+# ===========================================================================
+
+# ---------------------------------------------------------------------------
+# Outline
+# ---------------------------------------------------------------------------
+
+# Frozen from the first 8-lane netlist at 62% utilization, 1.2:1
+set outline_sites 2220
+set outline_rows  534
+
+# ---------------------------------------------------------------------------
+# Pins
+# ---------------------------------------------------------------------------
+
+# The plan is written once by flow/pin_plan.tcl from these regions, in um
+# from the south end of a side edge or the west end of the north and south
+# edges, in the 16-lane order of interfaces along each edge.
+set pin_plan pins_8lane.txt
+set pin_regions {
+    left   repair_*        6  24
+    left   redirect_*     25  31
+    left   update0_*      33  88
+    left   enq0_*         90 140
+    right  decode_flush_*  4   9
+    right  decode0_*     100 142
+    top    fetch0_*       30 100
+    bottom exec0_*        14  29
+    bottom exec1_*        29  44
+    bottom exec2_*        44  59
+    bottom exec3_*        59  74
+    bottom commit_*       74  77
+    bottom {core_clk core_rst_n} 77 79
+    bottom {scan_en scan_in* scan_out*} 79 84
+    bottom {axi_clk axi_rst_n} 84 86
+    bottom s_axi_*        86 106
+}
+
+# ---------------------------------------------------------------------------
+# Macros
+# ---------------------------------------------------------------------------
+
+# Three tiers leave a lane band of about 44 um under the north edge across
+# the whole width. The first column takes a fourth tier for the tenth update
+# copy. Bank b1 fills the lowest tier and the west of the second, bank b0
+# the rest, so that each bank's read and write nets stay short. The decode
+# copy of b0 sits on top, nearest the lanes.
+set macro_channel 6.0
+set macro_columns {
+    {R0 4} {R0 3} {R0 3} {MY 2} {MY 3} {MY 3}
+}
+set macro_slots {
+    b1_u_meta1   {0 0}  b1_u_startpc {1 0}  b1_u_target  {2 0}
+    b1_x_target  {3 0}  b1_x_startpc {4 0}  b1_x_snap    {5 0}
+    b1_u_meta0   {0 1}  b1_u_snap    {1 1}  b0_u_startpc {2 1}
+    b1_d_snap    {3 1}  b0_x_target  {4 1}  b0_x_startpc {5 1}
+    b0_u_meta1   {0 2}  b0_u_snap    {1 2}  b0_u_target  {2 2}
+    b0_x_snap    {4 2}  b0_d_snap    {5 2}
+    b0_u_meta0   {0 3}
+}
+
+# ---------------------------------------------------------------------------
+# Power grid
+# ---------------------------------------------------------------------------
+
+# The top row of bumps has one VSS bump between two VDD bumps, so VSS takes
+# the wider M8 straps in the north third and the wider M9 straps
+# throughout. Offsets count from the core's lower left corner.
+set grid_meshes {
+    {M8 both 1.600 2.400 8.000  1.000 12}
+    {M8 VSS  2.000 0.000 8.000 97.000  6}
+    {M8 VDD  1.200 0.000 8.000 101.000 6}
+    {M9 VSS  2.000 0.000 8.000  1.000 0}
+    {M9 VDD  1.200 0.000 8.000  5.000 0}
+}
