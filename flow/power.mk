@@ -42,7 +42,7 @@ $(POWER_DIR)/netlist.v: $(POWER_DEF) flow/netlist.tcl
 # and pins, so the simulated copy names them all RVT.
 $(POWER_DIR)/files.f: $(POWER_DIR)/netlist.v
 	@sed -E 's/\b(\w+_ASAP7_75t)_(L|SL)\b/\1_R/g' $< > $(@D)/netlist_rvt.v
-	@printf '%s\n' $(abspath $(POWER_BENCH) $(@D)/netlist_rvt.v $(MACRO_MODEL)) \
+	@printf '%s\n' $(addprefix +define+,$(RTL_DEFINES)) $(abspath $(POWER_BENCH) $(@D)/netlist_rvt.v $(MACRO_MODEL)) \
 	    $(foreach model,$(POWER_MODELS),'-v $(abspath $(model))') > $@
 
 # ---------------------------------------------------------------------------
@@ -83,7 +83,7 @@ POWER_ENV = $(LAYOUT_ENV) \
             POWER_MIN_ANNOTATED=$(POWER_MIN_ANNOTATED)
 
 $(POWER_DIR)/report.sha256: $(MACRO_LIB) $(POWER_LIMITS) FORCE
-	$(call content_stamp,flow/power_report.tcl flow/setup.tcl flow/path_classes.tcl $(SDC_FILES) $(MACRO_LIB) $(POWER_LIMITS),$(PNR_CMD) $(PNR_VERSION) $(POWER_SPEF) $(POWER_SCOPE) $(POWER_MIN_ANNOTATED))
+	$(call content_stamp,flow/power_report.tcl flow/setup.tcl $(BUILD_SETTINGS) flow/path_classes.tcl $(SDC_FILES) $(MACRO_LIB) $(POWER_LIMITS),$(PNR_CMD) $(PNR_VERSION) $(POWER_SPEF) $(POWER_SCOPE) $(POWER_MIN_ANNOTATED))
 
 # The dump, the database and the SPEF are followed by their dates
 $(POWER_DIR)/summary.txt: $(POWER_DIR)/report.sha256 $(POWER_DIR)/activity.vcd $(POWER_DEF) $(POWER_SPEF)
@@ -95,3 +95,27 @@ $(POWER_DIR)/summary.txt: $(POWER_DIR)/report.sha256 $(POWER_DIR)/activity.vcd $
 
 power-report: $(POWER_DIR)/summary.txt
 	@cat $<
+
+# ---------------------------------------------------------------------------
+# Drop per rail and load per bump
+# ---------------------------------------------------------------------------
+
+# The same report with the grid solved on each rail from the build's bump
+# feed points, and each bump's share of the load by nearest feed. It serves
+# to judge the grid at placement or global route, ahead of sign-off's check.
+.PHONY: ir-report
+ir-report: $(POWER_DIR)/ir/bump_loads.csv
+	@cat $(POWER_DIR)/ir/ir.txt
+
+$(POWER_DIR)/ir/ir.txt: $(POWER_DIR)/report.sha256 $(POWER_DIR)/activity.vcd $(POWER_DEF) $(BUMP_SOURCES)
+	@echo "power: report and drop of $(POWER_STAGE)"
+	@mkdir -p $(@D)
+	@start=$$(date +%s); \
+	$(POWER_ENV) POWER_DIR=$(abspath $(@D)) IR_SOURCES=$(abspath $(BUMP_SOURCES)) \
+	    $(PNR_CMD) flow/power_report.tcl > $(@D)/report.log 2>&1 || { tail -20 $(@D)/report.log; exit 1; }; \
+	echo "power: report and drop took $$(( $$(date +%s) - start )) s"
+
+$(POWER_DIR)/ir/bump_loads.csv: $(POWER_DIR)/ir/ir.txt scripts/bump_loads.py
+	python3 scripts/bump_loads.py --def $(POWER_DEF) --power $(POWER_DIR)/ir/instances.tsv \
+	    --bumps $(LAYOUT_DIR)/bump_map.csv --limits $(POWER_LIMITS) \
+	    --macro-lef $(PLATFORM)/lef/fakeregfile_64x64.lef --csv $@

@@ -242,3 +242,66 @@ foreach {name value} $figures {
     puts $stream [format "power: %-19s %.3f" $name $value]
 }
 close $stream
+
+# ---------------------------------------------------------------------------
+# Static drop per rail
+# ---------------------------------------------------------------------------
+
+# With IR_SOURCES (a bump feed point file of sign-off's configuration) the
+# grid is solved for each rail at the powers above, the macros at their
+# configured figure. This is a planning estimate ahead of routing; its
+# layer resistances for M8 and M9, which the platform leaves out, are those
+# of the kit's extraction rules.
+if {[info exists ::env(IR_SOURCES)] && $::env(IR_SOURCES) ne ""} {
+    set supply_volts 0.7
+    set sources {VDD {} VSS {}}
+    set stream [open $::env(IR_SOURCES)]
+    foreach line [split [read $stream] \n] {
+        if {[regexp {^sources\.(VDD|VSS)\s*=\s*(.*)$} $line -> net points]} {
+            foreach {layer x y} [regsub -all {[][",]} $points " "] {
+                dict lappend sources $net [list $x $y]
+            }
+        }
+    }
+    close $stream
+    foreach net {VDD VSS} {
+        if {[llength [dict get $sources $net]] == 0} {
+            error "Power: no feed points of $net in $::env(IR_SOURCES)"
+        }
+    }
+
+    set_layer_rc -layer M8 -resistance 8.4e-3
+    set_layer_rc -layer M9 -resistance 8.9e-3
+    foreach inst [[ord::get_db_block] getInsts] {
+        set master [$inst getMaster]
+        if {[$master getType] eq "BLOCK"} {
+            set_pdnsim_inst_power -inst [$inst getName] -power [expr {1e-3 * [dict get $macro_mw [$master getName]]}]
+        }
+    }
+    set_pdnsim_net_voltage -net VDD -voltage $supply_volts
+    set_pdnsim_net_voltage -net VSS -voltage 0.0
+
+    set stream [open $report_dir/ir.txt w]
+    foreach net {VDD VSS} {
+        set vsrc $report_dir/sources_$net.csv
+        set file [open $vsrc w]
+        foreach point [dict get $sources $net] {
+            puts $file [format "%s, %s, 0.5, %s" {*}$point [expr {$net eq "VDD" ? $supply_volts : 0.0}]]
+        }
+        close $file
+        analyze_power_grid -net $net -vsrc $vsrc -voltage_file $report_dir/voltage_$net.csv
+        set worst 0.0
+        set file [open $report_dir/voltage_$net.csv]
+        gets $file
+        while {[gets $file line] >= 0} {
+            set volts [lindex [split $line ,] end]
+            set drop [expr {$net eq "VDD" ? $supply_volts - $volts : $volts}]
+            set worst [expr {max($worst, $drop)}]
+        }
+        close $file
+        puts $stream [format "ir: %-4s worst %.3f mV, %.3f%% of %.2f V, %.3f%% at 1.25 x" $net \
+            [expr {1000.0 * $worst}] [expr {100.0 * $worst / $supply_volts}] $supply_volts \
+            [expr {125.0 * $worst / $supply_volts}]]
+    }
+    close $stream
+}
