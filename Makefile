@@ -184,8 +184,10 @@ CI_TARGETS += check-grades
 # Each run empties its own folder, so every group gets one. Coverage joins
 # the function group from RTL freeze on.
 .PHONY: signoff-function stage-slack signoff
+FUNCTION_CORES := 7
 signoff-function:
-	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff/function
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants -j $(FUNCTION_CORES) \
+	    --out $(BUILD)/signoff/function
 
 # Negative slack of the last routed stage passes only while signoff/pending
 # lists it. The stage is timed at the flow grade's period, so the key names
@@ -208,11 +210,14 @@ CI_TARGETS += signoff-function early stage-slack
 # 6.2 GB and each mode's constraint audit, one thread for an hour or more,
 # 2.3 GB, so the pair needs about 22 GB of the machine's 47 GB. Each run
 # gets seven of its 15 cores, so that the two together never oversubscribe
-# it.
+# it. The derivative's one configuration takes 14. Its hand-off set follows
+# its closure, and its own checks add the drop and bump loads of the
+# finished stage.
 SIGNOFF_ARGS  ?=
 SIGNOFF_DIR   := $(BUILD)/signoff
-SIGNOFF_CORES := 7
-SIGNOFF_OWN_CHECKS := check-floorplan check-routed port-clocks-tree port-clocks scan-sim xprop-sim equiv
+SIGNOFF_CORES := $(if $(filter 8lane,$(VARIANT)),14,7)
+SIGNOFF_OWN_CHECKS := check-floorplan check-routed port-clocks-tree port-clocks scan-sim xprop-sim equiv \
+                      $(if $(filter 8lane,$(VARIANT)),ir-report-finish)
 .PHONY: signoff-runs
 
 signoff-runs: route gds
@@ -235,8 +240,8 @@ signoff:
 	for target in $(SIGNOFF_OWN_CHECKS); do \
 	    $(MAKE) --no-print-directory $$target || failed="$$failed $$target"; \
 	done; \
-	$(MAKE) --no-print-directory handoff $(foreach grade,$(GRADES),IR_RUN_DIR_$(grade)=$(SIGNOFF_DIR)/$(grade)) \
-	    || failed="$$failed handoff"; \
+	$(if $(filter 16lane,$(VARIANT)),$(MAKE) --no-print-directory handoff \
+	    $(foreach grade,$(GRADES),IR_RUN_DIR_$(grade)=$(SIGNOFF_DIR)/$(grade)) || failed="$$failed handoff";) \
 	if [ -n "$$failed" ]; then echo "signoff: FAIL in$$failed"; exit 1; fi; \
 	echo "signoff: every run and check passed"
 
@@ -244,7 +249,28 @@ signoff:
 # Housekeeping
 # ---------------------------------------------------------------------------
 
-ci: $(CI_TARGETS)
+# The 16-lane block and the derivative side by side, each in its own build
+# folder and log. Layout, equivalence and simulation take 4 threads and the
+# function group 7, and each build runs one job at a time, so the two never
+# ask for more than 14 of the 15 cores.
+CI_LANES := 16 8
+
+ci:
+	@mkdir -p build
+	@echo "ci: $(foreach lanes,$(CI_LANES),$(lanes) lanes in build/ci_$(lanes).log;) from $$(date +%H:%M:%S)"
+	@pids=""; \
+	for lanes in $(CI_LANES); do \
+	    ( start=$$(date +%s); $(MAKE) --no-print-directory LANES=$$lanes ci-build > build/ci_$$lanes.log 2>&1; \
+	      status=$$?; echo "ci: $$lanes lanes exit $$status in $$(( $$(date +%s) - start )) s" >> build/ci_$$lanes.log; \
+	      exit $$status ) & pids="$$pids $$!"; \
+	done; \
+	status=0; for pid in $$pids; do wait $$pid || status=1; done; \
+	for lanes in $(CI_LANES); do echo "=== ci, $$lanes lanes"; cat build/ci_$$lanes.log; done; \
+	echo "ci: exit $$status at $$(date +%H:%M:%S)"; \
+	exit $$status
+
+.PHONY: ci-build
+ci-build: $(CI_TARGETS)
 
 clean:
 	rm -rf $(CLEAN_DIRS)

@@ -119,3 +119,8 @@ $(POWER_DIR)/ir/bump_loads.csv: $(POWER_DIR)/ir/ir.txt scripts/bump_loads.py
 	python3 scripts/bump_loads.py --def $(POWER_DEF) --power $(POWER_DIR)/ir/instances.tsv \
 	    --bumps $(LAYOUT_DIR)/bump_map.csv --limits $(POWER_LIMITS) \
 	    --macro-lef $(PLATFORM)/lef/fakeregfile_64x64.lef --csv $@
+
+# The finished stage, with its SPEF, for the derivative's own checks
+.PHONY: ir-report-finish
+ir-report-finish:
+	@$(MAKE) --no-print-directory ir-report POWER_STAGE=16_finish
