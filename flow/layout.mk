@@ -143,3 +143,16 @@ pin-plan: $(LAYOUT_DIR)/1_floorplan.def
 	$(LAYOUT_ENV) PIN_PLAN_FILE=$(abspath $(PIN_PLAN)) $(PNR_CMD) flow/pin_plan.tcl > $(LAYOUT_DIR)/pin_plan.log 2>&1 \
 	    || { tail -20 $(LAYOUT_DIR)/pin_plan.log; exit 1; }
 	@grep "^Pin plan" $(LAYOUT_DIR)/pin_plan.log
+
+# ---------------------------------------------------------------------------
+# Congestion map
+# ---------------------------------------------------------------------------
+
+# Routing demand of the global routes by 6 um tile, against the tracks of
+# M2 to M7, as a text map north up
+.PHONY: congestion-map
+congestion-map: $(LAYOUT_DIR)/13_global_route.def scripts/congestion_map.py flow/guides.tcl
+	@STAGE_ODB=$(abspath $(LAYOUT_DIR)/13_global_route.odb) GUIDE_FILE=$(abspath $(LAYOUT_DIR)/13_global_route.guide) \
+	    $(PNR_CMD) flow/guides.tcl > $(LAYOUT_DIR)/guides.log 2>&1 || { tail -5 $(LAYOUT_DIR)/guides.log; exit 1; }
+	@python3 scripts/congestion_map.py $(LAYOUT_DIR)/13_global_route.guide $(LAYOUT_DIR)/13_global_route.def \
+	    | tee $(LAYOUT_DIR)/congestion_map.txt

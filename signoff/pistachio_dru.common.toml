@@ -34,16 +34,6 @@ driver     = "BUFx2_ASAP7_75t_R"
 load_ff    = 10
 
 # ---------------------------------------------------------------------------
-# Macros
-# ---------------------------------------------------------------------------
-
-[[macro]]
-name  = "fakeregfile_64x64"
-lef   = "$FLOW_HOME/platforms/asap7/lef/fakeregfile_64x64.lef"
-lib   = { typical = "build/views/fakeregfile_64x64.lib" }
-model = ["models/fakeregfile_64x64.sv"]
-
-# ---------------------------------------------------------------------------
 # Scan
 # ---------------------------------------------------------------------------
 

@@ -14,6 +14,13 @@ synth = "build/synth/pistachio_dru.v"
 def   = "build/layout/16_finish.def"
 gds   = "build/layout/pistachio_dru.gds"
 
+# The register-file macro, with the typical view of this database's build
+[[macro]]
+name  = "fakeregfile_64x64"
+lef   = "$FLOW_HOME/platforms/asap7/lef/fakeregfile_64x64.lef"
+lib   = { typical = "build/views/fakeregfile_64x64.lib" }
+model = ["models/fakeregfile_64x64.sv"]
+
 # ---------------------------------------------------------------------------
 # Modes, with the constraints of this grade
 # ---------------------------------------------------------------------------

@@ -15,6 +15,13 @@ synth = "build/8lane/synth/pistachio_dru.v"
 def   = "build/8lane/layout/16_finish.def"
 gds   = "build/8lane/layout/pistachio_dru.gds"
 
+# The register-file macro, with the typical view of this database's build
+[[macro]]
+name  = "fakeregfile_64x64"
+lef   = "$FLOW_HOME/platforms/asap7/lef/fakeregfile_64x64.lef"
+lib   = { typical = "build/8lane/views/fakeregfile_64x64.lib" }
+model = ["models/fakeregfile_64x64.sv"]
+
 # ---------------------------------------------------------------------------
 # Modes, with the constraints of the base grade
 # ---------------------------------------------------------------------------
