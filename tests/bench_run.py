@@ -14,6 +14,9 @@ PASSED = 0
 FAILED = 1
 CANNOT_RUN = 2
 
+# Define of the 8-lane derivative
+LANES_8 = "DRU_LANES_8"
+
 
 def stop(message):
     print(f"{message}  FAIL")
@@ -31,8 +34,18 @@ def rvt_copy(netlist, target):
     Path(target).write_text(text)
 
 
-def write_file_list(path, sources, libraries):
-    lines = [f"+incdir+{TESTS_DIR}"]
+def build_lanes(defines):
+    return 8 if LANES_8 in defines else 16
+
+
+def netlist_lanes(text):
+    """Lanes of a netlist of the block, 16 where it has the second fetch port."""
+    return 16 if re.search(r"^\s*input\s+fetch1_valid\s*;", text, re.M) else 8
+
+
+def write_file_list(path, sources, libraries, defines=()):
+    lines = [f"+define+{name}" for name in defines]
+    lines += [f"+incdir+{TESTS_DIR}"]
     lines += [str(Path(source).resolve()) for source in sources]
     lines += [f"-v {Path(library).resolve()}" for library in libraries]
     Path(path).write_text("\n".join(lines) + "\n")

@@ -1,5 +1,5 @@
 // ===========================================================================
-// dru_ports.svh : every port of the 16-lane block as a signal
+// dru_ports.svh : every port of the block as a signal
 // ===========================================================================
 
 // Clocks, resets and scan
@@ -12,23 +12,23 @@ logic [15:0]   scan_in;
 logic [15:0]   scan_out;
 
 // North: fetch bundles
-logic          fetch0_valid,       fetch1_valid;
-logic          fetch0_ready,       fetch1_ready;
-logic [255:0]  fetch0_instr,       fetch1_instr;
-logic [46:0]   fetch0_pc,          fetch1_pc;
-logic [7:0]    fetch0_qidx,        fetch1_qidx;
-logic          fetch0_pred_taken,  fetch1_pred_taken;
-logic [2:0]    fetch0_pred_slot,   fetch1_pred_slot;
-logic [46:0]   fetch0_pred_target, fetch1_pred_target;
+logic          fetch0_valid;
+logic          fetch0_ready;
+logic [255:0]  fetch0_instr;
+logic [46:0]   fetch0_pc;
+logic [7:0]    fetch0_qidx;
+logic          fetch0_pred_taken;
+logic [2:0]    fetch0_pred_slot;
+logic [46:0]   fetch0_pred_target;
 
 // West: predictor enqueue
-logic          enq0_valid,   enq1_valid;
-logic          enq0_ready,   enq1_ready;
-logic [63:0]   enq0_startpc, enq1_startpc;
-logic [63:0]   enq0_target,  enq1_target;
-logic [63:0]   enq0_snap,    enq1_snap;
-logic [63:0]   enq0_meta0,   enq1_meta0;
-logic [63:0]   enq0_meta1,   enq1_meta1;
+logic          enq0_valid;
+logic          enq0_ready;
+logic [63:0]   enq0_startpc;
+logic [63:0]   enq0_target;
+logic [63:0]   enq0_snap;
+logic [63:0]   enq0_meta0;
+logic [63:0]   enq0_meta1;
 
 // West: redirect and repair
 logic          redirect_valid;
@@ -48,17 +48,17 @@ logic [46:0]   repair_stack_top;
 logic [46:0]   repair_pred_target;
 
 // West: predictor update
-logic          update0_valid,      update1_valid;
-logic          update0_ready,      update1_ready;
-logic [7:0]    update0_qidx,       update1_qidx;
-logic [63:0]   update0_startpc,    update1_startpc;
-logic [63:0]   update0_target,     update1_target;
-logic [63:0]   update0_snap,       update1_snap;
-logic [63:0]   update0_meta0,      update1_meta0;
-logic [63:0]   update0_meta1,      update1_meta1;
-logic          update0_mispredict, update1_mispredict;
-logic [2:0]    update0_exit_slot,  update1_exit_slot;
-logic          update0_exit_taken, update1_exit_taken;
+logic          update0_valid;
+logic          update0_ready;
+logic [7:0]    update0_qidx;
+logic [63:0]   update0_startpc;
+logic [63:0]   update0_target;
+logic [63:0]   update0_snap;
+logic [63:0]   update0_meta0;
+logic [63:0]   update0_meta1;
+logic          update0_mispredict;
+logic [2:0]    update0_exit_slot;
+logic          update0_exit_taken;
 
 // South: execute redirects and commit
 logic          exec0_valid,  exec1_valid,  exec2_valid,  exec3_valid;
@@ -92,12 +92,51 @@ logic [31:0]   s_axi_rdata;
 logic [1:0]    s_axi_rresp;
 
 // East: checked bundles to decode
-logic          decode0_valid, decode1_valid;
-logic          decode0_ready, decode1_ready;
-logic [255:0]  decode0_instr, decode1_instr;
-logic [7:0]    decode0_mask,  decode1_mask;
-logic [46:0]   decode0_pc,    decode1_pc;
-logic [7:0]    decode0_qidx,  decode1_qidx;
+logic          decode0_valid;
+logic          decode0_ready;
+logic [255:0]  decode0_instr;
+logic [7:0]    decode0_mask;
+logic [46:0]   decode0_pc;
+logic [7:0]    decode0_qidx;
 logic          decode_flush_valid;
 logic [7:0]    decode_flush_qidx;
 logic [2:0]    decode_flush_slot;
+
+// Port 1 of each pair, which the 8-lane build does not have
+`ifndef DRU_LANES_8
+logic          fetch1_valid;
+logic          fetch1_ready;
+logic [255:0]  fetch1_instr;
+logic [46:0]   fetch1_pc;
+logic [7:0]    fetch1_qidx;
+logic          fetch1_pred_taken;
+logic [2:0]    fetch1_pred_slot;
+logic [46:0]   fetch1_pred_target;
+
+logic          enq1_valid;
+logic          enq1_ready;
+logic [63:0]   enq1_startpc;
+logic [63:0]   enq1_target;
+logic [63:0]   enq1_snap;
+logic [63:0]   enq1_meta0;
+logic [63:0]   enq1_meta1;
+
+logic          update1_valid;
+logic          update1_ready;
+logic [7:0]    update1_qidx;
+logic [63:0]   update1_startpc;
+logic [63:0]   update1_target;
+logic [63:0]   update1_snap;
+logic [63:0]   update1_meta0;
+logic [63:0]   update1_meta1;
+logic          update1_mispredict;
+logic [2:0]    update1_exit_slot;
+logic          update1_exit_taken;
+
+logic          decode1_valid;
+logic          decode1_ready;
+logic [255:0]  decode1_instr;
+logic [7:0]    decode1_mask;
+logic [46:0]   decode1_pc;
+logic [7:0]    decode1_qidx;
+`endif

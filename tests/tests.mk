@@ -5,6 +5,8 @@
 VERIF_DIR   := $(BUILD)/verif2
 KIT_MODELS  := $(sort $(wildcard $(PLATFORM)/verilog/stdcell/asap7sc7p5t_*.v)) \
                $(PLATFORM)/verilog/stdcell/empty.v
+# The build's defines go into each file list as +define+ lines
+TEST_DEFINES := $(addprefix --define ,$(RTL_DEFINES))
 
 CLEAN_DIRS  += $(VERIF_DIR) $(EQUIV_REF_DIR) $(BUILD)/eq_synth $(BUILD)/eq_final
 CI_TARGETS  += equiv scan-sim scan-sim-damaged xprop-sim xprop-sim-damaged
@@ -45,7 +47,8 @@ equiv-final: $(BUILD)/eq_final/equivalent.txt
 # ---------------------------------------------------------------------------
 
 SCAN_DIR     := $(VERIF_DIR)/scan
-SCAN_RUN      = python3 tests/scan/scan_shift.py --models $(KIT_MODELS) --macro-model $(MACRO_MODEL)
+SCAN_RUN      = python3 tests/scan/scan_shift.py --models $(KIT_MODELS) --macro-model $(MACRO_MODEL) \
+                   $(TEST_DEFINES)
 
 scan-sim: $(FINAL_NETLIST)
 	@$(SCAN_RUN) --netlist $< --out $(SCAN_DIR)/stitched \
@@ -70,7 +73,10 @@ scan-sim-damaged: $(FINAL_NETLIST)
 # ---------------------------------------------------------------------------
 
 XPROP_DIR    := $(VERIF_DIR)/xprop
-XPROP_RUN     = python3 tests/xprop/xprop_reset.py --models $(KIT_MODELS)
+XPROP_RUN     = python3 tests/xprop/xprop_reset.py --models $(KIT_MODELS) $(TEST_DEFINES)
+# The run takes the period of the flow grade: 800 ps for the 16-lane block,
+# which is closed at 1.25 GHz, and 847 ps for the 8-lane derivative, which
+# is built and signed off at the base grade alone.
 XPROP_PERIOD := $(shell awk "BEGIN { printf \"%.3f\", $(FLOW_CORE_PERIOD) / 1000 }")
 XPROP_SIM     = $(call SIM_RUN,xprop_reset_tb,$(1)) +period_ns=$(XPROP_PERIOD)
 

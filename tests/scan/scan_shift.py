@@ -9,7 +9,8 @@ import sys
 from pathlib import Path
 
 sys.path.insert(0, str(Path(__file__).resolve().parents[1]))
-from bench_run import CANNOT_RUN, report, rvt_copy, simulate, stop, write_file_list  # noqa: E402
+from bench_run import (CANNOT_RUN, build_lanes, netlist_lanes, report, rvt_copy, simulate,  # noqa: E402
+                       stop, write_file_list)
 
 BENCH = Path(__file__).resolve().parent / "scan_shift_tb.sv"
 CHAINS = 16
@@ -17,17 +18,21 @@ CHAINS = 16
 
 def main():
     parser = argparse.ArgumentParser(
-        usage="%(prog)s --netlist V --out DIR --models V.. --macro-model V -- SIMULATOR ARGS",
+        usage="%(prog)s --netlist V --out DIR --models V.. --macro-model V [--define NAME].. "
+              "-- SIMULATOR ARGS",
         description="Writes DIR/files.f, which the simulator command must read.")
     parser.add_argument("--netlist", required=True)
     parser.add_argument("--out", required=True)
     parser.add_argument("--models", nargs="+", required=True)
     parser.add_argument("--macro-model", required=True)
+    parser.add_argument("--define", action="append", default=[], metavar="NAME",
+                        help="a define of the build, written into the file list")
     parser.add_argument("command", nargs=argparse.REMAINDER)
     args = parser.parse_args()
     command = args.command[1:] if args.command[:1] == ["--"] else args.command
 
-    print(f"scan shift: {args.netlist}")
+    lanes = build_lanes(args.define)
+    print(f"scan shift: {args.netlist}, {lanes} lanes")
     if not Path(args.netlist).is_file():
         stop(f"scan shift: no netlist {args.netlist}")
     out = Path(args.out)
@@ -35,6 +40,9 @@ def main():
 
     # Expected chains
     text = Path(args.netlist).read_text()
+    found = netlist_lanes(text)
+    if found != lanes:
+        stop(f"scan shift: {args.netlist} has the ports of {found} lanes, not {lanes}")
     flops = len(re.findall(r"^\s*SDFH\w+\s", text, re.M))
     if flops == 0:
         stop("scan shift: the netlist has no scan flops")
@@ -43,7 +51,8 @@ def main():
 
     # Simulation
     rvt_copy(args.netlist, out / "netlist.v")
-    write_file_list(out / "files.f", [BENCH, out / "netlist.v", args.macro_model], args.models)
+    write_file_list(out / "files.f", [BENCH, out / "netlist.v", args.macro_model], args.models,
+                    args.define)
     cycles = 2 * longest + 64
     status, lines = simulate(command + [f"+cycles={cycles}"], out / "sim.log")
 

@@ -33,12 +33,10 @@ module scan_shift_tb;
     core_rst_n = 1;
     axi_rst_n  = 1;
 
-    {fetch0_valid, fetch1_valid, fetch0_instr, fetch1_instr, fetch0_pc, fetch1_pc} = '0;
-    {fetch0_qidx, fetch1_qidx, fetch0_pred_taken, fetch1_pred_taken} = '0;
-    {fetch0_pred_slot, fetch1_pred_slot, fetch0_pred_target, fetch1_pred_target} = '0;
+    {fetch0_valid, fetch0_instr, fetch0_pc, fetch0_qidx} = '0;
+    {fetch0_pred_taken, fetch0_pred_slot, fetch0_pred_target} = '0;
     {enq0_valid, enq0_startpc, enq0_target, enq0_snap, enq0_meta0, enq0_meta1} = '0;
-    {enq1_valid, enq1_startpc, enq1_target, enq1_snap, enq1_meta0, enq1_meta1} = '0;
-    {redirect_ready, repair_ready, update0_ready, update1_ready} = '0;
+    {redirect_ready, repair_ready, update0_ready} = '0;
     {exec0_valid, exec0_qidx, exec0_slot, exec0_taken, exec0_target, exec0_kind} = '0;
     {exec1_valid, exec1_qidx, exec1_slot, exec1_taken, exec1_target, exec1_kind} = '0;
     {exec2_valid, exec2_qidx, exec2_slot, exec2_taken, exec2_target, exec2_kind} = '0;
@@ -46,7 +44,13 @@ module scan_shift_tb;
     {commit_valid, commit_qidx} = '0;
     {s_axi_awvalid, s_axi_awaddr, s_axi_wvalid, s_axi_wdata, s_axi_wstrb} = '0;
     {s_axi_bready, s_axi_arvalid, s_axi_araddr, s_axi_rready} = '0;
-    {decode0_ready, decode1_ready} = '0;
+    decode0_ready = 0;
+`ifndef DRU_LANES_8
+    {fetch1_valid, fetch1_instr, fetch1_pc, fetch1_qidx} = '0;
+    {fetch1_pred_taken, fetch1_pred_slot, fetch1_pred_target} = '0;
+    {enq1_valid, enq1_startpc, enq1_target, enq1_snap, enq1_meta0, enq1_meta1} = '0;
+    {update1_ready, decode1_ready} = '0;
+`endif
   end
 
   // ---------------------------------------------------------------------------

@@ -13,6 +13,14 @@ module xprop_reset_tb;
   localparam logic [31:0] NOP    = 32'h6000_0000;
   localparam logic [31:0] BRANCH = 32'h4800_0010;
 
+  // Blocks that one fetch or enqueue transfer carries
+`ifdef DRU_LANES_8
+  localparam int LANES  = 8;
+`else
+  localparam int LANES  = 16;
+`endif
+  localparam int BLOCKS = LANES / 8;
+
   int reset_edges = 2;
   int run_cycles  = 200;
 
@@ -73,8 +81,13 @@ module xprop_reset_tb;
   localparam int CORE = 0;
   localparam int AXI  = 1;
 
+  int cycles   [2] = '{0, 0};
   int samples  [2] = '{0, 0};
   int unknowns [2] = '{0, 0};
+
+  function automatic int outputs(int domain);
+    return cycles[domain] == 0 ? 0 : samples[domain] / cycles[domain];
+  endfunction
 
   function automatic void check(string name, logic value, int domain);
     samples[domain]++;
@@ -91,30 +104,46 @@ module xprop_reset_tb;
   always @(negedge core_clk) begin
     #(period_ns / 5.0);
     if (core_out_of_reset) begin
+      cycles[CORE]++;
       check("fetch0_ready",       fetch0_ready,       CORE);
-      check("fetch1_ready",       fetch1_ready,       CORE);
       check("enq0_ready",         enq0_ready,         CORE);
-      check("enq1_ready",         enq1_ready,         CORE);
       check("redirect_valid",     redirect_valid,     CORE);
       check("repair_valid",       repair_valid,       CORE);
       check("update0_valid",      update0_valid,      CORE);
-      check("update1_valid",      update1_valid,      CORE);
       check("exec0_ready",        exec0_ready,        CORE);
       check("exec1_ready",        exec1_ready,        CORE);
       check("exec2_ready",        exec2_ready,        CORE);
       check("exec3_ready",        exec3_ready,        CORE);
       check("commit_ready",       commit_ready,       CORE);
       check("decode0_valid",      decode0_valid,      CORE);
-      check("decode1_valid",      decode1_valid,      CORE);
       check("decode_flush_valid", decode_flush_valid, CORE);
+`ifndef DRU_LANES_8
+      check("fetch1_ready",       fetch1_ready,       CORE);
+      check("enq1_ready",         enq1_ready,         CORE);
+      check("update1_valid",      update1_valid,      CORE);
+      check("decode1_valid",      decode1_valid,      CORE);
+`endif
     end
     if (axi_out_of_reset) begin
+      cycles[AXI]++;
       check("s_axi_awready", s_axi_awready, AXI);
       check("s_axi_wready",  s_axi_wready,  AXI);
       check("s_axi_bvalid",  s_axi_bvalid,  AXI);
       check("s_axi_arready", s_axi_arready, AXI);
       check("s_axi_rvalid",  s_axi_rvalid,  AXI);
     end
+  end
+
+  // A transfer that is never accepted would hold the run without a verdict,
+  // so it ends after a bound of core cycles.
+  localparam int TIME_OUT_CYCLES = 2000;
+
+  initial begin
+    #1;
+    repeat (run_cycles + TIME_OUT_CYCLES) @(posedge core_clk);
+    $display("XPROP FAIL: the run did not end within %0d core cycles", run_cycles + TIME_OUT_CYCLES);
+    $error("four-state reset failed");
+    $finish;
   end
 
   // ---------------------------------------------------------------------------
@@ -134,52 +163,73 @@ module xprop_reset_tb;
     return 47'({20'h00100 + index, 3'b000});
   endfunction
 
-  // Blocks 2k and 2k + 1 on the two enqueue ports
-  task automatic enqueue_pair(int first);
+  // Block 1 holds an unconditional branch that was not predicted, which
+  // decode must redirect.
+  function automatic logic [255:0] block_instr(int index);
+    logic [255:0] instr = {8{NOP}};
+    if (index == 1) begin
+      instr[32*3 +: 32] = BRANCH;
+    end
+    return instr;
+  endfunction
+
+`ifdef DRU_LANES_8
+  wire enq_accepted   = enq0_ready === 1'b1;
+  wire fetch_accepted = fetch0_ready === 1'b1;
+`else
+  wire enq_accepted   = enq0_ready === 1'b1 && enq1_ready === 1'b1;
+  wire fetch_accepted = fetch0_ready === 1'b1 && fetch1_ready === 1'b1;
+`endif
+
+  // Blocks first to first + BLOCKS - 1, one on each enqueue port
+  task automatic enqueue_blocks(int first);
     enq0_valid   = 1;
-    enq1_valid   = 1;
     enq0_startpc = 64'(block_pc(first));
-    enq1_startpc = 64'(block_pc(first + 1));
     enq0_target  = 64'(block_pc(first + 1));
-    enq1_target  = 64'(block_pc(first + 2));
     enq0_snap    = 64'(first);
-    enq1_snap    = 64'(first + 1);
     enq0_meta0   = 64'(first);
-    enq1_meta0   = 64'(first + 1);
     enq0_meta1   = 64'(first);
+`ifndef DRU_LANES_8
+    enq1_valid   = 1;
+    enq1_startpc = 64'(block_pc(first + 1));
+    enq1_target  = 64'(block_pc(first + 2));
+    enq1_snap    = 64'(first + 1);
+    enq1_meta0   = 64'(first + 1);
     enq1_meta1   = 64'(first + 1);
+`endif
     #0.1;
-    while (!(enq0_ready === 1'b1 && enq1_ready === 1'b1)) begin
+    while (!enq_accepted) begin
       core_cycles(1);
       #0.1;
     end
     core_cycles(1);
     enq0_valid = 0;
+`ifndef DRU_LANES_8
     enq1_valid = 0;
+`endif
   endtask
 
-  // Block 1 holds an unconditional branch that was not predicted, which
-  // decode must redirect.
-  task automatic fetch_pair(int first);
+  task automatic fetch_blocks(int first);
     fetch0_valid = 1;
-    fetch1_valid = 1;
     fetch0_qidx  = 8'(first);
-    fetch1_qidx  = 8'(first + 1);
     fetch0_pc    = block_pc(first);
+    fetch0_instr = block_instr(first);
+`ifndef DRU_LANES_8
+    fetch1_valid = 1;
+    fetch1_qidx  = 8'(first + 1);
     fetch1_pc    = block_pc(first + 1);
-    fetch0_instr = {8{NOP}};
-    fetch1_instr = {8{NOP}};
-    if (first == 0) begin
-      fetch1_instr[32*3 +: 32] = BRANCH;
-    end
+    fetch1_instr = block_instr(first + 1);
+`endif
     #0.1;
-    while (!(fetch0_ready === 1'b1 && fetch1_ready === 1'b1)) begin
+    while (!fetch_accepted) begin
       core_cycles(1);
       #0.1;
     end
     core_cycles(1);
     fetch0_valid = 0;
+`ifndef DRU_LANES_8
     fetch1_valid = 0;
+`endif
   endtask
 
   task automatic axi_write(logic [11:0] addr, logic [31:0] data);
@@ -218,6 +268,7 @@ module xprop_reset_tb;
 
   initial begin
     $timeformat(-9, 3, " ns", 0);
+    $display("XPROP lanes %0d", LANES);
     void'($value$plusargs("reset_edges=%d", reset_edges));
     void'($value$plusargs("run_cycles=%d", run_cycles));
 
@@ -227,11 +278,9 @@ module xprop_reset_tb;
     scan_en    = 0;
     scan_in    = '0;
 
-    {fetch0_valid, fetch1_valid, fetch0_instr, fetch1_instr, fetch0_pc, fetch1_pc} = '0;
-    {fetch0_qidx, fetch1_qidx, fetch0_pred_taken, fetch1_pred_taken} = '0;
-    {fetch0_pred_slot, fetch1_pred_slot, fetch0_pred_target, fetch1_pred_target} = '0;
+    {fetch0_valid, fetch0_instr, fetch0_pc, fetch0_qidx} = '0;
+    {fetch0_pred_taken, fetch0_pred_slot, fetch0_pred_target} = '0;
     {enq0_valid, enq0_startpc, enq0_target, enq0_snap, enq0_meta0, enq0_meta1} = '0;
-    {enq1_valid, enq1_startpc, enq1_target, enq1_snap, enq1_meta0, enq1_meta1} = '0;
     {exec0_valid, exec0_qidx, exec0_slot, exec0_taken, exec0_target, exec0_kind} = '0;
     {exec1_valid, exec1_qidx, exec1_slot, exec1_taken, exec1_target, exec1_kind} = '0;
     {exec2_valid, exec2_qidx, exec2_slot, exec2_taken, exec2_target, exec2_kind} = '0;
@@ -239,8 +288,14 @@ module xprop_reset_tb;
     {commit_valid, commit_qidx} = '0;
     {s_axi_awvalid, s_axi_awaddr, s_axi_wvalid, s_axi_wdata, s_axi_wstrb} = '0;
     {s_axi_arvalid, s_axi_araddr} = '0;
-    {redirect_ready, repair_ready, update0_ready, update1_ready} = '1;
-    {decode0_ready, decode1_ready, s_axi_bready, s_axi_rready} = '1;
+    {redirect_ready, repair_ready, update0_ready} = '1;
+    {decode0_ready, s_axi_bready, s_axi_rready} = '1;
+`ifndef DRU_LANES_8
+    {fetch1_valid, fetch1_instr, fetch1_pc, fetch1_qidx} = '0;
+    {fetch1_pred_taken, fetch1_pred_slot, fetch1_pred_target} = '0;
+    {enq1_valid, enq1_startpc, enq1_target, enq1_snap, enq1_meta0, enq1_meta1} = '0;
+    {update1_ready, decode1_ready} = '1;
+`endif
 
     // Each pin is held low for the shortest time allowed, counted in edges
     // of its own clock, and rises in the low phase of core_clk.
@@ -264,10 +319,12 @@ module xprop_reset_tb;
     // Traffic with known values
     fork
       begin
-        enqueue_pair(0);
-        enqueue_pair(2);
-        fetch_pair(0);
-        fetch_pair(2);
+        for (int first = 0; first < 4; first += BLOCKS) begin
+          enqueue_blocks(first);
+        end
+        for (int first = 0; first < 4; first += BLOCKS) begin
+          fetch_blocks(first);
+        end
         // The execute redirect cuts the queue after block 0, so the commit
         // pointer may then pass block 0 alone.
         core_cycles(4);
@@ -292,8 +349,10 @@ module xprop_reset_tb;
     join
     core_cycles(run_cycles);
 
-    $display("XPROP core samples %0d unknown %0d", samples[CORE], unknowns[CORE]);
-    $display("XPROP axi samples %0d unknown %0d", samples[AXI], unknowns[AXI]);
+    $display("XPROP core outputs %0d samples %0d unknown %0d",
+             outputs(CORE), samples[CORE], unknowns[CORE]);
+    $display("XPROP axi outputs %0d samples %0d unknown %0d",
+             outputs(AXI), samples[AXI], unknowns[AXI]);
     if (samples[CORE] == 0 || samples[AXI] == 0) begin
       $display("XPROP FAIL: a domain never left reset");
       $error("four-state reset failed");
