@@ -190,3 +190,116 @@ the bench stops at time 0 with ``XPROP FAIL: no +period_ns given``, and the
 check fails for want of a verdict. At 800 ps the RTL run gave 3,648 core and
 1,115 AXI samples with no unknown output, and the damaged RTL copy is still
 rejected (``make xprop-sim-damaged``).
+
+7. Reset and scan simulations of both builds
+============================================
+
+The four-state reset run and the scan shift run build for the size that
+make selects. With ``LANES=8`` each file list begins with the line
+``+define+DRU_LANES_8``, which the drivers write from their ``--define``
+argument (``RTL_DEFINES``), so the package, the RTL and the benches are
+compiled as the 8-lane derivative. At that size the benches leave out the
+fetch1, enq1, update1 and decode1 ports and send one block a transfer. The
+reset bench checks every ready and valid output that the build has, and a
+driver stops with exit 2 when a netlist has the ports of the other size.
+The reset run takes the flow grade's period, which the 8-lane build already
+had as its base grade.
+
+7.1 Runs
+--------
+
+Each target below was run on commit 7809b80 in its own build folder, one
+after the other, at four threads. The times are wall times of the make
+command, with the netlists already built.
+
+========================================= ============ ============
+Target                                    16 lanes     8 lanes
+========================================= ============ ============
+``make xprop-sim xprop-sim-damaged``      1.42 s, pass 1.14 s, pass
+``make scan-sim scan-sim-damaged``        8.82 s, pass 5.82 s, pass
+Netlist of ``16_finish``, from the RTL    4 min 56 s   3 min 01 s
+========================================= ============ ============
+
+The netlists were built with the target ``build/verif2/final/pistachio_dru.v``
+(``build/8lane/verif2/...`` at 8 lanes), which runs synthesis, the layout
+stages 1 to 16 and the netlist writer, but not the picture or the bump map
+of ``make route``. The figures of the runs are given in the following
+table.
+
+========================================= ================ ================
+Figure                                    16 lanes         8 lanes
+========================================= ================ ================
+core_clk period of the reset run          0.800 ns         0.847 ns
+Core outputs checked after reset          16               12
+AXI outputs checked after reset           5                5
+Core samples, RTL and synthesized         3,648, 0 unknown 2,772, 0 unknown
+AXI samples, RTL and synthesized          1,115, 0 unknown 1,130, 0 unknown
+Damaged RTL copy, unknown core samples    22               28
+Scan chains shifted                       16               16
+Scan flops shifted                        11,801           8,774
+Chain lengths                             737 and 738      548 and 549
+Bits unloaded and compared                12,855           9,834
+Chain with a flop left out, checks failed 1 of 6           1 of 6
+Chain cut by a constant, checks failed    4 of 6           4 of 6
+========================================= ================ ================
+
+The 16-lane figures equal those of the benches before the change (3,648
+and 1,115 samples, 22 unknown in the damaged copy, 11,801 flops and 12,855
+bits), and the same outputs are checked. At 8 lanes the damaged RTL copy
+fails on ``redirect_valid`` and ``repair_valid``, and the two damaged
+netlists fail as below.
+
+::
+
+   chains hold all 8774 scan flops of the netlist                   FAIL
+   scan shift, bypass chain: rejected as expected  PASS
+   chain  0  length  241  inverting mixed  bits   922  mismatches   456  FAIL
+   scan shift, cut chain: rejected as expected  PASS
+
+7.2 The 8-lane build before the change
+--------------------------------------
+
+The benches and drivers of commit 1fba8da were run by hand on the 8-lane
+build, with the commands that ``make LANES=8`` gives. The results are
+listed below against those of 7809b80.
+
+======================== ======================================= ====================
+Run                      Benches of 1fba8da                      Benches of 7809b80
+======================== ======================================= ====================
+Reset run, RTL           pass, but on the 16-lane RTL, because   pass, 8-lane RTL,
+                         the file list had no define (16 outputs 12 outputs
+                         and 3,648 samples)
+Reset run, synthesized   no verdict: the traffic waits on        pass
+                         ``enq1_ready``, which the netlist does
+                         not have; stopped after 120 s
+Scan shift, routed       pass, with the port 1 signals left      pass
+                         unconnected
+======================== ======================================= ====================
+
+The reset bench now stops after its run length and 2,000 more core cycles,
+so a transfer that is never accepted ends in a verdict. A scratch copy of
+the bench whose fetch transfer is never accepted printed ``XPROP FAIL: the
+run did not end within 2200 core cycles`` and exited 1. The new checks were
+also given bad inputs once by hand. The 16-lane routed netlist with
+``--define DRU_LANES_8``, and the 8-lane routed and synthesized netlists
+without it, stop with ``has the ports of 16 lanes, not 8`` (or the reverse)
+and exit 2. An 8-lane reset run given a file list without the define line
+fails the check ``bench built for 8 lanes, as the defines select`` and
+exits 1.
+
+7.3 Limits
+----------
+
+The runs leave the following unchecked.
+
+- The reset run of the 16-lane block is at 800 ps only, although that
+  database is also signed off at the base grade.
+- The list of outputs checked after reset is written in the bench. No run
+  compares it with the ports of the RTL, so a control output added later
+  is checked only once the bench names it.
+- A flop left out of a chain is caught only by the total of scan flops,
+  because the shortened chain still lies within the allowed lengths.
+- ``make ci`` runs the 16-lane build alone. The 8-lane targets above were
+  run by hand and are not part of CI.
+- The timing, routing and checks of the 8-lane layout were not looked at.
+  Only its netlist was simulated.
