@@ -403,3 +403,183 @@ within the same skew bound. Gates are never copied. After the tree, the
 constraints are read again with the tree marked as built, so the port
 budgets count from the registers' mean arrival, and setup and hold are
 repaired with the slow and fast corners loaded together.
+
+11. The 8-lane derivative
+=========================
+
+11.1 Design
+-----------
+
+The derivative is the same RTL built with the define ``DRU_LANES_8``
+(``CHECK_LANES`` = 8). It checks one fetch block a cycle. The interfaces
+fetch1, enq1, update1 and decode1 are not built, and the four execute ports,
+the commit port, the AXI4-Lite port, the clocks, the resets and the scan
+ports are as in the 16-lane block. Function, pipeline, latencies, registers
+and the 18 macros are those of release 2.1, and bits 7:0 of the ID register
+read 8. The interface datasheet gives the ports and their ordering at this
+size.
+
+The derivative is signed off at the base grade only (core_clk 847 ps,
+axi_clk 1,694 ps, shift 10 ns) under the sign-off configuration and limits
+``pistachio_dru_8lane``, with the port budgets, IR limit and macro figure of
+the 16-lane block. Its top module stays ``pistachio_dru``. It is built by the
+same flow with ``make LANES=8``, in its own build folder and with its own
+layout settings (``flow/settings_8lane.tcl``).
+
+The workload at 8 lanes is the sustained stream of one block a cycle with
+an execute redirect every 16 cycles. Each macro is then written every other
+cycle, while the configured 1.6 mW a macro is the full-rate figure, so the
+macro power and the IR drop that rests on it are conservative estimates.
+
+11.2 Size
+---------
+
+The first 8-lane synthesis (run synth-8lane-1, ``runs/synthesis.rst``,
+section 5) gives 38,773 standard cells, 8,778 flops and 6,511.6 um2 with
+scan flops. This is 17.5% under the plan's estimate of about 47,000 cells
+and 7,600 um2, which held the history ring and the FTQ control fixed and
+halved the decode output logic. In the netlist the history ring loses one of
+its two write ports a bit (-3,926 cells), the decode output's select logic
+falls to a fifth (-2,653 beyond half) and the FTQ control loses the second
+block's logic (-2,325). The planned size of the derivative is therefore
+corrected to 38,773 cells and 6,511.6 um2. Nothing was added or removed to
+approach the estimate.
+
+11.3 Outline
+------------
+
+The outline follows the rule of the 16-lane block. With cell area
+A_cells = 6,511.6 um2 (scan flops counted at their scan twins), macro area
+A_macros = 4,213.4 um2, utilization u = 0.62, aspect 1.2 (height over die
+width W) and core margin m = 1.08 um:
+
+    (W - 2m)(1.2 W - 2m) = (A_cells + A_macros) / u = 17,298.4 um2
+
+which gives W = 122.044 um. The core width W - 2m = 119.884 um is 2,220.07
+sites of 0.054 um and the core height 1.2 W - 2m = 144.293 um is 534.42
+rows of 0.270 um, each rounded to the nearest whole site and row. The frozen
+outline is listed below.
+
+============== ==============================================
+Item           Frozen value
+============== ==============================================
+Die            122.040 x 146.340 um, 17,859.33 um2
+Core           119.880 x 144.180 um (2,220 sites by 534 rows), 17,284.30 um2
+Core margin    1.08 um on every side
+Aspect         1.1991 (die height over width)
+Utilization    62.05% at the floorplan
+============== ==============================================
+
+This is the RTL and outline freeze of the derivative. The die width, height
+and area join its locked limits as goals.
+
+11.4 Floorplan
+--------------
+
+The data flow is that of the 16-lane block, from the north pins through the
+lanes to the east pins, from the west pins into the FTQ and from the south
+pins into the arbiter. The macros take 24% of the core. Five four-tier
+columns, as at 16 lanes, would stand 132 um high and leave a north band of
+13 um for the lanes. The derivative instead keeps its columns three tiers
+high under a lane band of 44 um that spans the whole width, and adds a
+sixth column:
+
+- From the west: a 10 um port band, three columns of update copies facing
+  west (R0), then three columns of execute and decode copies facing east
+  (MY). The third and fourth columns stand back to back. Every pin edge keeps
+  a channel of 6 um, soft-blocked for the global placer.
+- Tiers start 10 um above the core's south edge and are 3 um apart. The
+  first column takes a fourth tier for the tenth update copy, and the fourth
+  column holds two tiers.
+- Bank b1 fills the lowest tier and the west of the second, bank b0 the
+  rest, so that each bank's read and write nets stay within about 75 um by
+  60 um. The decode copy of b0 sits on top, nearest the lanes.
+- The macros end at x = 87.0 um and y = 101.1 um (132.1 um in the first
+  column). The lane band, slot select and the decode output registers take
+  the north band, and the east output pins sit at its east end. The strip of
+  about 28 um east of the last channel holds the FTQ's record registers, the
+  arbiter side and the AXI registers.
+
+The columns are listed below, with x at the macro's lower left corner.
+
+====== ============ ===== ========== =====================================================
+Column Orientation  Tiers x (um)     Copies, lowest tier first
+====== ============ ===== ========== =====================================================
+1      R0           4     11.232     b1 u_meta1, b1 u_meta0, b0 u_meta1, b0 u_meta0
+2      R0           3     25.920     b1 u_startpc, b1 u_snap, b0 u_snap
+3      R0           3     40.608     b1 u_target, b0 u_startpc, b0 u_target
+4      MY           2     49.248     b1 x_target, b1 d_snap
+5      MY           3     63.936     b1 x_startpc, b0 x_target, b0 x_snap
+6      MY           3     78.624     b1 x_snap, b0 x_startpc, b0 d_snap
+====== ============ ===== ========== =====================================================
+
+The tiers stand at y = 11.088, 42.096, 73.104 and 104.112 um.
+
+The pins keep the sides, layers and order by interface of the 16-lane
+block: 906 on the west edge, 364 north, 333 east and 405 south, 2,008 in
+all. West and east pins are on M4 and M6, north and south pins on M3 and
+M5, and no pin uses M7. The plan is written once by ``make LANES=8
+pin-plan`` from the regions below, each bus together in bit order, and is
+then committed (``flow/pins_8lane.txt``). Positions are in um from the
+south end of a side edge or the west end of the north and south edges.
+
+====== ============================================================ ==========
+Edge   Interfaces in order, with their regions (um)                 Pins
+====== ============================================================ ==========
+West   repair 6-24, redirect 25-31, update0 33-88, enq0 90-140      906
+East   decode_flush 4-9, decode0 100-142                            333
+North  fetch0 30-100                                                364
+South  exec0 to exec3 14-74, commit 74-77, core clock and reset     405
+       77-79, scan 79-84, AXI clock and reset 84-86, s_axi 86-106
+====== ============================================================ ==========
+
+A third of the M7 tracks (636 of 1,907) is left to the top level in
+regular full-height stripes, as at 16 lanes.
+
+11.5 Bumps and power grid
+-------------------------
+
+The bump rule is unchanged. On this outline three rows and three columns of
+bump centres fall inside, so the derivative has 9 bumps, 5 VDD and 4 VSS,
+and the strip above y = 122.5 um (23.8 um) has no window. The top row has
+one VSS bump between two VDD bumps.
+
+The grid is that of the 16-lane block (rails, M5, M6 and M7 straps, macro
+grids) except for M8 and M9, which are planned from the load of each bump:
+
+- M8 carries VDD and VSS pairs of 1.6 um at an 8 um pitch up to 97 um above
+  the core's south edge, and above it VSS straps of 2.0 um beside VDD straps
+  of 1.2 um, so that VSS has the larger share in the north third, which the
+  one VSS bump of the top row feeds.
+- M9 carries VSS straps of 2.0 um and VDD straps of 1.2 um at an 8 um pitch
+  over the whole core, because VSS has four bumps against VDD's five.
+- The macros, the densest load, sit low in the west, within reach of the VSS
+  bumps at (22.5, 67.5) and (67.5, 22.5).
+
+Each bump's load is listed below from the placed power of the global-routed
+stage (run 8lane-2, the workload on that netlist at TT and 847 ps, the
+macros at 1.6 mW), with each cell given to the nearest bump of each net. The
+current is at 0.7 V.
+
+========= ==== ================ ========== ======= ========== ==============
+Bump      Net  Centre (um)      Area (um2) mW      mA at peak mA at 1.25 x
+========= ==== ================ ========== ======= ========== ==============
+(0, 0)    VDD  (22.5, 22.5)     3,555      12.55   17.93      22.41
+(0, 1)    VSS  (22.5, 67.5)     4,590      18.85   26.92      33.65
+(0, 2)    VDD  (22.5, 112.5)    4,331      10.07   14.39      17.99
+(1, 0)    VSS  (67.5, 22.5)     4,468      12.78   18.26      22.83
+(1, 1)    VDD  (67.5, 67.5)     4,050      15.74   22.49      28.11
+(1, 2)    VSS  (67.5, 112.5)    5,872      14.86   21.23      26.54
+(2, 0)    VDD  (112.5, 22.5)    2,655      4.94    7.06       8.82
+(2, 1)    VSS  (112.5, 67.5)    2,943      6.18    8.83       11.04
+(2, 2)    VDD  (112.5, 112.5)   3,282      9.36    13.38      16.72
+========= ==== ================ ========== ======= ========== ==============
+
+The total is 52.67 mW. The VSS bump at (67.5, 112.5) is the nearest VSS feed
+for a third of the die but carries 14.9 mW, because the macros draw on the
+lower VSS bumps. The most loaded bump is the VSS bump at (22.5, 67.5), which
+feeds the macro block's west half. The drop of each rail was measured on the
+global-routed database before routing (``make LANES=8 ir-report``): 1.66% on
+VDD and 1.53% on VSS at peak, against an aim of 2.2%. That analysis read
+1.78% and 1.80% on the 16-lane database of release 2.1, where sign-off reads
+1.94%, so it runs about 8% low there.
