@@ -37,7 +37,8 @@ ready may only be high while port 0's ready is high, so a block on port 1
 never transfers without the block on port 0.
 
 With 8 check lanes (the ``DRU_LANES_8`` build) the ports ``fetch1_``,
-``enq1_``, ``update1_`` and ``decode1_`` are not built.
+``enq1_``, ``update1_`` and ``decode1_`` are not built. Section 9 describes
+that build.
 
 2. Ports
 ========
@@ -535,3 +536,62 @@ Revision Release Register behaviour
 0x02     1.1     The counters saturate at 0xFFFF_FFFF (current revision;
                  release 2.0 keeps it)
 ======== ======= =========================================================
+
+9. The 8-lane derivative
+========================
+
+The 8-lane derivative is the RTL of this repository built with the define
+``DRU_LANES_8``. It checks one fetch block a cycle where the 16-lane block
+checks two. Its function, pipeline, latencies, registers and the 18 FTQ
+macros are those of the 16-lane block, and sections 1 to 8 hold for it with
+the differences given here.
+
+9.1 Ports
+---------
+
+The port groups below are not built. Every other port of section 2 is built
+with the same width and meaning, and all four execute ports are present.
+
+============ ===== =================================================
+Ports        Edge  Role in the 16-lane block
+============ ===== =================================================
+fetch1\_     north the younger fetch bundle of a cycle
+enq1\_       west  the younger enqueue of a cycle
+update1\_    west  the younger committed block of a cycle
+decode1\_    east  the younger checked block of a cycle
+============ ===== =================================================
+
+9.2 One block a cycle
+---------------------
+
+The north, enqueue, update and east interfaces each have one port, so the
+pairing rule of section 1 does not apply. Each port carries blocks in queue
+order, at most one a cycle.
+
+- ``fetch0_`` takes one bundle a cycle, and ``fetch0_qidx`` of consecutive
+  bundles on one path increases by one. ``fetch0_ready`` is high in the
+  first cycle out of reset. It is registered from the free space of the east
+  buffer, which holds four blocks in this build, so a decode stall lowers it
+  but never delays a decode redirect.
+- ``enq0_`` takes one block a cycle at the FTQ tail. ``enq0_ready`` is high
+  exactly when the FTQ holds at most 127 blocks at the start of the cycle,
+  as in section 5.1.
+- ``update0_`` offers the committed blocks in order, one a cycle, and a
+  block is freed when its update transfers.
+- ``decode0_`` carries the checked blocks in queue order. Every block is
+  checked alone, so its oldest error is the decode candidate, and no block
+  is dropped for an error of another block (section 3.5). The return-stack
+  top that a lane compares with includes the exit of every block checked
+  before it.
+
+With ``decode0_ready`` high the north port takes one block in every cycle,
+redirect windows included, which is the throughput of the derivative. The
+blocks accepted in a window are dropped as section 4.3 says, so fewer reach
+decode. The latencies of section 4.5 are unchanged.
+
+9.3 Registers
+-------------
+
+The ID register reads 0x5044_0208: bits 15:8 hold revision 0x02, as in the
+16-lane block, and bits 7:0 read 8, the number of check lanes. Every other
+register and its reset value is that of section 8.
