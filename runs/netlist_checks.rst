@@ -74,6 +74,13 @@ OR2x2. The checker found registers that differ but no trace to a port, and
 ended with no answer (exit 2) after 13 min 50 s. The rule fails on that exit
 as on a difference. This run is not a make target, as it is too long for CI.
 
+The bench comparison was given a copy of the bench of d5eb596 without the
+repair check of its model (``make bench-compare-damaged``, a CI target).
+Each of the 22 damaged runs ended in BENCH PASS, and the comparison found
+all 22 transcripts different, the first at the statistics line that counts
+repairs (exit 1). Section 7.3 of the verification record of the full RTL
+gives the run.
+
 The checks of the routed layout and of the hand-off set were given the
 damaged inputs below on the layout of release 1.0. The first six are make
 targets that CI runs, the next two are run by ``make signoff``

@@ -190,3 +190,220 @@ the bench stops at time 0 with ``XPROP FAIL: no +period_ns given``, and the
 check fails for want of a verdict. At 800 ps the RTL run gave 3,648 core and
 1,115 AXI samples with no unknown output, and the damaged RTL copy is still
 rejected (``make xprop-sim-damaged``).
+
+7. The 8-lane derivative
+========================
+
+7.1 Bench
+---------
+
+The bench takes its size from the define ``DRU_LANES_8``, the same define
+that selects the 8-lane RTL, and not from the RTL's package, so that the ID
+register is checked against a lane count of its own. In the 8-lane build the
+bench has no ``fetch1_``, ``enq1_``, ``update1_`` or ``decode1_`` signals.
+It offers one bundle and one enqueue a cycle, drives one update ready and
+one decode ready, and the model sees index 1 of every port pair as idle.
+The model expects ID 0x5044_0208 and fetch ready 01 in the first cycle out
+of reset, and it checks ``enq1_ready`` only at 16 lanes. The 8-lane bench is
+built and run by ``make LANES=8 BUILD=build/8lane bench`` in
+``build/8lane/tb``, at the base grade's 0.847 ns, and ``make bench`` keeps
+the 16-lane bench in ``build/tb`` at the flow grade's 0.800 ns. A change of
+the lane count rebuilds the bench.
+
+The first 8-lane run of ``+test=ftq +seed=6`` failed on a limit of the
+bench, not of the RTL:
+
+::
+
+   MISMATCH cycle 1088: 5 committed blocks not sent on the update port after a stall
+   BENCH FAIL
+
+After each update stall the run stops commit and gives the update port 40
+cycles to send every committed block. A single update port sends one block a
+cycle, and in the failing round 5 blocks were still owed when the 40 cycles
+ended. The bench now gives one port 80 cycles and keeps 40 for two. With that
+limit the largest backlog at the stop was 44 blocks at 8 lanes and 75 at 16
+lanes.
+
+========================= ================= =================
+Update drain limit        Run ftq, 8 lanes  Run ftq, 16 lanes
+========================= ================= =================
+40 cycles (release 2.1)   BENCH FAIL        BENCH PASS
+80 cycles with one port   BENCH PASS        unchanged, 40
+========================= ================= =================
+
+Run redirects has a section that only the 8-lane build runs. An execute
+redirect goes on the block that decode has just taken while the decode
+candidate of a block one to seven blocks younger, at least eight blocks from
+the age base, arbitrates in the same cycle or one cycle later against the
+held execute winner. The execute redirect is older and must win. The section
+repeats until both timings have met at every value of age-base bits 4:2. At
+16 lanes run stalls meets this case at random, and the section is left out
+there so that the 16-lane runs keep the stimulus of release 2.1.
+
+7.2 Runs
+--------
+
+The 11 runs were run by the sign-off command (``signoff run
+signoff/pistachio_dru_8lane.toml --only lock,design,bench --out
+build/signoff/bench8``) on the bench of commit d5eb596 and the RTL of
+release 2.1. Lock (2 of 2 items), design (14 of 14) and bench (15 of 15)
+pass, and the runs take 0.73 s together in the simulator. The results are
+listed below.
+
+===================== ====== ======= ======= ======== ======== =========
+Run                   Cycles Fetched Decoded Decode   Execute  Result
+                                             redirect redirect
+===================== ====== ======= ======= ======== ======== =========
+workload              2,350  1,825   1,543   1        141      BENCH PASS
+random, seed 1        6,590  3,130   2,318   276      266      BENCH PASS
+random, seed 2        6,590  3,250   2,443   261      230      BENCH PASS
+stalls, seed 3        5,106  1,174   790     142      79       BENCH PASS
+errors, seed 4        3,778  1,629   1,554   77       0        BENCH PASS
+redirects, seed 5     8,216  5,285   4,357   346      145      BENCH PASS
+ftq, seed 6           4,994  2,059   1,905   109      37       BENCH PASS
+core_reset, seed 7    1,404  891     646     55       48       BENCH PASS
+axi_reset, seed 8     1,272  893     713     59       34       BENCH PASS
+axi, seed 9           1,724  1,047   848     63       43       BENCH PASS
+saturate, seed 10     1,950  1,652   1,617   8        8        BENCH PASS
+===================== ====== ======= ======= ======== ======== =========
+
+The workload is the sustained stream of one block a cycle with an execute
+redirect every 16 cycles, and it prints the lines below, so
+``blocks_per_kcycle_per_8_lanes`` is 1000 * 8 / 8 = 1,000 against the goal
+of at least 1,000.
+
+::
+
+   FIGURE blocks_per_kcycle 1000
+   FIGURE delivered_blocks_per_kcycle 687
+   FIGURE check_lanes 8
+
+Run core_reset applies four core resets and run axi_reset four AXI resets,
+each alone in mid-traffic, and each drives an access in the first cycle out
+of reset. Run redirects made 42 meetings of execute and decode candidates
+in the new section, 21 of each timing, over 3,469 cycles. Run saturate made
+every event size (1 for the decode and execute counters, 1 to 8 for the
+dropped counter) in 72 exact counter reads.
+
+7.3 Comparison with the 16-lane bench of release 2.1
+----------------------------------------------------
+
+At 16 lanes the changed bench must check exactly what the bench of release
+2.1 checked. ``make bench-compare`` builds the bench of b38742c and the
+bench of the work tree, both on the RTL of b38742c taken by ``git
+archive``, runs the 11 runs of ``design.json`` with each at 0.800 ns, once
+as they are and once with the model's trace (``+trace``, a line for every
+checked fetch, winner, repair and counter event), and compares every line
+that they print except the simulator's own. The script is
+``tests/bench_compare.py``, and it exits 1 when a transcript differs and 2
+when a run cannot be compared.
+
+On the bench of d5eb596 all 22 transcripts are equal, 334,627 lines in all,
+and the workload prints ``FIGURE blocks_per_kcycle 2000``,
+``FIGURE delivered_blocks_per_kcycle 1375`` and ``FIGURE check_lanes 16`` in
+both. ``make bench-compare-damaged`` builds a copy of this bench from which
+the repair check of the model is removed. Each of its 22 runs still ends in
+BENCH PASS, and the comparison fails on every transcript, as it must:
+
+::
+
+   workload (plain) differs first at line 4:
+     reference: test workload seed 1: 2350 cycles, ... flushes 142, repairs 142, ...
+     candidate: test workload seed 1: 2350 cycles, ... flushes 142, repairs 0, ...
+   bench comparison: 0 of 22 transcripts equal  FAIL
+   bench comparison, damaged bench: rejected as expected  PASS
+
+The damaged target passes only on exit 1 of the comparison. Both targets are
+in CI. On this machine, with layouts running beside them, the comparison took
+38 to 63 s from an empty folder and the damaged case 19 to 34 s with the
+release bench already built. The sign-off command's bench check also passes
+at 16 lanes on d5eb596 (``--only lock,design,bench --out
+build/signoff/bench16``, 15 of 15 items).
+
+7.4 Mutants and coverage
+------------------------
+
+Mutants and coverage were run on the bench of d5eb596, one set at a time
+with ``-j 4``: ``signoff run signoff/pistachio_dru.toml --only
+mutants,coverage -j 4 --out build/signoff/mut16`` and ``signoff run
+signoff/pistachio_dru_8lane.toml --only coverage,mutants -j 4 --out
+build/signoff/mut8``. The results are listed below.
+
+============================== ============= ============= ==========
+Measure                        16 lanes      8 lanes       Bar
+============================== ============= ============= ==========
+Mutants caught, all modules    28 of 30      28 of 30      26 of 30
+Mutants caught, control logic  18 of 20      18 of 20      14 of 20
+Line coverage                  100%, 704     98.41%, 681   90%
+                               of 704        of 692
+Branch coverage                100%, 238     98.72%, 231   90%
+                               of 238        of 234
+Mutant set, coverage           239 s, 24 s   212 s, 24 s
+============================== ============= ============= ==========
+
+At 16 lanes the survivors are 24, 28, 93 and 106, those of release 2.1
+(section 3), so the draw is the same and every mutant that release 2.1
+caught is caught.
+
+The first 8-lane set, on the bench of 87ab9cf, caught 27 of 30 and 18 of 20.
+Its survivor 20 holds bit 3 of the age base at 1 where the distance of the
+decode candidate is formed, so that a decode candidate up to seven blocks
+younger than an execute candidate looks older. At 16 lanes the
+same mutant is caught by run stalls. The new section of run redirects
+(section 7.1) catches it at 8 lanes. A copy of the RTL with that change,
+built once in ``build/8lane`` and not a make target, fails run redirects
+with 28 mismatches, the first of them below, and the sign-off set of d5eb596
+lists the mutant as caught by ``test=redirects,seed=5``.
+
+::
+
+   MISMATCH cycle 3091: flush point 48.2, expected 46.7
+   MISMATCH cycle 3092: redirect 48.2 source 0 target 1c6afb6d2c49, expected 46.7 source 1 target 0784d58e1dc1
+
+The four survivors at 8 lanes are the mutants of release 2.1's survivors
+on the same expressions, and each keeps the reason of section 3:
+
+======= ======== ============================================= ===================================
+8 lanes 16 lanes Change                                        Reason
+======= ======== ============================================= ===================================
+18      24       bit 2 of the age base inverted in the flush   as for 24: needs commit to pass a
+                 drop of the north port registers              block that decode has not taken
+23      28       bit 1 of the decode event difference stuck    as for 28: at most one redirect
+                 at 0                                          transfer in an axi_clk cycle
+93      93       the port 0 queue-index register always loads  as for 93: the value is used only
+                                                               behind the port's valid bit
+108     106      a decode candidate never replaces a held      as for 106: a decode candidate is
+                 winner                                        never older than a held winner
+======= ======== ============================================= ===================================
+
+At 8 lanes mutant 93 lies on port 0, the only port. The queue index of the
+north port registers feeds the flush drop, the read of the decode copy and
+its forwarding compare, and the slot-select register. Each use is gated by
+the port's valid bit, by the keep bit behind it or, for the history pointer
+that the read returns, by the valid bit of the ring write.
+
+The 11 lines and 3 branches not covered at 8 lanes need two blocks in one
+cycle, and no input of the 8-lane build reaches them:
+
+============================ ===================================================
+Place                        Reason
+============================ ===================================================
+``dru_ftq.sv`` 682 to 692    a kept update block moves down only while another
+(lines, and the if branch)   port transfers, and with one output register a
+                             kept block and a transfer never meet
+``dru_ftq.sv`` 698 (else)    the arriving block always lands in output register
+                             0 when register 0 is free
+``dru_decode_out.sv`` 243    a loaded buffer entry always takes the one incoming
+(else)                       block
+============================ ===================================================
+
+7.5 Not run
+-----------
+
+The 8-lane netlist does not exist yet, so gate-level runs, equivalence and
+every check of the layout were not run for the derivative. The sign-off
+configuration of the derivative reads a copy of the 16-lane bump map in
+place of its own, which the layout flow will generate. No check of the
+groups run here reads it. The runs in this section took place on the RTL of
+release 2.1; no run of the 8-lane build showed a fault of the RTL.
