@@ -90,28 +90,40 @@ bench: $(BENCH_BIN)
 # without the model's trace. The damaged copy of this bench skips the
 # repair check, and its comparison must fail (exit 1), not merely fail to
 # run.
+# The release bench is kept in tests/release_2.1, written from commit
+# b38742c by make bench-release-copy with the checksums of that commit's RTL
+# and macro model, so that the comparison needs no history in the checkout.
+# The RTL is the working tree's, and the comparison stops unless it equals
+# release 2.1's.
 COMPARE_RELEASE := b38742c
 COMPARE_DIR     := $(BUILD)/bench_compare
-COMPARE_SOURCE  := $(COMPARE_DIR)/release/source
-COMPARE_RTL     := $(addprefix $(COMPARE_SOURCE)/,$(BENCH_RTL))
+COMPARE_SOURCE  := tests/release_2.1
+COMPARE_RTL     := $(BENCH_RTL)
 COMPARE_PERIOD  := $(shell awk "BEGIN { printf \"%.3f\", $(FLOW_CORE_PERIOD) / 1000 }")
 COMPARE_RUN      = python3 tests/bench_compare.py --runs design.json --period $(COMPARE_PERIOD) \
                    --reference $(COMPARE_DIR)/release/obj/Vpistachio_dru_tb
 
-.PHONY: bench-compare bench-compare-damaged
+.PHONY: bench-compare bench-compare-damaged bench-release-copy
 
-$(COMPARE_SOURCE)/commit.txt:
+$(COMPARE_DIR)/rtl.ok: $(COMPARE_SOURCE)/sources.sha256 $(BENCH_RTL)
+	@mkdir -p $(@D)
+	@sha256sum --check --quiet $< || { echo "bench comparison: the RTL is not that of release 2.1  FAIL"; exit 1; }
+	@touch $@
+
+bench-release-copy:
 	@rm -rf $(COMPARE_SOURCE) && mkdir -p $(COMPARE_SOURCE)
-	git archive $(COMPARE_RELEASE) rtl models tb | tar -x -C $(COMPARE_SOURCE)
-	@echo $(COMPARE_RELEASE) > $@
+	@for file in $(BENCH_TB) $(BENCH_CELLS); do git show $(COMPARE_RELEASE):$$file > $(COMPARE_SOURCE)/$$(basename $$file) || exit 1; done
+	@git ls-tree -r --name-only $(COMPARE_RELEASE) rtl models | while read file; do \
+	    printf '%s  %s\n' $$(git show $(COMPARE_RELEASE):$$file | sha256sum | cut -d' ' -f1) $$file; \
+	done > $(COMPARE_SOURCE)/sources.sha256
 
-$(COMPARE_DIR)/release/obj/Vpistachio_dru_tb: $(COMPARE_SOURCE)/commit.txt
-	$(call bench_build,$(COMPARE_DIR)/release,$(COMPARE_RTL) $(addprefix $(COMPARE_SOURCE)/,$(BENCH_CELLS) $(BENCH_TB)))
+$(COMPARE_DIR)/release/obj/Vpistachio_dru_tb: $(COMPARE_DIR)/rtl.ok $(wildcard $(COMPARE_SOURCE)/*.sv)
+	$(call bench_build,$(COMPARE_DIR)/release,$(COMPARE_RTL) $(addprefix $(COMPARE_SOURCE)/,$(notdir $(BENCH_CELLS) $(BENCH_TB))))
 
-$(COMPARE_DIR)/current/obj/Vpistachio_dru_tb: $(COMPARE_SOURCE)/commit.txt $(BENCH_CELLS) $(BENCH_TB)
+$(COMPARE_DIR)/current/obj/Vpistachio_dru_tb: $(COMPARE_DIR)/rtl.ok $(BENCH_CELLS) $(BENCH_TB)
 	$(call bench_build,$(COMPARE_DIR)/current,$(COMPARE_RTL) $(BENCH_CELLS) $(BENCH_TB))
 
-$(COMPARE_DIR)/damaged/obj/Vpistachio_dru_tb: $(COMPARE_SOURCE)/commit.txt $(BENCH_CELLS) $(BENCH_TB)
+$(COMPARE_DIR)/damaged/obj/Vpistachio_dru_tb: $(COMPARE_DIR)/rtl.ok $(BENCH_CELLS) $(BENCH_TB)
 	@rm -rf $(COMPARE_DIR)/damaged/tb && mkdir -p $(COMPARE_DIR)/damaged/tb
 	@cp $(BENCH_CELLS) $(BENCH_TB) $(COMPARE_DIR)/damaged/tb/
 	@sed -i '/^ *check_repair(o);$$/d' $(COMPARE_DIR)/damaged/tb/dru_ref_model.sv
@@ -128,4 +140,7 @@ bench-compare-damaged: $(COMPARE_DIR)/release/obj/Vpistachio_dru_tb $(COMPARE_DI
 	if [ $$status -ne 1 ]; then echo "bench comparison, damaged bench: exit $$status, expected 1  FAIL"; exit 1; fi; \
 	echo "bench comparison, damaged bench: rejected as expected  PASS"
 
+# The comparison is of the 16-lane bench, so only that build runs it
+ifeq ($(VARIANT),16lane)
 CI_TARGETS += bench-compare bench-compare-damaged
+endif
