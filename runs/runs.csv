@@ -47,3 +47,9 @@ power-2-check,2026-12-21,71ecb6c,sign-off,,,,0,0,23515,77743,signoff --only slac
 power-3,2026-12-21,70cc5b2,sign-off,18.1,0,5.4,0,0,23515,77745,power-2 with 5% of the slew limit kept in the ECO stage's repair (2 cells added): signoff --only slack electrical power passed; func SS +18.1 ps and FF hold +5.4 ps; power 73.17 mW from the power table; flow power report 74.01 mW at global route and 73.76 mW routed; stopped during the clocks check's port audit
 release-2.1,2026-12-21,b38742c,sign-off,18.1,0,5.4,0,0,23515,77745,make signoff SIGNOFF_ARGS=--record from a clean clone alone on the machine; both configurations SIGNOFF PASS with 28 checks and recorded; power goal met with 73.17 mW at 1.25 GHz (69.02 mW at 1.18 GHz); 1.25 GHz func SS +18.1 and 1.18 GHz +39.3; hold +5.4 FF; IR 1.937% and 1.828% at peak; 2 h 23 min; audit 1 h 47 to 1 h 55 min; own checks and hand-off of both grades passed
 drc-draws-2.1,2026-12-21,b38742c,DRC draws,,,,,0,23515,77745,seeds 1 to 17 of the sign-off DRC on the 2.1 layout after the release run with nothing beside them; each pass with 0 markers beyond the stock rules; with the release run's draw 211 of 255 windows and 168 of the 169 outside the macros; window 14 11 never drawn; stopped after seed 17
+synth-8lane-1,2026-12-21,cbd5c41,synthesis,81.6,,,,,10000,38791,8-lane derivative (LANES=8) at the base grade; free period with a floor of 804 ps and trade-off 3 at high effort; 38773 standard cells and 5871.9 um2 (6511.6 with scan flops); 17.5% under the planned 47000 cells
+8lane-1,2026-12-21,a70c3a3,global route,-42.8,-42.8,6.6,0,,17859,,first derivative floorplan (uncommitted): six macro columns three tiers high with the copies of each bank spread over all tiers; placed +17.3 ps; one endpoint at global route from u_ftq.read_ptr[0] into the ren_in of u_b1_u_meta0 through two hold cells
+8lane-2,2026-12-21,1fba8da,routed,15.6,0,6.5,0,0,17859,50672,each bank's copies kept in adjacent tiers; placed +17.6 ps; global route +2.3 ps with no overflow (9.3% of the die above 100% at its tightest gcell); flow drop 1.66% VDD and 1.53% VSS at global route; routed with 0 router violations; 67.28% routed utilization; SLVT 10.8%
+quick-8lane-1,2026-12-21,b4ea5d1,sign-off,17.6,0,2.6,0,,17859,50672,signoff --only slack electrical power ir placement macros grid routing on 8lane-2: all passed; power 52.05 mW at 1.18 GHz; IR 2.09% VDD and 1.77% VSS at peak
+first-pass-8lane,2026-12-22,93fc30d,sign-off,17.6,0,2.6,0,0,17859,50672,full signoff of pistachio_dru_8lane on 8lane-2 in a clean worktree; 17 min 10 s at -j 8; SIGNOFF FAIL with 28 checks passed and record failed (no row in runs/signoff.csv); IR 2.61% at 1.25x peak; port skew 16.5 ps
+m9-balance-8lane,2026-12-22,24b832b,routed,,,,0,,17859,,M9 straps of VDD and VSS both 1.6 um (uncommitted): flow drop at the finished stage 2.05% VDD and 1.94% VSS against 2.11% and 1.90% with VSS favoured; left to closure
