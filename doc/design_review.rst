@@ -156,3 +156,42 @@ P5    medium   Building the scan enable tree at placement saves   Out of this re
                workload, and lifting the case analysis leaves the
                scan enable pins unconstrained in func.
 ===== ======== ================================================== ================================================== ======================================
+
+5. Findings of the review of the 8-lane derivative plan
+=======================================================
+
+The plan of the 8-lane derivative (the RTL of release 2.1 with
+``DRU_LANES_8`` on its own outline, floorplan, pins, bumps and grid, under
+the limits ``pistachio_dru_8lane`` at the base grade) was reviewed by
+reading, against the requirements and release 2.1. The plan carries every
+fix. The runs are rows of ``runs/runs.csv`` and are described in
+``runs/derivative.rst``.
+
+===== ======== ================================================== ================================================== ======================================
+ID    Severity Failing case                                       Fix                                                Test or run
+===== ======== ================================================== ================================================== ======================================
+D1    high     On a die of about 128 x 153 um there are 9 bumps,  The grid is planned bump by bump: VSS takes the    the load of each bump (specification,
+               4 of them VSS. The VSS bump at (67.5, 112.5) feeds wider M8 straps in the north third and the wider   section 11.5, run 8lane-2); the drop
+               about a third of the die with about 20 mW at peak, M9 straps, the macros sit low in the west near the of each rail before routing, 1.66% and
+               and the 16-lane drop scaled by that current gives  lower VSS bumps, and each rail's drop is measured  1.53% (8lane-2); sign-off's ir, 2.09%
+               about 2.6% at peak and 3.2% at 1.25 times peak.    before routing with an aim of 2.2% at peak.        VDD and 1.77% VSS, 2.61% at 1.25
+                                                                                                                     times peak (first-pass-8lane)
+D2    medium   History, stack, arbiter, redirect output, execute  The outline is fixed from the first 8-lane         synthesis by unit (run synth-8lane-1,
+               input and AXI do not scale with the lanes, so 8    synthesis, before any layout.                      ``runs/synthesis.rst`` section 5):
+               lanes take about a quarter off, and an outline                                                        38,773 cells, 6,511.6 um2; the
+               sized on a third puts the netlist at 67%, over the                                                    outline computation (specification,
+               63% ceiling.                                                                                          section 11.3); 62.05% at the
+                                                                                                                     floorplan (8lane-2)
+D3    medium   Two mutant sets and two layouts through detailed   Every job's thread count is fixed (layout,         the CI length and thread split,
+               routing ask for 22 to 30 threads on 15 cores, so   equivalence and simulation 4, the function group   measured on an idle machine
+               CI runs far past its 30-minute aim.                7), the two builds run side by side, each one job  (``runs/derivative.rst``, section 7)
+                                                                  at a time, and CI is measured before landing.
+===== ======== ================================================== ================================================== ======================================
+
+The bump loads of D1 came out lower than the plan's: the VSS bump at
+(67.5, 112.5) carries 14.9 mW at peak, and the most loaded bump is the VSS
+bump at (22.5, 67.5) with 18.9 mW, which feeds the west half of the macro
+block. With VSS favoured on both meshes, VDD is the weaker rail of the first
+pass. The synthesis of D2 gave fewer cells than the plan's corrected
+estimate of 47,000, mostly in the history ring, the decode output and the
+FTQ control (``runs/synthesis.rst``, section 5.3).
