@@ -136,11 +136,19 @@ full-rate figure, while the workload writes each macro every other cycle,
 so both are conservative estimates. Paths into and out of the macros are
 estimates too, because the macro view is typical only.
 
+The same sign-off ran again in ``make LANES=8 signoff`` from a clean clone
+of commit 8b3389b beside the lock (run signoff-8lane-1). That run rebuilt
+the layout from the RTL, with a finished DEF equal to that of 8lane-2 byte
+for byte, and ended in SIGNOFF OPEN: the same 28 checks passed, and record
+stood open under its row in ``signoff/pending``. The sign-off command took
+22 minutes at 14 threads and the whole target 28 minutes 34 seconds.
+
 5. Own checks
 =============
 
 The project's checks were run on the derivative's database of 8lane-2 in
-its build folder, and every one passed:
+its build folder, and again by ``make LANES=8 signoff`` in run
+signoff-8lane-1, and every one passed:
 
 - floorplan and routed checks (utilization, keep-outs, pin sides and layers,
   macro orientation, 16 chains of 548 and 549 flops, routing layers, M7

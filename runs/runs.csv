@@ -53,3 +53,4 @@ synth-8lane-1,2026-12-21,cbd5c41,synthesis,81.6,,,,,10000,38791,8-lane derivativ
 quick-8lane-1,2026-12-21,b4ea5d1,sign-off,17.6,0,2.6,0,,17859,50672,signoff --only slack electrical power ir placement macros grid routing on 8lane-2: all passed; power 52.05 mW at 1.18 GHz; IR 2.09% VDD and 1.77% VSS at peak
 first-pass-8lane,2026-12-22,93fc30d,sign-off,17.6,0,2.6,0,0,17859,50672,full signoff of pistachio_dru_8lane on 8lane-2 in a clean worktree; 17 min 10 s at -j 8; SIGNOFF FAIL with 28 checks passed and record failed (no row in runs/signoff.csv); IR 2.61% at 1.25x peak; port skew 16.5 ps
 m9-balance-8lane,2026-12-22,24b832b,routed,,,,0,,17859,,M9 straps of VDD and VSS both 1.6 um (uncommitted): flow drop at the finished stage 2.05% VDD and 1.94% VSS against 2.11% and 1.90% with VSS favoured; left to closure
+signoff-8lane-1,2026-12-22,8b3389b,sign-off,17.6,0,2.6,0,0,17859,50672,make LANES=8 signoff from a clean clone beside the lock: the finished DEF equal to 8lane-2; sign-off 22 min at -j 14 with SIGNOFF OPEN (28 checks passed and record open in signoff/pending); every own check passed; 28 min 34 s in all
