@@ -74,6 +74,10 @@ FLOW_NAME      := $(call grade_name,$(FLOW_GRADE))
 SIGNOFF_CONFIG := $(call grade_config,$(FLOW_GRADE))
 
 CI_TARGETS    := lint synth
+
+# Threads of the sign-off command's groups in CI: the function group and the
+# early check
+FUNCTION_CORES := 7
 CLEAN_DIRS    := $(LINT_DIR) $(VIEW_DIR) $(SYNTH_DIR)
 
 # ---------------------------------------------------------------------------
@@ -149,7 +153,7 @@ EARLY_INPUT = $(or $(PLACED_DEF),$(SYNTH_NETLIST))
 # other.
 early: $(EARLY_INPUT)
 	@$(foreach grade,$(GRADES),signoff run $(call grade_config,$(grade)) --early $(EARLY_INPUT) \
-	    --out $(BUILD)/signoff/early_$(grade) || exit 1;)
+	    -j $(FUNCTION_CORES) --out $(BUILD)/signoff/early_$(grade) || exit 1;)
 
 # ---------------------------------------------------------------------------
 # Grades
@@ -184,7 +188,6 @@ CI_TARGETS += check-grades
 # Each run empties its own folder, so every group gets one. Coverage joins
 # the function group from RTL freeze on.
 .PHONY: signoff-function stage-slack signoff
-FUNCTION_CORES := 7
 signoff-function:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants -j $(FUNCTION_CORES) \
 	    --out $(BUILD)/signoff/function

@@ -7,7 +7,7 @@ PLACED_DEF  := $(LAYOUT_DIR)/10_detail_place.def
 ROUTED_DEF  := $(LAYOUT_DIR)/16_finish.def
 FINAL_GDS   := $(LAYOUT_DIR)/$(DESIGN).gds
 LAYOUT_MACROS := fakeregfile_64x64
-PICTURE_CMD ?= QT_QPA_PLATFORM=offscreen openroad -no_init -exit
+PICTURE_CMD ?= QT_QPA_PLATFORM=offscreen openroad -no_init -threads 1 -exit
 
 CLEAN_DIRS  += $(LAYOUT_DIR)
 

@@ -161,7 +161,7 @@ IR_RUN_DIR_$(1) ?= $$(IR_OWN_DIR_$(1))
 
 ifeq ($$(IR_RUN_DIR_$(1)),$$(IR_OWN_DIR_$(1)))
 $$(IR_OWN_DIR_$(1))/report.json: $(HANDOFF_LAYOUT_DEF) $(MACRO_LIB)
-	signoff run $(call grade_config,$(1)) --only ir --out $$(IR_OWN_DIR_$(1))
+	signoff run $(call grade_config,$(1)) --only ir -j $(FUNCTION_CORES) --out $$(IR_OWN_DIR_$(1))
 endif
 
 $(call handoff_ir,$(1)) $(call handoff_ir_map,$(1)) &: $$(IR_RUN_DIR_$(1))/report.json $(HANDOFF_BUMPS) scripts/ir_view.py
