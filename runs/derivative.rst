@@ -175,3 +175,39 @@ signoff-8lane-1, and every one passed:
 - The hand-off set, the timing models and the record of the figures follow
   in the release of the derivative.
 - The balance of the M9 straps (section 3) is left to closure.
+
+7. CI
+=====
+
+``make ci`` builds the 16-lane block and the derivative side by side, each
+in its own folder, one job at a time in each. Every job's thread count is
+fixed: synthesis, layout, equivalence, the simulations and the bench build
+take 4, and the sign-off command's function group and early check take 7,
+so the two builds never ask for more than 14 of the 15 cores.
+
+``.ci/run`` was measured on a shallow clone of commit a008f48 with an empty
+HOME, with nothing else running on the machine, from 01:12 to 01:29. It
+passed in 17 minutes 13 seconds. The derivative's build took 6 minutes
+46 seconds and the 16-lane build 17 minutes 13 seconds, so the 16-lane build
+sets the length. The machine's load average, sampled every 30 seconds, was
+4.2 on average and 8.5 at most. The steps of each build, read from those
+samples to within 30 seconds, are listed below.
+
+============================================ ============ ============
+Step                                         16 lanes     8 lanes
+============================================ ============ ============
+Lint and synthesis                           1 min 30 s   0 min 30 s
+Layout to the finished stage and pictures    3 min 30 s   2 min 00 s
+Equivalence, scan, reset and port clocks     1 min 30 s   0 min 30 s
+Hand-off views and checks, bench comparison  3 min 00 s   none
+Function group (bench, coverage, mutants)    3 min 30 s   2 min 30 s
+Early checks and stage slack                 4 min 10 s   1 min 30 s
+============================================ ============ ============
+
+The early checks of the two 16-lane configurations run one after the other
+and take the longest single step. A first measurement of commit 6ca2e04
+took 17 minutes 16 seconds, but another mutant run of 4 threads shared the
+machine for part of it, so it is not the recorded length. The finished DEF
+of the 16-lane build in that clone equals the one of run release-2.1 byte
+for byte, and its synthesized netlist has the SHA-256 29ff7def of release
+2.1.

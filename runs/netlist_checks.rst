@@ -119,6 +119,24 @@ models are damaged at SS only, on ``redirect_valid``, which is one of the
 eight ports that the comparison measures. A scale of 1.05 also fails, by
 27.8 ps late against a limit of 16.3 ps.
 
+The checks and scripts written for the 8-lane derivative were given the
+damaged inputs below, once each and by hand, on the derivative's database of
+run 8lane-2 (commits 2569bb2 to a008f48). The scan, reset and port-clock
+checks take their damaged copies at 8 lanes in CI too (``make LANES=8``).
+
+=============================================== =========================================================
+Damage                                          Failure
+=============================================== =========================================================
+Power report of the global-routed stage cut to  ``scripts/bump_loads.py``: ``placed cell _39532_
+its first 1,000 rows                            (INVx2_ASAP7_75t_R) has no row`` (exit 1)
+Guide file without routes                       ``scripts/congestion_map.py``: no guides on M2 to M7
+                                                (exit 1)
+Settings without the region of ``enq0_*``       pin plan: ``port enq0_meta0[0] is in no region`` (exit 1)
+Bump feed point file without points             ir-report: ``no feed points of VDD`` (exit 1)
+RTL with a line appended to ``rtl/dru_pkg.sv``  bench-compare: ``the RTL is not that of release 2.1``
+(in a scratch clone)                            (exit 1)
+=============================================== =========================================================
+
 4. Cause and fix
 ================
 
