@@ -207,7 +207,7 @@ Early checks and stage slack                 4 min 10 s   1 min 30 s
 The early checks of the two 16-lane configurations run one after the other
 and take the longest single step. A first measurement of commit 6ca2e04
 took 17 minutes 16 seconds, but another mutant run of 4 threads shared the
-machine for part of it, so it is not the recorded length. The finished DEF
-of the 16-lane build in that clone equals the one of run release-2.1 byte
-for byte, and its synthesized netlist has the SHA-256 29ff7def of release
-2.1.
+machine for part of it, so it is not the recorded length. In both clones the finished DEF of the
+16-lane build equals the one of run release-2.1 byte for byte, its
+synthesized netlist has the SHA-256 29ff7def of release 2.1, and the
+derivative's finished DEF equals that of run 8lane-2.
