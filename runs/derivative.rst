@@ -162,16 +162,20 @@ signoff-8lane-1, and every one passed:
   netlist, and its damaged RTL, rejected;
 - equivalence of the synthesized and the finished netlists with the RTL;
 - the drop per rail and the bump loads of the finished stage
-  (``make LANES=8 ir-report-finish``).
+  (``make LANES=8 ir-report-finish``);
+- the clock crossings (``scripts/clock_crossings.tcl``, run by hand at SS
+  and FF on the routed netlist and the flow's SPEF of 8lane-2, since the
+  derivative has no hand-off views yet): the least axi_clk to core_clk
+  setup slack is +27.8 ps at SS (margin +15 ps), core_clk to axi_clk
+  +74.1 ps, and the least hold slacks at FF are +38.4 ps and +92.5 ps.
 
 6. Open
 =======
 
 - The hold margin at FF is +2.6 ps, under the +5 ps that the 16-lane block
   keeps. It is listed in ``signoff/pending`` as the project's own item.
-- The least axi_clk to core_clk crossing is measured on the hand-off views,
-  which the derivative does not have yet, so its +15 ps margin was not
-  checked.
+- The clock crossings were read on the flow's netlist and SPEF, not on
+  hand-off views, which the derivative does not have yet.
 - The hand-off set, the timing models and the record of the figures follow
   in the release of the derivative.
 - The balance of the M9 straps (section 3) is left to closure.
