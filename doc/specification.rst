@@ -583,3 +583,17 @@ global-routed database before routing (``make LANES=8 ir-report``): 1.66% on
 VDD and 1.53% on VSS at peak, against an aim of 2.2%. That analysis read
 1.78% and 1.80% on the 16-lane database of release 2.1, where sign-off reads
 1.94%, so it runs about 8% low there.
+On the derivative's routed database the same analysis reads 2.11% and
+1.90%, and sign-off reads 2.09% on VDD and 1.77% on VSS (2.61% at 1.25
+times peak), so the global-routed figure was 20% low here
+(``runs/derivative.rst``, section 3).
+
+11.6 Timing
+-----------
+
+The derivative closes at the base grade with the margins that release 2.1
+keeps. Its first full sign-off run (``runs/derivative.rst``, section 4)
+gave +17.6 ps of setup in func at SS, port registers within 16.5 ps of
+their mean at SS and a least axi_clk to core_clk crossing of +27.8 ps at
+SS, all within those margins, and +2.6 ps of hold at FF into a macro's
+write data, which is under the +5 ps margin and is left to closure.
