@@ -215,3 +215,9 @@ machine for part of it, so it is not the recorded length. In both clones the fin
 16-lane build equals the one of run release-2.1 byte for byte, its
 synthesized netlist has the SHA-256 29ff7def of release 2.1, and the
 derivative's finished DEF equals that of run 8lane-2.
+
+The last commit of the derivative's first pass, 6e254c5, was run the same
+way from a shallow clone with an empty HOME, from 01:55 to 02:13 on
+22 December: it passed in 17 minutes 34 seconds (16-lane build 1,054 s,
+derivative 440 s), and its 16-lane finished DEF again has the SHA-256
+26ffbf97 of release 2.1.

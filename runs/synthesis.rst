@@ -260,5 +260,7 @@ The unit tables of both netlists reconcile with their counts files in cells,
 logic cells, flops, SLVT cells, macros and area. The 16-lane netlist was
 built at the 760 ps floor and the 8-lane one at 804 ps, so each unit's
 difference mixes the lane count with the floor. A 16-lane build at 804 ps,
-which would separate the two, was not run. Layout, equivalence with the RTL
-and the sign-off checks were not run on the 8-lane netlist.
+which would separate the two, was not run. Run synth-8lane-1 itself ran no
+layout, equivalence or sign-off check; those were run later, in runs
+8lane-2 and first-pass-8lane (*First pass of the 8-lane
+derivative*, sections 4 and 5).
