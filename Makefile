@@ -195,9 +195,9 @@ signoff-function:
 # Negative slack of the last routed stage passes only while signoff/pending
 # lists it. The stage is timed at the flow grade's period, so the key names
 # that grade's configuration.
-ROUTED_LOG = $(ROUTED_DEF:.def=.log)
+ROUTED_LOG = $(ROUTED_TIMING_LOG)
 
-stage-slack: $(ROUTED_DEF)
+stage-slack: $(ROUTED_LOG)
 	python3 scripts/check_slack.py $(ROUTED_LOG) signoff/pending $(FLOW_NAME):slack:setup/func/SS max
 	python3 scripts/check_slack.py $(ROUTED_LOG) signoff/pending $(FLOW_NAME):slack:hold/func/FF min
 

@@ -8,7 +8,7 @@ PORT_CLOCK_SCRIPT  := scripts/check_port_clocks.tcl
 
 PORT_CLOCK_ENV = $(LAYOUT_ENV) \
                  ROUTED_ODB=$(abspath $(ROUTED_DEF:.def=.odb)) \
-                 ROUTED_SPEF=$(abspath $(ROUTED_DEF:.def=.spef))
+                 ROUTED_SPEF=$(abspath $(ROUTED_SPEF))
 
 CI_TARGETS  += port-clocks port-clocks-tree port-clocks-damaged
 
@@ -31,7 +31,7 @@ endef
 
 # Every corner runs before the verdict, so one failing corner still shows
 # the others' figures.
-port-clocks: $(ROUTED_DEF) $(PORT_CLOCK_SCRIPT)
+port-clocks: $(ROUTED_DEF) $(ROUTED_SPEF) $(PORT_CLOCK_SCRIPT)
 	@mkdir -p $(PORT_CLOCK_DIR)
 	@failed=0; \
 	for corner in $(PORT_CLOCK_CORNERS); do \
@@ -85,7 +85,7 @@ endef
 # tree: a macro read clock moved onto the port net
 # ideal: the clock pins of one register leaf given an ideal latency
 # slew: the buffer of that leaf swapped for a BUFx2
-port-clocks-damaged: $(ROUTED_DEF) $(PORT_CLOCK_SCRIPT)
+port-clocks-damaged: $(ROUTED_DEF) $(ROUTED_SPEF) $(PORT_CLOCK_SCRIPT)
 	@mkdir -p $(PORT_CLOCK_DIR)
 	@failed=0; \
 	$(call port_clock_damage,port,ss,port spread around mean); \

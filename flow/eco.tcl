@@ -31,6 +31,21 @@ proc read_extracted {} {
     }
 }
 
+# A build that sets open_parasitics repairs on the routed stage's SPEF from
+# flow/extract.tcl, which equals sign-off's extraction, and passes it as
+# ECO_SPEF. The layout tool's own extraction read the derivative's hold at
+# FF 4.7 ps better than sign-off did on the same layout (8lane-2).
+proc read_repair_parasitics {} {
+    if {[info exists ::env(ECO_SPEF)] && $::env(ECO_SPEF) ne ""} {
+        puts "eco: parasitics of the open extractor, $::env(ECO_SPEF)"
+        foreach corner {ss ff} {
+            read_spef -corner $corner $::env(ECO_SPEF)
+        }
+    } else {
+        read_extracted
+    }
+}
+
 # Each figure goes on a line of its own, "eco before: NAME VALUE" or
 # "eco after: NAME VALUE", for the make rules and the run records.
 proc report_eco {label} {
@@ -53,7 +68,7 @@ proc report_eco {label} {
     set_case_analysis 0 [get_ports scan_en]
 }
 
-read_extracted
+read_repair_parasitics
 report_eco before
 
 # ---------------------------------------------------------------------------

@@ -22,12 +22,24 @@ BUMP_SOURCES := signoff/$(if $(filter 8lane,$(VARIANT)),$(DESIGN)_8lane,$(DESIGN
 
 CI_TARGETS  += place check-floorplan-damaged route check-routed
 
+# Parasitics. A build whose settings set open_parasitics is repaired in the
+# ECO stage and timed, checked and handed off on SPEF from flow/extract.tcl,
+# which equals sign-off's extraction. The 16-lane build keeps the layout
+# tool's own extraction, with which release 2.1 was built.
+OPEN_PARASITICS := $(shell sed -n 's/^set open_parasitics *//p' $(BUILD_SETTINGS))
+EXTRACT_CMD     ?= openroad -no_init -no_splash -threads $(THREADS) -exit
+ECO_SPEF        := $(if $(OPEN_PARASITICS),$(LAYOUT_DIR)/14_detail_route_open.spef)
+ROUTED_SPEF     := $(if $(OPEN_PARASITICS),$(LAYOUT_DIR)/16_finish_open.spef,$(ROUTED_DEF:.def=.spef))
+# The routed timing that the stage-slack check reads
+ROUTED_TIMING_LOG := $(if $(OPEN_PARASITICS),$(LAYOUT_DIR)/16_finish_open_timing.log,$(ROUTED_DEF:.def=.log))
+
 LAYOUT_ENV = LAYOUT_DIR=$(abspath $(LAYOUT_DIR)) \
              NETLIST=$(abspath $(SYNTH_NETLIST)) \
              SDC_FILE=$(abspath $(FUNC_SDC)) \
              MACRO_LIB=$(abspath $(MACRO_LIB)) \
              HOOK_DIR=$(abspath $(PNR_HOOK_DIR)) \
-             BUILD_SETTINGS=$(abspath $(BUILD_SETTINGS))
+             BUILD_SETTINGS=$(abspath $(BUILD_SETTINGS)) \
+             ECO_SPEF=$(if $(ECO_SPEF),$(abspath $(ECO_SPEF)))
 
 # ---------------------------------------------------------------------------
 # Stages
@@ -66,8 +78,25 @@ $(eval $(call layout_stage,11_clock_tree,clock_tree,$(LAYOUT_DIR)/10_detail_plac
 $(eval $(call layout_stage,12_tree_repair,tree_repair,$(LAYOUT_DIR)/11_clock_tree.def))
 $(eval $(call layout_stage,13_global_route,global_route,$(LAYOUT_DIR)/12_tree_repair.def))
 $(eval $(call layout_stage,14_detail_route,detail_route,$(LAYOUT_DIR)/13_global_route.def))
-$(eval $(call layout_stage,15_eco,eco,$(LAYOUT_DIR)/14_detail_route.def))
+$(eval $(call layout_stage,15_eco,eco,$(LAYOUT_DIR)/14_detail_route.def $(ECO_SPEF)))
 $(eval $(call layout_stage,16_finish,finish,$(LAYOUT_DIR)/15_eco.def))
+
+# The finished stage writes its database and its own extraction with the DEF.
+$(ROUTED_DEF:.def=.odb) $(ROUTED_DEF:.def=.spef): $(ROUTED_DEF) ;
+
+# A routed stage's SPEF by the open extractor
+$(LAYOUT_DIR)/%_open.spef: $(LAYOUT_DIR)/%.def flow/extract.tcl
+	@echo "layout: open extraction of $*"
+	@EXTRACT_DEF=$(abspath $<) EXTRACT_SPEF=$(abspath $@).tmp $(EXTRACT_CMD) flow/extract.tcl \
+	    > $(LAYOUT_DIR)/$*_open.log 2>&1 || { tail -20 $(LAYOUT_DIR)/$*_open.log; exit 1; }
+	@mv $@.tmp $@
+
+$(LAYOUT_DIR)/16_finish_open_timing.log: $(LAYOUT_DIR)/16_finish_open.spef flow/routed_timing.tcl
+	@echo "layout: routed timing on the open extraction"
+	@$(LAYOUT_ENV) ROUTED_SPEF=$(abspath $<) $(PNR_CMD) flow/routed_timing.tcl > $@.tmp 2>&1 \
+	    || { tail -20 $@.tmp; exit 1; }
+	@mv $@.tmp $@
+	@grep "^worst slack" $@
 
 # ---------------------------------------------------------------------------
 # Targets
@@ -84,7 +113,7 @@ $(LAYOUT_DIR)/placed.png: $(PLACED_DEF) flow/picture.tcl
 
 clock-tree: $(LAYOUT_DIR)/12_tree_repair.def
 
-route: $(ROUTED_DEF) $(LAYOUT_DIR)/routed.png $(BUMP_SOURCES)
+route: $(ROUTED_DEF) $(ROUTED_SPEF) $(ROUTED_TIMING_LOG) $(LAYOUT_DIR)/routed.png $(BUMP_SOURCES)
 
 $(LAYOUT_DIR)/routed.png: $(ROUTED_DEF) flow/picture.tcl
 	PICTURE_DEF=$(ROUTED_DEF) PICTURE_FILE=$(abspath $@) $(PICTURE_CMD) flow/picture.tcl > $(LAYOUT_DIR)/routed_picture.log 2>&1

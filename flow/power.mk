@@ -9,7 +9,7 @@ POWER_ODB      = $(POWER_DEF:.def=.odb)
 # The ECO and finish stages write their extracted wires. Other stages are
 # estimated from global routes, which holds for 13_global_route only.
 POWER_SPEF_STAGES := 15_eco 16_finish
-POWER_SPEF     = $(if $(filter $(POWER_SPEF_STAGES),$(POWER_STAGE)),$(POWER_DEF:.def=.spef))
+POWER_SPEF     = $(if $(filter 16_finish,$(POWER_STAGE)),$(ROUTED_SPEF),$(if $(filter $(POWER_SPEF_STAGES),$(POWER_STAGE)),$(POWER_DEF:.def=.spef)))
 POWER_LIMITS   = signoff/$(FLOW_NAME).limits.toml
 
 POWER_BENCH    := tb/dru_ref_model.sv tb/dru_stimulus.sv tb/pistachio_dru_tb.sv tb/dru_bench_cells.sv

@@ -65,12 +65,23 @@ set macro_slots {
 # ---------------------------------------------------------------------------
 
 # The top row of bumps has one VSS bump between two VDD bumps, so VSS takes
-# the wider M8 straps in the north third and the wider M9 straps
-# throughout. Offsets count from the core's lower left corner.
+# the wider M8 straps in the north third. The M9 straps of the two nets are
+# equal: with VSS favoured on M9 as well, sign-off read 2.09% on VDD and
+# 1.77% on VSS at peak (first-pass-8lane), and equal straps take the weaker
+# rail down. Offsets count from the core's lower left corner.
 set grid_meshes {
     {M8 both 1.600 2.400 8.000  1.000 12}
     {M8 VSS  2.000 0.000 8.000 97.000  6}
     {M8 VDD  1.200 0.000 8.000 101.000 6}
-    {M9 VSS  2.000 0.000 8.000  1.000 0}
-    {M9 VDD  1.200 0.000 8.000  5.000 0}
+    {M9 VSS  1.600 0.000 8.000  1.000 0}
+    {M9 VDD  1.600 0.000 8.000  5.000 0}
 }
+
+# ---------------------------------------------------------------------------
+# Parasitics
+# ---------------------------------------------------------------------------
+
+# The ECO stage repairs on, and the routed block is timed, checked and
+# handed off with, the SPEF of flow/extract.tcl, which equals sign-off's
+# extraction (flow/layout.mk).
+set open_parasitics 1

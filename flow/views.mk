@@ -11,7 +11,7 @@ HANDOFF_LAYOUT_DEF := $(ROUTED_DEF)
 HANDOFF_LAYOUT_GDS := $(FINAL_GDS)
 HANDOFF_SCRATCH     := $(HANDOFF_DIR)_scratch
 HANDOFF_LAYOUT_ODB  := $(HANDOFF_LAYOUT_DEF:.def=.odb)
-HANDOFF_LAYOUT_SPEF := $(HANDOFF_LAYOUT_DEF:.def=.spef)
+HANDOFF_LAYOUT_SPEF := $(ROUTED_SPEF)
 HANDOFF_CORNERS     := ss tt ff
 HANDOFF_MODES       := $(MODES)
 
@@ -54,8 +54,7 @@ endif
 # Inputs
 # ---------------------------------------------------------------------------
 
-# The database and the parasitics are written by the routed stage with its DEF.
-$(HANDOFF_LAYOUT_ODB) $(HANDOFF_LAYOUT_SPEF): $(HANDOFF_LAYOUT_DEF) ;
+# The database and the parasitics are the routed stage's (flow/layout.mk).
 
 $(HANDOFF_SCRATCH)/inputs.sha256: $(HANDOFF_LAYOUT_ODB) $(HANDOFF_LAYOUT_SPEF) $(MACRO_LIB) FORCE
 	$(call content_stamp,flow/setup.tcl $(BUILD_SETTINGS) flow/views.tcl flow/timing_view.tcl flow/sdc_view.tcl $(MACRO_LIB) $(HANDOFF_LAYOUT_ODB) $(HANDOFF_LAYOUT_SPEF),$(PNR_CMD) $(PNR_VERSION))
