@@ -107,7 +107,7 @@ power-report: $(POWER_DIR)/summary.txt
 ir-report: $(POWER_DIR)/ir/bump_loads.csv
 	@cat $(POWER_DIR)/ir/ir.txt
 
-$(POWER_DIR)/ir/ir.txt: $(POWER_DIR)/report.sha256 $(POWER_DIR)/activity.vcd $(POWER_DEF) $(BUMP_SOURCES)
+$(POWER_DIR)/ir/ir.txt: $(POWER_DIR)/report.sha256 $(POWER_DIR)/activity.vcd $(POWER_DEF) $(POWER_SPEF) $(BUMP_SOURCES)
 	@echo "power: report and drop of $(POWER_STAGE)"
 	@mkdir -p $(@D)
 	@start=$$(date +%s); \

@@ -272,6 +272,11 @@ if {[info exists ::env(IR_SOURCES)] && $::env(IR_SOURCES) ne ""} {
 
     set_layer_rc -layer M8 -resistance 8.4e-3
     set_layer_rc -layer M9 -resistance 8.9e-3
+
+    # The macro clock leaves are created in the tree stage without supply
+    # connections, which the finished stage adds. Before that stage they
+    # drew no current here, so they are joined to the grid first.
+    global_connect
     foreach inst [[ord::get_db_block] getInsts] {
         set master [$inst getMaster]
         if {[$master getType] eq "BLOCK"} {
