@@ -42,10 +42,18 @@ HANDOFF_ENV = $(LAYOUT_ENV) HANDOFF_DIR=$(abspath $(HANDOFF_DIR)) \
               ROUTED_ODB=$(abspath $(HANDOFF_LAYOUT_ODB)) ROUTED_SPEF=$(abspath $(HANDOFF_LAYOUT_SPEF))
 
 CLEAN_DIRS += $(HANDOFF_DIR) $(HANDOFF_SCRATCH)
-# The derivative's hand-off set follows its closure, so its CI has none yet
-ifeq ($(VARIANT),16lane)
-CI_TARGETS += check-dropin check-abstract check-netlist check-sdc check-sdc-damaged check-bumps check-views-damaged
-endif
+
+# Read-back checks of each build. The derivative leaves out check-dropin,
+# which compares with the abstract of release 1.1 and so applies only to
+# the 16-lane outline.
+HANDOFF_CHECKS_16lane := check-dropin check-abstract check-netlist check-gds check-timing-views check-sdc \
+                         check-sdc-damaged check-bumps check-views-damaged-release
+HANDOFF_CHECKS_8lane  := check-abstract check-netlist check-gds check-timing-views check-sdc check-sdc-damaged \
+                         check-bumps check-views-damaged check-views-damaged-release
+HANDOFF_CHECKS        := $(HANDOFF_CHECKS_$(VARIANT))
+
+CI_TARGETS += $(if $(filter 16lane,$(VARIANT)),check-dropin) check-abstract check-netlist check-sdc \
+              check-sdc-damaged check-bumps check-views-damaged
 
 .PHONY: handoff views check-views check-dropin check-abstract check-netlist check-timing-views
 .PHONY: check-sdc check-sdc-damaged check-bumps check-gds check-views-damaged check-views-damaged-release
@@ -198,8 +206,7 @@ CHECK_ENV      = DESIGN=$(DESIGN) MACRO_LIB=$(abspath $(MACRO_LIB)) \
                  HANDOFF_NETLIST=$(abspath $(HANDOFF_NETLIST)) HANDOFF_SPEF=$(abspath $(HANDOFF_SPEF))
 ROUTED_PORTS   = $$(sed -n '/^PINS /{s/^PINS \([0-9]*\) ;.*/\1/p;q}' $(HANDOFF_LAYOUT_DEF))
 
-check-views: check-dropin check-abstract check-netlist check-gds check-timing-views check-sdc check-sdc-damaged check-bumps \
-             check-views-damaged-release
+check-views: $(HANDOFF_CHECKS)
 
 # The abstract's SIZE and PIN sections and the bump map must equal those of
 # release 1.1, so that the chip's floorplan takes the block as a drop-in.
@@ -302,12 +309,19 @@ check-sdc: $(HANDOFF_SDCS) $(HANDOFF_NETLIST) $(HANDOFF_SPEF)
 	exit $$failed
 
 # Two damaged inputs, each of which must fail: a copy of the flow grade's
-# functional SDC with one port misspelt, and the base grade's functional SDC
-# read as if it were the 1.25 GHz grade's (a wrong period).
-DAMAGED_SDC_GRADE := $(filter-out $(FLOW_GRADE),$(GRADES))
+# functional SDC with one port misspelt, and a functional SDC with another
+# grade's core_clk period. The 16-lane block reads its base grade's SDC as
+# if it were the 1.25 GHz grade's. The derivative has one grade, so its
+# copy gets the 1.25 GHz period (800 ps).
+DAMAGED_SDC_GRADE  := $(filter-out $(FLOW_GRADE),$(GRADES))
+DAMAGED_PERIOD_SDC := $(if $(DAMAGED_SDC_GRADE),$(HANDOFF_DIR)/$(DESIGN)_$(DAMAGED_SDC_GRADE)_func.sdc,$(HANDOFF_SCRATCH)/damaged_period.sdc)
 
-check-sdc-damaged: $(HANDOFF_DIR)/$(DESIGN)_$(FLOW_GRADE)_func.sdc $(HANDOFF_DIR)/$(DESIGN)_$(DAMAGED_SDC_GRADE)_func.sdc \
-                   $(HANDOFF_NETLIST) $(HANDOFF_SPEF)
+$(HANDOFF_SCRATCH)/damaged_period.sdc: $(HANDOFF_DIR)/$(DESIGN)_$(FLOW_GRADE)_func.sdc
+	@mkdir -p $(@D)
+	sed 's/^\(create_clock -name core_clk -period \)[0-9.]*/\1$(call grade_period,1250mhz,core)/' $< > $@
+	@grep -q '^create_clock -name core_clk -period $(call grade_period,1250mhz,core) ' $@
+
+check-sdc-damaged: $(HANDOFF_DIR)/$(DESIGN)_$(FLOW_GRADE)_func.sdc $(DAMAGED_PERIOD_SDC) $(HANDOFF_NETLIST) $(HANDOFF_SPEF)
 	@sed 's/get_ports {redirect_valid}/get_ports {redirect_vaild}/' $< > $(HANDOFF_SCRATCH)/damaged.sdc
 	@failed=0; \
 	log=$(HANDOFF_SCRATCH)/check_sdc_damaged.log; \
@@ -322,7 +336,7 @@ check-sdc-damaged: $(HANDOFF_DIR)/$(DESIGN)_$(FLOW_GRADE)_func.sdc $(HANDOFF_DIR
 	    echo "SDC damaged: FAIL, the misspelt port was not caught (exit $$status)"; failed=1; \
 	fi; \
 	log=$(HANDOFF_SCRATCH)/check_sdc_damaged_period.log; \
-	$(CHECK_ENV) VIEW_MODE=func SDC_FILE=$(HANDOFF_DIR)/$(DESIGN)_$(DAMAGED_SDC_GRADE)_func.sdc \
+	$(CHECK_ENV) VIEW_MODE=func SDC_FILE=$(DAMAGED_PERIOD_SDC) \
 	    CLOCK_PERIODS="$(call sdc_periods,$(FLOW_GRADE),func)" \
 	    $(CHECK_STA_CMD) scripts/check_sdc.tcl > $$log 2>&1; \
 	status=$$?; \
@@ -334,11 +348,15 @@ check-sdc-damaged: $(HANDOFF_DIR)/$(DESIGN)_$(FLOW_GRADE)_func.sdc $(HANDOFF_DIR
 	fi; \
 	exit $$failed
 
-# Sign-off feeds the grid at the committed feed points, which must lie on
-# the routed straps.
+# ---------------------------------------------------------------------------
+# Bumps and damaged copies
+# ---------------------------------------------------------------------------
+
+# Sign-off feeds the grid at the committed feed points of the build
+# (flow/layout.mk), which must lie on the routed straps.
 check-bumps: $(HANDOFF_BUMPS)
 	python3 scripts/check_bumps.py --map $(HANDOFF_BUMPS) --routed $(HANDOFF_SCRATCH)/bumps.toml \
-	    --committed signoff/$(DESIGN).bumps.toml
+	    --committed $(BUMP_SOURCES)
 
 # Three damaged copies, each of which must fail its check: the netlist with
 # a filler cell, the abstract without the pin redirect_valid, and the feed
@@ -350,7 +368,7 @@ check-views-damaged: $(HANDOFF_NETLIST) $(HANDOFF_LEF) $(HANDOFF_BUMPS)
 	@sed '0,/^\s*BUFx/s//  FILLERxp5_ASAP7_75t_R filler_damaged (); BUFx/' $(HANDOFF_NETLIST) > $(DAMAGED_DIR)/netlist.v
 	@awk '/^  PIN redirect_valid$$/ { skip = 1 } !skip { print } /^  END redirect_valid$$/ { skip = 0 }' \
 	    $(HANDOFF_LEF) > $(DAMAGED_DIR)/abstract.lef
-	@sed '/^sources.VDD/s/\["M9", [0-9.]*, [0-9.]*\], //' signoff/$(DESIGN).bumps.toml > $(DAMAGED_DIR)/bumps.toml
+	@sed '/^sources.VDD/s/\["M9", [0-9.]*, [0-9.]*\], //' $(BUMP_SOURCES) > $(DAMAGED_DIR)/bumps.toml
 	@failed=0; \
 	if $(MAKE) -s check-netlist HANDOFF_NETLIST=$(DAMAGED_DIR)/netlist.v > $(DAMAGED_DIR)/netlist.log 2>&1; then \
 	    echo "views damaged: FAIL, a netlist with a filler cell passed"; failed=1; \
