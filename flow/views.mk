@@ -45,18 +45,19 @@ CLEAN_DIRS += $(HANDOFF_DIR) $(HANDOFF_SCRATCH)
 
 # Read-back checks of each build. The derivative leaves out check-dropin,
 # which compares with the abstract of release 1.1 and so applies only to
-# the 16-lane outline.
+# the 16-lane outline. It adds the clock crossings on its own views.
 HANDOFF_CHECKS_16lane := check-dropin check-abstract check-netlist check-gds check-timing-views check-sdc \
                          check-sdc-damaged check-bumps check-views-damaged-release
 HANDOFF_CHECKS_8lane  := check-abstract check-netlist check-gds check-timing-views check-sdc check-sdc-damaged \
-                         check-bumps check-views-damaged check-views-damaged-release
+                         check-bumps check-views-damaged check-views-damaged-release check-crossings
 HANDOFF_CHECKS        := $(HANDOFF_CHECKS_$(VARIANT))
 
 CI_TARGETS += $(if $(filter 16lane,$(VARIANT)),check-dropin) check-abstract check-netlist check-sdc \
-              check-sdc-damaged check-bumps check-views-damaged
+              check-sdc-damaged check-bumps check-views-damaged $(if $(filter 8lane,$(VARIANT)),check-crossings)
 
 .PHONY: handoff views check-views check-dropin check-abstract check-netlist check-timing-views
 .PHONY: check-sdc check-sdc-damaged check-bumps check-gds check-views-damaged check-views-damaged-release
+.PHONY: check-crossings
 
 # ---------------------------------------------------------------------------
 # Inputs
@@ -346,6 +347,41 @@ check-sdc-damaged: $(HANDOFF_DIR)/$(DESIGN)_$(FLOW_GRADE)_func.sdc $(DAMAGED_PER
 	else \
 	    echo "SDC damaged: FAIL, an SDC with the wrong period was not caught (exit $$status)"; failed=1; \
 	fi; \
+	exit $$failed
+
+# ---------------------------------------------------------------------------
+# Clock crossings
+# ---------------------------------------------------------------------------
+
+# The worst paths between core_clk and axi_clk on the hand-off netlist and
+# SPEF with the flow grade's functional SDC. Setup at every corner and hold
+# at FF must keep the margin. A copy of that SDC with axi_clk arriving
+# 60 ps late at its source must fail the axi_clk to core_clk setup at SS.
+CROSSING_CORNERS := ss tt ff
+CROSSING_MARGIN  := 15
+CROSSING_DELAY   := 60
+CROSSING_DIR     := $(HANDOFF_SCRATCH)/crossings
+
+check-crossings: $(HANDOFF_NETLIST) $(HANDOFF_SPEF) $(FUNC_SDC) scripts/clock_crossings.tcl
+	@mkdir -p $(CROSSING_DIR)
+	@printf 'source %s\nset_clock_latency -source %s [get_clocks axi_clk]\n' $(abspath $(FUNC_SDC)) $(CROSSING_DELAY) \
+	    > $(CROSSING_DIR)/damaged.sdc
+	@failed=0; \
+	for corner in $(CROSSING_CORNERS); do \
+	    log=$(CROSSING_DIR)/$$corner.log; \
+	    $(CHECK_ENV) VIEW_CORNER=$$corner SDC_FILE=$(FUNC_SDC) CROSSING_MARGIN=$(CROSSING_MARGIN) \
+	        $(CHECK_STA_CMD) scripts/clock_crossings.tcl > $$log 2>&1 || failed=1; \
+	    [ $$(grep -c '^Crossings' $$log) -ge 4 ] || { tail -20 $$log; failed=1; }; \
+	    grep '^Crossings' $$log; \
+	done; \
+	log=$(CROSSING_DIR)/damaged.log; \
+	$(CHECK_ENV) VIEW_CORNER=ss SDC_FILE=$(CROSSING_DIR)/damaged.sdc CROSSING_MARGIN=$(CROSSING_MARGIN) \
+	    $(CHECK_STA_CMD) scripts/clock_crossings.tcl > $$log 2>&1; \
+	status=$$?; \
+	if [ $$status -eq 1 ] && grep -qE '^Crossings SS: axi_clk +to core_clk +setup .* FAIL' $$log; then \
+	    echo "crossings damaged: axi_clk $(CROSSING_DELAY) ps late rejected, as it must be"; \
+	    grep -E '^Crossings SS: axi_clk +to core_clk +setup' $$log; \
+	else echo "crossings damaged: FAIL, axi_clk $(CROSSING_DELAY) ps late was not caught (exit $$status)"; failed=1; fi; \
 	exit $$failed
 
 # ---------------------------------------------------------------------------

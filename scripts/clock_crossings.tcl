@@ -8,7 +8,8 @@
 # core_clk and back (port paths left out). The hold
 # figures at FF bound how far the two clock edges may stand apart at the
 # pins; the integration notes give the window. It exits 1 when a figure
-# cannot be found.
+# cannot be found, or, with CROSSING_MARGIN (ps) set, when a setup figure or
+# a hold figure at FF lies under it.
 
 set design  $::env(DESIGN)
 set corner  [string toupper $::env(VIEW_CORNER)]
@@ -27,6 +28,7 @@ read_spef $::env(HANDOFF_SPEF)
 read_sdc $::env(SDC_FILE)
 set_propagated_clock [all_clocks]
 
+set margin [expr {[info exists ::env(CROSSING_MARGIN)] ? $::env(CROSSING_MARGIN) : ""}]
 set failed 0
 foreach {from to} {axi_clk core_clk core_clk axi_clk} {
     foreach {kind delay} {setup max hold min} {
@@ -37,10 +39,18 @@ foreach {from to} {axi_clk core_clk core_clk axi_clk} {
             set failed 1
             continue
         }
-        set path [lindex $paths 0]
-        puts [format "Crossings %s: %-8s to %-8s %-5s slack %7.1f ps, %s to %s" $corner $from $to $kind \
-            [get_property $path slack] [get_full_name [get_property $path startpoint]] \
-            [get_full_name [get_property $path endpoint]]]
+        set path  [lindex $paths 0]
+        set slack [get_property $path slack]
+        set verdict ""
+        if {$margin ne "" && ($kind eq "setup" || $corner eq "FF")} {
+            if {$slack < $margin} {
+                set verdict ", FAIL under +$margin ps"
+                set failed 1
+            }
+        }
+        puts [format "Crossings %s: %-8s to %-8s %-5s slack %7.1f ps, %s to %s%s" $corner $from $to $kind \
+            $slack [get_full_name [get_property $path startpoint]] \
+            [get_full_name [get_property $path endpoint]] $verdict]
     }
 }
 exit $failed
