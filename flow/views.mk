@@ -30,10 +30,15 @@ handoff_libs   = $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_DIR)/$(DESIGN)_$(
 handoff_sdcs   = $(foreach mode,$(HANDOFF_MODES),$(HANDOFF_DIR)/$(DESIGN)_$(1)_$(mode).sdc)
 handoff_ir     = $(HANDOFF_DIR)/$(DESIGN)_$(1)_ir.csv
 handoff_ir_map = $(HANDOFF_DIR)/ir_drop_125_$(1).png
+handoff_bump_currents = $(HANDOFF_DIR)/$(DESIGN)_$(1)_bump_currents.csv
 
 HANDOFF_LIBS     := $(foreach grade,$(GRADES),$(call handoff_libs,$(grade)))
 HANDOFF_SDCS     := $(foreach grade,$(GRADES),$(call handoff_sdcs,$(grade)))
 HANDOFF_IRS      := $(foreach grade,$(GRADES),$(call handoff_ir,$(grade)) $(call handoff_ir_map,$(grade)))
+# The derivative's bumps are new to the chip, so its set adds their currents
+ifeq ($(VARIANT),8lane)
+HANDOFF_IRS      += $(foreach grade,$(GRADES),$(call handoff_bump_currents,$(grade)))
+endif
 HANDOFF_FILES    := $(HANDOFF_ODB) $(HANDOFF_DEF) $(HANDOFF_GDS) $(HANDOFF_LEF) $(HANDOFF_NETLIST) \
                     $(HANDOFF_LIBS) $(HANDOFF_SPEF) $(HANDOFF_SDCS) $(HANDOFF_BUMPS) $(HANDOFF_GRID) \
                     $(HANDOFF_IRS)
@@ -176,6 +181,11 @@ $(call handoff_ir,$(1)) $(call handoff_ir_map,$(1)) &: $$(IR_RUN_DIR_$(1))/repor
 	@mkdir -p $(HANDOFF_DIR)
 	python3 scripts/ir_view.py $$(IR_RUN_DIR_$(1)) --def $(HANDOFF_LAYOUT_DEF) --bumps $(HANDOFF_BUMPS) \
 	    --factor $(IR_FACTOR) --table $(call handoff_ir,$(1)) --picture $(call handoff_ir_map,$(1))
+
+$(call handoff_bump_currents,$(1)): $$(IR_RUN_DIR_$(1))/report.json $(HANDOFF_BUMPS) $(BUMP_SOURCES) scripts/bump_currents.py
+	@mkdir -p $(HANDOFF_DIR) $(HANDOFF_SCRATCH)
+	python3 scripts/bump_currents.py $$(IR_RUN_DIR_$(1)) --bumps $(HANDOFF_BUMPS) --sources $(BUMP_SOURCES) \
+	    --factor $(IR_FACTOR) --table $$@
 endef
 $(foreach grade,$(GRADES),$(eval $(call handoff_ir_rules,$(grade))))
 
