@@ -213,9 +213,8 @@ CI_TARGETS += signoff-function early stage-slack
 # 6.2 GB and each mode's constraint audit, one thread for an hour or more,
 # 2.3 GB, so the pair needs about 22 GB of the machine's 47 GB. Each run
 # gets seven of its 15 cores, so that the two together never oversubscribe
-# it. The derivative's one configuration takes 14. Its hand-off set follows
-# its closure, and its own checks add the drop and bump loads of the
-# finished stage.
+# it. The derivative's one configuration takes 14, and its own checks add
+# the drop and bump loads of the finished stage.
 SIGNOFF_ARGS  ?=
 SIGNOFF_DIR   := $(BUILD)/signoff
 SIGNOFF_CORES := $(if $(filter 8lane,$(VARIANT)),14,7)
@@ -243,8 +242,8 @@ signoff:
 	for target in $(SIGNOFF_OWN_CHECKS); do \
 	    $(MAKE) --no-print-directory $$target || failed="$$failed $$target"; \
 	done; \
-	$(if $(filter 16lane,$(VARIANT)),$(MAKE) --no-print-directory handoff \
-	    $(foreach grade,$(GRADES),IR_RUN_DIR_$(grade)=$(SIGNOFF_DIR)/$(grade)) || failed="$$failed handoff";) \
+	$(MAKE) --no-print-directory handoff \
+	    $(foreach grade,$(GRADES),IR_RUN_DIR_$(grade)=$(SIGNOFF_DIR)/$(grade)) || failed="$$failed handoff"; \
 	if [ -n "$$failed" ]; then echo "signoff: FAIL in$$failed"; exit 1; fi; \
 	echo "signoff: every run and check passed"
 
