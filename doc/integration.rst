@@ -635,3 +635,241 @@ Protocol rules from the interface datasheet:
 - Decode discards every block younger than a flush point when
   ``decode_flush_valid`` is high, and takes no block on port 1 without the
   one on port 0.
+
+10. 8-lane derivative
+=====================
+
+The derivative is the same RTL built with ``DRU_LANES_8`` (``make LANES=8``)
+as a hard block of its own, ``pistachio_dru``, at the base grade only
+(``core_clk`` 847 ps, ``axi_clk`` 1,694 ps). It has a new outline, pin
+plan, macro placement and bump map, so it is no drop-in for the 16-lane
+block. Unless a figure names another target, it comes from run
+handoff-8lane-1, in which ``make LANES=8 route gds`` and ``make LANES=8
+handoff`` were run on commit 975cd7f. Figures that rest on the
+register-file macros are estimates, as in the rest of this document.
+
+10.1 Hand-off set
+-----------------
+
+``make LANES=8 handoff`` builds the set below into ``build/8lane/handoff/``
+from the derivative's finished database, reads every view back and then
+writes ``manifest.csv``. ``make LANES=8 signoff`` builds it after the
+derivative's sign-off and takes the IR view from that run. The files carry
+the names of the 16-lane set, and the folder tells the two builds apart.
+
+============================================ ========= ===========================================
+File                                         Size      Content
+============================================ ========= ===========================================
+``pistachio_dru.odb``                        115.8 MB  database of the finished stage
+``pistachio_dru.def``                        63.4 MB   the same layout as DEF
+``pistachio_dru.gds``                        75.1 MB   merged layout, 18 register-file macros as
+                                                       empty cells
+``pistachio_dru.lef``                        0.32 MB   abstract, M7 in stripes, M1 to M6, M8 and
+                                                       M9 blocked
+``pistachio_dru.v``                          6.2 MB    routed netlist without taps, fillers and
+                                                       decaps (50,691 instances)
+``pistachio_dru_1180mhz_ss.lib``             5.5 MB    timing model at SS, 0.63 V, 100 C
+``pistachio_dru_1180mhz_tt.lib``             5.5 MB    timing model at TT, 0.70 V, 25 C
+``pistachio_dru_1180mhz_ff.lib``             5.5 MB    timing model at FF, 0.77 V, 0 C
+``pistachio_dru.spef``                       97.0 MB   routed extraction, one file for every corner
+``pistachio_dru_1180mhz_func.sdc``           0.93 MB   functional constraints, every value resolved
+``pistachio_dru_1180mhz_shift.sdc``          0.93 MB   scan shift constraints, every value resolved
+``pistachio_dru_bumps.csv``                  634 B     net, centre and window of every bump
+``grid/power_grid.tcl``                      4.6 kB    script that builds the grid
+``grid/bump_map.py``                         4.2 kB    script that writes the bump map and feed
+                                                       points
+``pistachio_dru_1180mhz_ir.csv``             410 B     IR drop per rail at peak and 1.25 x peak
+                                                       (estimate)
+``ir_drop_125_1180mhz.png``                  51 kB     drop map at 1.25 x peak (estimate)
+``pistachio_dru_1180mhz_bump_currents.csv``  525 B     current of each bump at peak and 1.25 x
+                                                       peak (estimate)
+``manifest.csv``                                       size and SHA-256 of each file above
+============================================ ========= ===========================================
+
+The SPEF is that of ``flow/extract.tcl``, the extraction that sign-off
+uses, on which the derivative was also repaired and timed. The bump
+current table is new to this set and has no counterpart in the 16-lane
+set.
+
+10.2 Outline and placement
+--------------------------
+
+The die is 122.040 x 146.340 um with its origin at the lower left corner.
+The track grid, and with it the placement rule of section 2.1, is that of
+the 16-lane block: the block is placed in R0, with its origin on a multiple
+of 0.576 um in x and of 0.192 um in y for a chip that uses the platform's
+track offsets. ``check-gds`` finds one top cell of this outline with 18
+empty macro instances and all 101,104 DEF components at their DEF location
+and orientation.
+
+10.3 Pins and M7
+----------------
+
+The block has 2,008 signal pins and no supply pins, listed below by edge
+and layer from ``check-abstract``. Pin shapes and layers per edge are those
+of section 2.2. The interfaces keep the 16-lane order along each edge, in
+the stretches that ``flow/pins_8lane.txt`` gives for every pin.
+
+====== ====== =====
+Edge   Layer  Pins
+====== ====== =====
+West   M4     450
+West   M6     456
+East   M4     327
+East   M6     6
+North  M3     312
+North  M5     52
+South  M3     329
+South  M5     76
+====== ====== =====
+
+M7 has 1,907 tracks over the die at x = 0.016 + 0.064 k um. The block
+keeps 64 of every 96 and leaves 636 tracks (33.4%) to the chip, in 20
+stripes. The first holds the tracks at x = 3.536 to 5.520 um, the stripes
+repeat every 6.144 um, and the last holds the 28 tracks from 120.272 to
+122.000 um. The block's M7 straps are ten pairs at a 12.288 um pitch, 0.770
+um clear of the reserved tracks. M8 and M9 carry the grid only, and the
+rules of sections 2.3 and 2.4 apply unchanged.
+
+10.4 Bumps and IR drop
+----------------------
+
+The nine bumps keep the 45 um checkerboard of section 3.2, with VDD where
+i + j is even. The windows of the east column are cut at the die edge
+(x = 102.5 to 122.04 um). The currents below come from the sign-off's IR
+run of ``signoff/pistachio_dru_8lane.toml`` (``--only ir``) at the peak
+workload of 1.18 GHz, 52.1 mW, with each macro at 1.6 mW. Each bump's
+current is the sum of the currents that its feed points deliver, and the
+bumps of each rail add up to 74.36 mA of the rail's 74.43 mA.
+
+=== === ===== ========= ========= =========== ============ ================
+i   j   Net   Centre x  Centre y  Feed points At peak (mA) At 1.25 x peak
+                                                           (mA)
+=== === ===== ========= ========= =========== ============ ================
+0   0   VDD   22.5      22.5      18          17.8         22.2
+0   1   VSS   22.5      67.5      12          23.0         28.7
+0   2   VDD   22.5      112.5     18          15.6         19.6
+1   0   VSS   67.5      22.5      12          17.8         22.3
+1   1   VDD   67.5      67.5      12          20.8         26.0
+1   2   VSS   67.5      112.5     12          22.1         27.6
+2   0   VDD   112.5     22.5      12          8.7          10.9
+2   1   VSS   112.5     67.5      12          11.5         14.4
+2   2   VDD   112.5     112.5     12          11.5         14.3
+=== === ===== ========= ========= =========== ============ ================
+
+The drop of the block is listed below. The limit is the 3% of section 3.3
+at 1.25 times the peak power, and it is the block's own share: the chip's
+drop from its bumps and package adds to it.
+
+===== ===================== ===================== ===================================
+Rail  Drop at peak          Drop at 1.25 x peak   Worst point (um)
+===== ===================== ===================== ===================================
+VDD   14.01 mV (2.002%)     17.51 mV (2.502%)     (88.614, 67.770), macro clock leaf
+                                                  ``clkbuf_macro_7_core_clk`` on M1
+VSS   12.77 mV (1.824%)     15.96 mV (2.281%)     (88.614, 99.360), macro clock leaf
+                                                  ``clkbuf_macro_0_core_clk`` on M1
+===== ===================== ===================== ===================================
+
+10.5 Clocks
+-----------
+
+``core_clk`` enters on M3 at x = 77.04 um and ``axi_clk`` on M5 at x =
+85.92 um, both on the south edge. The modes, periods and the relation of
+the two clocks are those of section 4.1 at 1.18 GHz. The worst
+register-to-register crossings below come from ``make LANES=8
+check-crossings``, which runs ``scripts/clock_crossings.tcl`` on the
+hand-off netlist and SPEF with ``constraints/func_1180mhz.sdc`` and fails
+any setup figure, or hold figure at FF, under +15 ps.
+
+=================== ========== ========== ========== ========== ========== ==========
+Crossing            Setup SS   Setup TT   Setup FF   Hold SS    Hold TT    Hold FF
+=================== ========== ========== ========== ========== ========== ==========
+axi_clk to core_clk 36.8 ps    281.0 ps   412.7 ps   125.0 ps   70.7 ps    37.5 ps
+core_clk to axi_clk 80.7 ps    280.3 ps   389.2 ps   144.1 ps   109.2 ps   90.1 ps
+=================== ========== ========== ========== ========== ========== ==========
+
+A rising edge of ``axi_clk`` at its pin must therefore arrive no more than
+37 ps before the coincident ``core_clk`` edge and no more than 36 ps after
+it. The late side is bound by the setup from the AXI reset register
+``u_axi_reset.rst`` into the return stack, as at 16 lanes.
+
+The insertion delays of the models are listed below, as each model's
+minimum and maximum clock tree paths for a sharp edge at the pin.
+
+======== ===================== =====================
+Corner   core_clk, min to max  axi_clk, min to max
+======== ===================== =====================
+SS       177 to 246 ps         84 to 111 ps
+TT       135 to 196 ps         64 to 80 ps
+FF       113 to 170 ps         52 to 64 ps
+======== ===================== =====================
+
+10.6 Timing model
+-----------------
+
+The models are written and compared as in section 7.1, with the same
+tolerance. ``check-timing-views`` gives the largest differences below
+among the 16 figures of each corner (model less flat netlist). The limits of section 7.2 apply,
+except that the derivative has one grade and one set of library names
+(``pistachio_dru_1180mhz_ss`` and so on).
+
+======== ========================================= ============== ===========
+Corner   Largest difference                        Other figures  redirect_valid
+                                                                  clock-to-output
+======== ========================================= ============== ===========
+SS       +2.7 ps on decode0_valid late arrival,    within 0.5 ps  565.9 ps
+         -2.7 ps on its early arrival
+TT       +0.8 ps on decode0_valid late arrival     within 0.6 ps  419.5 ps
+FF       +2.6 ps on decode0_valid late arrival     within 0.4 ps  338.0 ps
+======== ========================================= ============== ===========
+
+Every difference lies within the 3 ps floor of the tolerance. The model
+gives decode0_valid later than the flat netlist at every corner, which is
+the pessimistic side for the chip's setup checks.
+
+``check-sdc`` reads each SDC on the netlist and SPEF at SS without a
+message, and gives func setup +16.5 ps and hold +19.4 ps, and shift setup
++773.8 ps and hold +37.6 ps.
+
+10.7 Read-back
+--------------
+
+The derivative's read-back is that of section 1.1 with the changes below.
+The targets marked for CI run in ``make ci`` after the derivative's route.
+
+========================= ============================================================ ====
+Target                    Result on the derivative                                     CI
+========================= ============================================================ ====
+``check-dropin``          left out, since it compares with release 1.1's abstract,     no
+                          which fits the 16-lane outline only
+``check-bumps``           the 120 feed points that sign-off uses                       yes
+                          (``signoff/pistachio_dru_8lane.bumps.toml``) lie on routed
+                          straps in their 9 windows
+``check-sdc-damaged``     the misspelt port fails, and a copy of the func SDC with     yes
+                          the 1.25 GHz core_clk period (800 ps) fails on the period
+``check-views-damaged``   as at 16 lanes, with the derivative's feed points            yes
+``check-crossings``       every setup crossing and every hold crossing at FF of        yes
+                          section 10.5 at least +15 ps, and a copy of the func SDC
+                          with ``axi_clk`` 60 ps late fails at SS
+========================= ============================================================ ====
+
+The other checks (``check-abstract``, ``check-netlist``, ``check-gds``,
+``check-timing-views``, ``check-sdc`` and ``check-views-damaged-release``)
+run as listed in section 1.1, on the derivative's files.
+
+10.8 Against the 16-lane hand-off
+---------------------------------
+
+The differences that matter to the chip are listed below.
+
+=============================== ==============================================
+Item                            Derivative against the 16-lane block
+=============================== ==============================================
+outline                         122.040 x 146.340 um against 140.022 x 167.940
+signal pins                     2,008 against 3,350, no port-1 interfaces
+bumps                           9 against 12, with a current table per bump
+grades                          1.18 GHz only, one set of models and SDCs
+parasitics                      the sign-off extraction, against the layout
+                                tool's own
+drop-in                         none: new outline, pins and bump map
+=============================== ==============================================
