@@ -30,10 +30,15 @@ handoff_libs   = $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_DIR)/$(DESIGN)_$(
 handoff_sdcs   = $(foreach mode,$(HANDOFF_MODES),$(HANDOFF_DIR)/$(DESIGN)_$(1)_$(mode).sdc)
 handoff_ir     = $(HANDOFF_DIR)/$(DESIGN)_$(1)_ir.csv
 handoff_ir_map = $(HANDOFF_DIR)/ir_drop_125_$(1).png
+handoff_bump_currents = $(HANDOFF_DIR)/$(DESIGN)_$(1)_bump_currents.csv
 
 HANDOFF_LIBS     := $(foreach grade,$(GRADES),$(call handoff_libs,$(grade)))
 HANDOFF_SDCS     := $(foreach grade,$(GRADES),$(call handoff_sdcs,$(grade)))
 HANDOFF_IRS      := $(foreach grade,$(GRADES),$(call handoff_ir,$(grade)) $(call handoff_ir_map,$(grade)))
+# The derivative's bumps are new to the chip, so its set adds their currents
+ifeq ($(VARIANT),8lane)
+HANDOFF_IRS      += $(foreach grade,$(GRADES),$(call handoff_bump_currents,$(grade)))
+endif
 HANDOFF_FILES    := $(HANDOFF_ODB) $(HANDOFF_DEF) $(HANDOFF_GDS) $(HANDOFF_LEF) $(HANDOFF_NETLIST) \
                     $(HANDOFF_LIBS) $(HANDOFF_SPEF) $(HANDOFF_SDCS) $(HANDOFF_BUMPS) $(HANDOFF_GRID) \
                     $(HANDOFF_IRS)
@@ -42,13 +47,22 @@ HANDOFF_ENV = $(LAYOUT_ENV) HANDOFF_DIR=$(abspath $(HANDOFF_DIR)) \
               ROUTED_ODB=$(abspath $(HANDOFF_LAYOUT_ODB)) ROUTED_SPEF=$(abspath $(HANDOFF_LAYOUT_SPEF))
 
 CLEAN_DIRS += $(HANDOFF_DIR) $(HANDOFF_SCRATCH)
-# The derivative's hand-off set follows its closure, so its CI has none yet
-ifeq ($(VARIANT),16lane)
-CI_TARGETS += check-dropin check-abstract check-netlist check-sdc check-sdc-damaged check-bumps check-views-damaged
-endif
+
+# Read-back checks of each build. The derivative leaves out check-dropin,
+# which compares with the abstract of release 1.1 and so applies only to
+# the 16-lane outline. It adds the clock crossings on its own views.
+HANDOFF_CHECKS_16lane := check-dropin check-abstract check-netlist check-gds check-timing-views check-sdc \
+                         check-sdc-damaged check-bumps check-views-damaged-release
+HANDOFF_CHECKS_8lane  := check-abstract check-netlist check-gds check-timing-views check-sdc check-sdc-damaged \
+                         check-bumps check-views-damaged check-views-damaged-release check-crossings
+HANDOFF_CHECKS        := $(HANDOFF_CHECKS_$(VARIANT))
+
+CI_TARGETS += $(if $(filter 16lane,$(VARIANT)),check-dropin) check-abstract check-netlist check-sdc \
+              check-sdc-damaged check-bumps check-views-damaged $(if $(filter 8lane,$(VARIANT)),check-crossings)
 
 .PHONY: handoff views check-views check-dropin check-abstract check-netlist check-timing-views
 .PHONY: check-sdc check-sdc-damaged check-bumps check-gds check-views-damaged check-views-damaged-release
+.PHONY: check-crossings
 
 # ---------------------------------------------------------------------------
 # Inputs
@@ -167,6 +181,11 @@ $(call handoff_ir,$(1)) $(call handoff_ir_map,$(1)) &: $$(IR_RUN_DIR_$(1))/repor
 	@mkdir -p $(HANDOFF_DIR)
 	python3 scripts/ir_view.py $$(IR_RUN_DIR_$(1)) --def $(HANDOFF_LAYOUT_DEF) --bumps $(HANDOFF_BUMPS) \
 	    --factor $(IR_FACTOR) --table $(call handoff_ir,$(1)) --picture $(call handoff_ir_map,$(1))
+
+$(call handoff_bump_currents,$(1)): $$(IR_RUN_DIR_$(1))/report.json $(HANDOFF_BUMPS) $(BUMP_SOURCES) scripts/bump_currents.py
+	@mkdir -p $(HANDOFF_DIR) $(HANDOFF_SCRATCH)
+	python3 scripts/bump_currents.py $$(IR_RUN_DIR_$(1)) --bumps $(HANDOFF_BUMPS) --sources $(BUMP_SOURCES) \
+	    --factor $(IR_FACTOR) --table $$@
 endef
 $(foreach grade,$(GRADES),$(eval $(call handoff_ir_rules,$(grade))))
 
@@ -198,8 +217,7 @@ CHECK_ENV      = DESIGN=$(DESIGN) MACRO_LIB=$(abspath $(MACRO_LIB)) \
                  HANDOFF_NETLIST=$(abspath $(HANDOFF_NETLIST)) HANDOFF_SPEF=$(abspath $(HANDOFF_SPEF))
 ROUTED_PORTS   = $$(sed -n '/^PINS /{s/^PINS \([0-9]*\) ;.*/\1/p;q}' $(HANDOFF_LAYOUT_DEF))
 
-check-views: check-dropin check-abstract check-netlist check-gds check-timing-views check-sdc check-sdc-damaged check-bumps \
-             check-views-damaged-release
+check-views: $(HANDOFF_CHECKS)
 
 # The abstract's SIZE and PIN sections and the bump map must equal those of
 # release 1.1, so that the chip's floorplan takes the block as a drop-in.
@@ -302,12 +320,19 @@ check-sdc: $(HANDOFF_SDCS) $(HANDOFF_NETLIST) $(HANDOFF_SPEF)
 	exit $$failed
 
 # Two damaged inputs, each of which must fail: a copy of the flow grade's
-# functional SDC with one port misspelt, and the base grade's functional SDC
-# read as if it were the 1.25 GHz grade's (a wrong period).
-DAMAGED_SDC_GRADE := $(filter-out $(FLOW_GRADE),$(GRADES))
+# functional SDC with one port misspelt, and a functional SDC with another
+# grade's core_clk period. The 16-lane block reads its base grade's SDC as
+# if it were the 1.25 GHz grade's. The derivative has one grade, so its
+# copy gets the 1.25 GHz period (800 ps).
+DAMAGED_SDC_GRADE  := $(filter-out $(FLOW_GRADE),$(GRADES))
+DAMAGED_PERIOD_SDC := $(if $(DAMAGED_SDC_GRADE),$(HANDOFF_DIR)/$(DESIGN)_$(DAMAGED_SDC_GRADE)_func.sdc,$(HANDOFF_SCRATCH)/damaged_period.sdc)
 
-check-sdc-damaged: $(HANDOFF_DIR)/$(DESIGN)_$(FLOW_GRADE)_func.sdc $(HANDOFF_DIR)/$(DESIGN)_$(DAMAGED_SDC_GRADE)_func.sdc \
-                   $(HANDOFF_NETLIST) $(HANDOFF_SPEF)
+$(HANDOFF_SCRATCH)/damaged_period.sdc: $(HANDOFF_DIR)/$(DESIGN)_$(FLOW_GRADE)_func.sdc
+	@mkdir -p $(@D)
+	sed 's/^\(create_clock -name core_clk -period \)[0-9.]*/\1$(call grade_period,1250mhz,core)/' $< > $@
+	@grep -q '^create_clock -name core_clk -period $(call grade_period,1250mhz,core) ' $@
+
+check-sdc-damaged: $(HANDOFF_DIR)/$(DESIGN)_$(FLOW_GRADE)_func.sdc $(DAMAGED_PERIOD_SDC) $(HANDOFF_NETLIST) $(HANDOFF_SPEF)
 	@sed 's/get_ports {redirect_valid}/get_ports {redirect_vaild}/' $< > $(HANDOFF_SCRATCH)/damaged.sdc
 	@failed=0; \
 	log=$(HANDOFF_SCRATCH)/check_sdc_damaged.log; \
@@ -322,7 +347,7 @@ check-sdc-damaged: $(HANDOFF_DIR)/$(DESIGN)_$(FLOW_GRADE)_func.sdc $(HANDOFF_DIR
 	    echo "SDC damaged: FAIL, the misspelt port was not caught (exit $$status)"; failed=1; \
 	fi; \
 	log=$(HANDOFF_SCRATCH)/check_sdc_damaged_period.log; \
-	$(CHECK_ENV) VIEW_MODE=func SDC_FILE=$(HANDOFF_DIR)/$(DESIGN)_$(DAMAGED_SDC_GRADE)_func.sdc \
+	$(CHECK_ENV) VIEW_MODE=func SDC_FILE=$(DAMAGED_PERIOD_SDC) \
 	    CLOCK_PERIODS="$(call sdc_periods,$(FLOW_GRADE),func)" \
 	    $(CHECK_STA_CMD) scripts/check_sdc.tcl > $$log 2>&1; \
 	status=$$?; \
@@ -334,11 +359,50 @@ check-sdc-damaged: $(HANDOFF_DIR)/$(DESIGN)_$(FLOW_GRADE)_func.sdc $(HANDOFF_DIR
 	fi; \
 	exit $$failed
 
-# Sign-off feeds the grid at the committed feed points, which must lie on
-# the routed straps.
+# ---------------------------------------------------------------------------
+# Clock crossings
+# ---------------------------------------------------------------------------
+
+# The worst paths between core_clk and axi_clk on the hand-off netlist and
+# SPEF with the flow grade's functional SDC. Setup at every corner and hold
+# at FF must keep the margin. A copy of that SDC with axi_clk arriving
+# 60 ps late at its source must fail the axi_clk to core_clk setup at SS.
+CROSSING_CORNERS := ss tt ff
+CROSSING_MARGIN  := 15
+CROSSING_DELAY   := 60
+CROSSING_DIR     := $(HANDOFF_SCRATCH)/crossings
+
+check-crossings: $(HANDOFF_NETLIST) $(HANDOFF_SPEF) $(FUNC_SDC) scripts/clock_crossings.tcl
+	@mkdir -p $(CROSSING_DIR)
+	@printf 'source %s\nset_clock_latency -source %s [get_clocks axi_clk]\n' $(abspath $(FUNC_SDC)) $(CROSSING_DELAY) \
+	    > $(CROSSING_DIR)/damaged.sdc
+	@failed=0; \
+	for corner in $(CROSSING_CORNERS); do \
+	    log=$(CROSSING_DIR)/$$corner.log; \
+	    $(CHECK_ENV) VIEW_CORNER=$$corner SDC_FILE=$(FUNC_SDC) CROSSING_MARGIN=$(CROSSING_MARGIN) \
+	        $(CHECK_STA_CMD) scripts/clock_crossings.tcl > $$log 2>&1 || failed=1; \
+	    [ $$(grep -c '^Crossings' $$log) -ge 4 ] || { tail -20 $$log; failed=1; }; \
+	    grep '^Crossings' $$log; \
+	done; \
+	log=$(CROSSING_DIR)/damaged.log; \
+	$(CHECK_ENV) VIEW_CORNER=ss SDC_FILE=$(CROSSING_DIR)/damaged.sdc CROSSING_MARGIN=$(CROSSING_MARGIN) \
+	    $(CHECK_STA_CMD) scripts/clock_crossings.tcl > $$log 2>&1; \
+	status=$$?; \
+	if [ $$status -eq 1 ] && grep -qE '^Crossings SS: axi_clk +to core_clk +setup .* FAIL' $$log; then \
+	    echo "crossings damaged: axi_clk $(CROSSING_DELAY) ps late rejected, as it must be"; \
+	    grep -E '^Crossings SS: axi_clk +to core_clk +setup' $$log; \
+	else echo "crossings damaged: FAIL, axi_clk $(CROSSING_DELAY) ps late was not caught (exit $$status)"; failed=1; fi; \
+	exit $$failed
+
+# ---------------------------------------------------------------------------
+# Bumps and damaged copies
+# ---------------------------------------------------------------------------
+
+# Sign-off feeds the grid at the committed feed points of the build
+# (flow/layout.mk), which must lie on the routed straps.
 check-bumps: $(HANDOFF_BUMPS)
 	python3 scripts/check_bumps.py --map $(HANDOFF_BUMPS) --routed $(HANDOFF_SCRATCH)/bumps.toml \
-	    --committed signoff/$(DESIGN).bumps.toml
+	    --committed $(BUMP_SOURCES)
 
 # Three damaged copies, each of which must fail its check: the netlist with
 # a filler cell, the abstract without the pin redirect_valid, and the feed
@@ -350,7 +414,7 @@ check-views-damaged: $(HANDOFF_NETLIST) $(HANDOFF_LEF) $(HANDOFF_BUMPS)
 	@sed '0,/^\s*BUFx/s//  FILLERxp5_ASAP7_75t_R filler_damaged (); BUFx/' $(HANDOFF_NETLIST) > $(DAMAGED_DIR)/netlist.v
 	@awk '/^  PIN redirect_valid$$/ { skip = 1 } !skip { print } /^  END redirect_valid$$/ { skip = 0 }' \
 	    $(HANDOFF_LEF) > $(DAMAGED_DIR)/abstract.lef
-	@sed '/^sources.VDD/s/\["M9", [0-9.]*, [0-9.]*\], //' signoff/$(DESIGN).bumps.toml > $(DAMAGED_DIR)/bumps.toml
+	@sed '/^sources.VDD/s/\["M9", [0-9.]*, [0-9.]*\], //' $(BUMP_SOURCES) > $(DAMAGED_DIR)/bumps.toml
 	@failed=0; \
 	if $(MAKE) -s check-netlist HANDOFF_NETLIST=$(DAMAGED_DIR)/netlist.v > $(DAMAGED_DIR)/netlist.log 2>&1; then \
 	    echo "views damaged: FAIL, a netlist with a filler cell passed"; failed=1; \
