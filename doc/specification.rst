@@ -551,8 +551,13 @@ grids) except for M8 and M9, which are planned from the load of each bump:
   the core's south edge, and above it VSS straps of 2.0 um beside VDD straps
   of 1.2 um, so that VSS has the larger share in the north third, which the
   one VSS bump of the top row feeds.
-- M9 carries VSS straps of 2.0 um and VDD straps of 1.2 um at an 8 um pitch
-  over the whole core, because VSS has four bumps against VDD's five.
+- M9 carries VDD and VSS straps of 1.6 um each at an 8 um pitch over the
+  whole core. With VSS favoured on M9 too (2.0 against 1.2 um), because VSS
+  has four bumps against VDD's five, sign-off read VDD as the weaker rail
+  (2.09% against 1.77% at peak, run first-pass-8lane). Its worst point lies
+  beside the VDD bump at (67.5, 67.5), the most loaded VDD bump in the table
+  below, so equal straps serve both rails best (2.00% and 1.82%, run
+  ir-8lane-3).
 - The macros, the densest load, sit low in the west, within reach of the VSS
   bumps at (22.5, 67.5) and (67.5, 22.5).
 
@@ -578,22 +583,40 @@ Bump      Net  Centre (um)      Area (um2) mW      mA at peak mA at 1.25 x
 The total is 52.67 mW. The VSS bump at (67.5, 112.5) is the nearest VSS feed
 for a third of the die but carries 14.9 mW, because the macros draw on the
 lower VSS bumps. The most loaded bump is the VSS bump at (22.5, 67.5), which
-feeds the macro block's west half. The drop of each rail was measured on the
-global-routed database before routing (``make LANES=8 ir-report``): 1.66% on
-VDD and 1.53% on VSS at peak, against an aim of 2.2%. That analysis read
-1.78% and 1.80% on the 16-lane database of release 2.1, where sign-off reads
-1.94%, so it runs about 8% low there.
-On the derivative's routed database the same analysis reads 2.11% and
-1.90%, and sign-off reads 2.09% on VDD and 1.77% on VSS (2.61% at 1.25
-times peak), so the global-routed figure was 20% low here
-(``runs/derivative.rst``, section 3).
+feeds the macro block's west half.
+
+The drop of each rail is estimated on the global-routed database before
+routing (``make LANES=8 ir-report``), against an aim of 2.2% at peak. On
+the committed grid it reads 2.06% on VDD and 1.95% on VSS, the finished
+stage 2.04% and 1.93%, and sign-off 2.00% and 1.82% (2.50% at 1.25 times
+peak), all from runs ir-estimate-8lane-3 and ir-8lane-3. The estimate used
+to leave out the 18 macro clock leaves, which carry sign-off's worst points
+and are joined to the grid only at the finished stage, so it read 20% under
+the finished stage here and 8% under on the 16-lane block. It now joins
+every cell first and reads within 1% of the finished stage at both sizes,
+and 2 to 11% above sign-off (the derivative's run record, section 4).
 
 11.6 Timing
 -----------
 
 The derivative closes at the base grade with the margins that release 2.1
-keeps. Its first full sign-off run (``runs/derivative.rst``, section 4)
-gave +17.6 ps of setup in func at SS, port registers within 16.5 ps of
-their mean at SS and a least axi_clk to core_clk crossing of +27.8 ps at
-SS, all within those margins, and +2.6 ps of hold at FF into a macro's
-write data, which is under the +5 ps margin and is left to closure.
+keeps, as listed below (sign-off timing of run timing-8lane-3 and the
+crossings of run handoff-8lane-1 on the hand-off netlist and SPEF).
+
+============================== ============ ==============================
+Figure                         Margin       Result
+============================== ============ ==============================
+Setup, func at SS              +15 ps       +16.3 ps
+Hold at FF, both modes         +5 ps        +9.8 ps
+Hold at SS, both modes         +5 ps        +18.9 ps
+Port registers at SS           30 ps        16.5 ps of the mean
+axi_clk to core_clk at SS      +15 ps       +36.8 ps setup, +37.5 ps hold
+                                            at FF
+core_clk to axi_clk at SS      +15 ps       +80.7 ps setup, +90.1 ps hold
+                                            at FF
+============================== ============ ==============================
+
+The first pass met hold at FF by only +2.6 ps, because the layout tool's
+own extraction read the macro write paths 4.7 ps more favourably than
+sign-off's. The post-route ECO stage of the derivative now repairs on
+sign-off's extraction (the derivative's run record, section 3).

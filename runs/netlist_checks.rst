@@ -137,6 +137,35 @@ RTL with a line appended to ``rtl/dru_pkg.sv``  bench-compare: ``the RTL is not 
 (in a scratch clone)                            (exit 1)
 =============================================== =========================================================
 
+The checks added for the derivative's closure and hand-off were given the
+damaged inputs below, on its database of run 8lane-3 (commits 67024c6 to
+975cd7f). The SDC, view and crossing copies are made again by CI at 8 lanes
+(``check-sdc-damaged``, ``check-views-damaged``, ``check-crossings``), the
+GDS and timing-model copies by ``make LANES=8 signoff``, and the others were
+run once by hand.
+
+=============================================== =========================================================
+Damage                                          Failure
+=============================================== =========================================================
+Release 2.1 bench copy with one byte changed in bench-compare: ``the copy of the release 2.1 bench
+``dru_ref_model.sv``                            differs from its checksums`` (exit 2 from make)
+Derivative's func SDC with core_clk at 800 ps   ``core_clk has a period of 800.000000, not 847``
+Derivative's func SDC with a misspelt port      ``port 'redirect_vaild' not found``
+Derivative's netlist with a filler cell,        each rejected (``check-views-damaged`` at 8 lanes)
+abstract without ``redirect_valid``, its feed
+points without one VDD point
+Derivative's GDS with one lane flop moved       ``lane_target[44]`` of lane 0 at (60.642, 122.040) FN
+0.27 um east                                    against (60.372, 122.040) FN in the DEF
+Derivative's SS model with ``redirect_valid``   ``redirect_valid late 848.9 565.6 283.3 FAIL``
+clock-to-output scaled by 1.5
+Func SDC with axi_clk 60 ps late at its source  ``axi_clk to core_clk setup slack -23.2 ps`` at SS, under
+                                                +15 ps (``check-crossings``)
+Feed points without one VDD point, read by      ``VDD bumps feed 71.60 mA of the rail's 74.43 mA``
+``scripts/bump_currents.py``                    (exit 1)
+Routed DEF with one hold cell renamed           ``scripts/cell_origins.py``: ``1 added cells match no
+``mystery11180``                                rule`` (exit 1)
+=============================================== =========================================================
+
 4. Cause and fix
 ================
 

@@ -54,3 +54,12 @@ quick-8lane-1,2026-12-21,b4ea5d1,sign-off,17.6,0,2.6,0,,17859,50672,signoff --on
 first-pass-8lane,2026-12-22,93fc30d,sign-off,17.6,0,2.6,0,0,17859,50672,full signoff of pistachio_dru_8lane on 8lane-2 in a clean worktree; 17 min 10 s at -j 8; SIGNOFF FAIL with 28 checks passed and record failed (no row in runs/signoff.csv); IR 2.61% at 1.25x peak; port skew 16.5 ps
 m9-balance-8lane,2026-12-22,24b832b,routed,,,,0,,17859,,M9 straps of VDD and VSS both 1.6 um (uncommitted): flow drop at the finished stage 2.05% VDD and 1.94% VSS against 2.11% and 1.90% with VSS favoured; left to closure
 signoff-8lane-1,2026-12-22,8b3389b,sign-off,17.6,0,2.6,0,0,17859,50672,make LANES=8 signoff from a clean clone beside the lock: the finished DEF equal to 8lane-2; sign-off 22 min at -j 14 with SIGNOFF OPEN (28 checks passed and record open in signoff/pending); every own check passed; 28 min 34 s in all
+slack-8lane-2,2026-12-22,88fa2cf,sign-off,17.6,0,2.6,,,17859,50672,signoff --only slack on 8lane-2: hold +2.6 ps at FF into u_ftq.u_b1_x_target wdata_in[17]; the ten worst hold endpoints at FF taken from sign-off's libraries and SPEF
+extraction-8lane-2,2026-12-22,88fa2cf,routed,,,,,,17859,50672,the same path timed with sign-off's SPEF (+2.6 ps) and with the flow's (+7.2 ps): the layout tool's extraction read 83.97 pF against sign-off's 77.20 pF and 1.8% less resistance; OpenROAD's extraction from the DEF equals sign-off's SPEF
+8lane-3,2026-12-22,67024c6,routed,18.9,0,7.6,0,0,17859,50673,ECO stage on the SPEF of flow/extract.tcl (2 hold cells added and 13 cells resized) and equal M9 straps; the flow's timing on that SPEF; finished DEF SHA-256 4ab0cae7; layout otherwise equal to 8lane-2
+timing-8lane-3,2026-12-22,67024c6,sign-off,16.3,0,9.8,,,17859,50673,signoff --only slack electrical clocks on 8lane-3: all passed; hold +9.8 ps FF and +18.9 ps SS; setup +16.3 ps func SS on exec2_qidx to u_exec_in.port_distance[23]; port skew 16.5 ps; clock slew 30.35 ps
+ir-8lane-3,2026-12-22,67024c6,sign-off,,,,,,17859,50673,signoff --only ir on 8lane-3: 2.00% VDD and 1.82% VSS at peak (2.09% and 1.77% with VSS favoured on M9); 2.50% at 1.25x peak
+ir-estimate-8lane-3,2026-12-22,7d095a8,routed,,,,,,17859,50673,flow drop with every cell joined to the grid first: global route 2.06% VDD 1.95% VSS (1.56% and 1.63% with the 18 macro clock leaves left out); finished stage 2.04% and 1.93%
+ir-estimate-16lane,2026-12-22,7d095a8,routed,,,,,,23515,77763,the same on release 2.1's database at 1.25 GHz: global route 1.96% VDD 2.15% VSS (1.78% and 1.80% in release 2.1's records); finished stage 1.94% and 2.14%; sign-off 1.83% and 1.94%
+write-leaf-8lane,2026-12-22,67024c6,routed,15.7,0,7.5,0,0,17859,50194,each macro's write clock on a leaf one level up (12 of 18; uncommitted): hold cells 3692 to 3310 (write data 1313 to 986); setup in the flow's timing 18.9 to 15.7 ps on the same port path; not kept
+handoff-8lane-1,2026-12-22,975cd7f,hand-off,16.5,,19.4,,,17859,50691,make LANES=8 handoff on 8lane-3 at 4 threads in 4 min 31 s: every read-back passed and every damaged copy rejected; drop at 1.25x peak 2.502% VDD 2.281% VSS; crossings +36.8 ps axi_clk to core_clk at SS and +37.5 ps hold at FF; models within 2.7 ps of flat timing
