@@ -5,6 +5,7 @@
 
 import argparse
 import json
+import math
 import re
 import subprocess
 import sys
@@ -12,8 +13,13 @@ from pathlib import Path
 
 import klayout.db as kdb
 
-COLUMNS = 15
-ROWS = 17
+# The sign-off cuts the die into windows of at most 10 um, as many as
+# ceil(size / 10 um) on each side, so the 16-lane die has 15 x 17 of them.
+WINDOW_UM = 10.0
+
+
+def grid(width, height):
+    return math.ceil(width / WINDOW_UM), math.ceil(height / WINDOW_UM)
 
 
 def die_and_wires(def_path):
@@ -79,13 +85,15 @@ def macro_windows(def_path, lef_path, width, height):
 
 
 def window_of(x, y, width, height):
-    column = min(int(x / (width / COLUMNS)), COLUMNS - 1)
-    row = min(int(y / (height / ROWS)), ROWS - 1)
+    columns, rows = grid(width, height)
+    column = min(int(x / (width / columns)), columns - 1)
+    row = min(int(y / (height / rows)), rows - 1)
     return column, row
 
 
 def mark_segment(windows, start, end, width, height):
-    steps = 1 + int(max(abs(end[0] - start[0]) / (width / COLUMNS), abs(end[1] - start[1]) / (height / ROWS)) * 4)
+    columns, rows = grid(width, height)
+    steps = 1 + int(max(abs(end[0] - start[0]) / (width / columns), abs(end[1] - start[1]) / (height / rows)) * 4)
     for step in range(steps + 1):
         fraction = step / steps
         windows.add(window_of(start[0] + (end[0] - start[0]) * fraction,
@@ -114,8 +122,9 @@ def drawn_window(gds, width, height):
             rights.append(box.right)
             bottoms.append(box.bottom)
             tops.append(box.top)
-    if not lefts or max(lefts) - min(rights) > 2.5 * width / COLUMNS \
-            or max(bottoms) - min(tops) > 2.5 * height / ROWS:
+    columns, rows = grid(width, height)
+    if not lefts or max(lefts) - min(rights) > 2.5 * width / columns \
+            or max(bottoms) - min(tops) > 2.5 * height / rows:
         return None
     return window_of((max(lefts) + min(rights)) / 2, (max(bottoms) + min(tops)) / 2, width, height)
 
@@ -134,7 +143,8 @@ def main():
     args = parser.parse_args()
 
     width, height, wired = die_and_wires(args.def_file)
-    print(f"drc draws: {len(wired)} of {COLUMNS * ROWS} windows hold signal wire")
+    columns, lines = grid(width, height)
+    print(f"drc draws: {len(wired)} of {columns * lines} windows ({columns} x {lines}) hold signal wire")
     covered = macro_windows(args.def_file, args.macro_lef, width, height)
     if not covered:
         sys.exit("drc_draws: no placed macro found in " + args.def_file)
@@ -155,6 +165,10 @@ def main():
                 print(status.stdout)
                 sys.exit(f"drc draws: seed {seed} wrote no report")
         check = json.loads(report.read_text())["checks"]["drc"]
+        total = re.search(r"of the die's (\d+) windows", " ".join(check.get("notes", [])))
+        if total and int(total.group(1)) != columns * lines:
+            sys.exit(f"drc draws: seed {seed} cut the die into {total.group(1)} windows, "
+                     f"not the {columns} x {lines} of {args.def_file}")
         figures = check.get("figures", {})
         violations = figures.get("drc_violations", {}).get("value")
         stock = figures.get("drc_stock_markers", {}).get("value")
