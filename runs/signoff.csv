@@ -35,6 +35,25 @@ pistachio_dru_1250mhz,setup_slack_ns,0.018121
 pistachio_dru_1250mhz,synth_cells,61484
 pistachio_dru_1250mhz,timed_endpoints,55300
 pistachio_dru_1250mhz,wire_length_um,705768
+pistachio_dru_8lane,bench_blocks_per_kcycle,1000
+pistachio_dru_8lane,bench_check_lanes,8
+pistachio_dru_8lane,bench_delivered_blocks_per_kcycle,687
+pistachio_dru_8lane,blocks_per_kcycle_per_8_lanes,1000
+pistachio_dru_8lane,cell_area_um2,7415.36
+pistachio_dru_8lane,core_area_um2,17284.3
+pistachio_dru_8lane,die_area_um2,17859.3
+pistachio_dru_8lane,die_aspect,1.19912
+pistachio_dru_8lane,excepted_endpoints,16
+pistachio_dru_8lane,exceptions,4
+pistachio_dru_8lane,hold_slack_ns,0.009798
+pistachio_dru_8lane,ir_drop_at_125_pct,2.50196
+pistachio_dru_8lane,max_delays_ns,0.847
+pistachio_dru_8lane,period_ns,0.847
+pistachio_dru_8lane,power_mw,52.0535
+pistachio_dru_8lane,setup_slack_ns,0.016292
+pistachio_dru_8lane,synth_cells,38773
+pistachio_dru_8lane,timed_endpoints,41422
+pistachio_dru_8lane,wire_length_um,440130
 pistachio_dru_rev2,bench_blocks_per_kcycle,2000
 pistachio_dru_rev2,bench_check_lanes,16
 pistachio_dru_rev2,bench_delivered_blocks_per_kcycle,1375
