@@ -63,7 +63,7 @@ File                                Size      Content
 ``pistachio_dru_GRADE_shift.sdc``   1.5 MB    scan shift constraints, every value resolved
                                               (the grade sets only the reset bound)
 ``pistachio_dru_bumps.csv``         803 B     net, centre and window of every bump
-``grid/power_grid.tcl``             4.4 kB    script that builds the grid (section 3.1)
+``grid/power_grid.tcl``             4.6 kB    script that builds the grid (section 3.1)
 ``grid/bump_map.py``                4.2 kB    script that writes the bump map and feed points
 ``pistachio_dru_GRADE_ir.csv``      410 B     IR drop per rail at peak and 1.25 x peak of the
                                               grade, with the worst point (estimate)
@@ -306,7 +306,10 @@ own grid over it on M8 and M9.
 
 The block has one supply pair, VDD and VSS, at 0.70 V (TT). The grid is
 built by ``flow/power_grid.tcl`` at the power grid stage and is listed
-below. Positions are strap centres from the block's origin.
+below. Positions are strap centres from the block's origin. The M8 and M9
+straps are set in the build's settings (``flow/settings_16lane.tcl``),
+which the hand-off's grid script reads and the hand-off set does not carry,
+so this table is their record for the chip.
 
 ===== ========== ========= ========= ========= ================================
 Layer Direction  Width um  Pitch um  Set by    Positions
@@ -375,7 +378,7 @@ sign-off's IR run of the grade's configuration (``--only ir``, the default
 input of ``make handoff``) scaled by 1.25. The peak workload runs at the
 grade's clock, and each macro draws the configuration's figure (1.7 mW at
 1.25 GHz, 1.6 mW at 1.18 GHz); the power by group is in
-``runs/release.rst``, section 1.1. Every figure in the table below is an
+``runs/release.rst``, section 2.1. Every figure in the table below is an
 estimate.
 
 ======== ===== ===================== ===================== =========================================
@@ -730,6 +733,22 @@ repeat every 6.144 um, and the last holds the 28 tracks from 120.272 to
 122.000 um. The block's M7 straps are ten pairs at a 12.288 um pitch, 0.770
 um clear of the reserved tracks. M8 and M9 carry the grid only, and the
 rules of sections 2.3 and 2.4 apply unchanged.
+
+The derivative's M8 and M9 straps are listed below, as the finished DEF of
+release 3.0 holds them; positions are strap centres from the block's
+origin, every 8 um. They are set in ``flow/settings_8lane.tcl``, which the
+hand-off's grid script reads and the hand-off set does not carry.
+
+===== ========== ===== ========= ===========================================
+Layer Direction  Net   Width um  Positions
+===== ========== ===== ========= ===========================================
+M8    horizontal VSS   1.600     y = 2.080 to 90.080 (12 straps)
+M8    horizontal VDD   1.600     y = 6.080 to 94.080 (12 straps)
+M8    horizontal VSS   2.000     y = 98.080 to 138.080 (6 straps)
+M8    horizontal VDD   1.200     y = 102.080 to 142.080 (6 straps)
+M9    vertical   VSS   1.600     x = 2.080 to 114.080 (15 straps)
+M9    vertical   VDD   1.600     x = 6.080 to 118.080 (15 straps)
+===== ========== ===== ========= ===========================================
 
 10.4 Bumps and IR drop
 ----------------------

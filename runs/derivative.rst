@@ -2,9 +2,9 @@
 .. derivative.rst : closure of the 8-lane derivative
 .. ===========================================================================
 
-==========================
+=====================
 The 8-lane derivative
-==========================
+=====================
 
 1. Runs
 =======
@@ -34,6 +34,10 @@ ir-estimate-8lane-3  7d095a8  the flow's drop with the macro clock leaves on the
 ir-estimate-16lane   7d095a8  the same on release 2.1's database
 write-leaf-8lane     67024c6  write clocks one level up, an experiment, not committed
 handoff-8lane-1      975cd7f  the hand-off set, its read-back and the crossings
+drc-draws-8lane      67024c6  13 further DRC draws, every window outside the macros
+ci-3.0               b788a0e  CI of the release commit on an idle machine
+release-3.0-try1     b788a0e  the first release run, cut off by a machine shutdown
+release-3.0          b788a0e  the release run: SIGNOFF PASS, figures recorded
 ==================== ======== ======================================================
 
 2. Floorplan
@@ -282,7 +286,8 @@ the macro pin channels.
 ==============
 
 The sign-off's DRC check runs the kit's deck on 39 windows of the
-derivative's die a run, drawn at random from a grid of 15 by 17. Further
+derivative's die a run, drawn at random from its grid of 13 by 15 (195
+windows of at most 10 um). Further
 draws with other seeds (``scripts/drc_draws.py``) were run on the layout of
 8lane-3, which the release keeps, until every window outside the macro
 outlines had been drawn or the time set aside for them ran out. The draws,
@@ -349,7 +354,6 @@ for byte, and ended in SIGNOFF OPEN: the same 28 checks passed, and record
 stood open under its row in ``signoff/pending``. The sign-off command took
 22 minutes at 14 threads and the whole target 28 minutes 34 seconds.
 
-
 7.2 Closure
 -----------
 
@@ -357,8 +361,10 @@ The closed database, 8lane-3, was judged by the sign-off command's timing
 and drop groups while it was being closed (runs timing-8lane-3 and
 ir-8lane-3), and its hand-off set was built and read back (run
 handoff-8lane-1, commit 975cd7f, with ``make LANES=8 handoff`` at four
-threads in 4 minutes 31 seconds). The figures are listed below. The whole
-sign-off of the release is recorded in ``runs/release.rst``.
+threads in 4 minutes 31 seconds). The figures are listed below. The
+release run of commit b788a0e (release-3.0, ``runs/release.rst``) rebuilt
+the same database from the RTL, ended in SIGNOFF PASS with 28 checks passed
+and these figures, and recorded them in ``runs/signoff.csv``.
 
 ============================== ========================================
 Figure                         8lane-3
@@ -371,7 +377,8 @@ Port registers at SS           core_clk 16.5 ps, axi_clk 14.7 ps of the
 Clock slew at TT               30.35 ps (limit 60)
 Worst data slew at SS          299.3 ps (limit 320)
 Drop at peak                   2.00% VDD, 1.82% VSS; 2.50% at 1.25 x
-Cells, utilization             50,673 routed, 67.28% routed
+Cells, utilization             50,673 routed; 68.18% in sign-off,
+                               67.28% in the floorplan check
 ============================== ========================================
 
 The hand-off read-back passed with every damaged copy rejected, the
@@ -408,7 +415,6 @@ passed, and each changed check was seen to fail on its damaged copy
 - the drop per rail and the bump loads of the finished stage;
 - the hand-off read-back (abstract, netlist, GDS, timing models, SDCs, bump
   map and feed points) and the clock crossings.
-
 
 9. Open
 =======
@@ -455,6 +461,18 @@ machine for part of it, so it is not the recorded length. In both clones the fin
 16-lane build equals the one of run release-2.1 byte for byte, its
 synthesized netlist has the SHA-256 29ff7def of release 2.1, and the
 derivative's finished DEF equals that of run 8lane-2.
+
+The release commit of release 3.0, b788a0e, was measured the same way on a
+shallow clone with an empty HOME and nothing else on the machine, from 04:51
+to 05:10 on 22 December. It passed in 19 minutes 4 seconds: the 16-lane
+build took 1,144 s and set the length, and the derivative's build, which now
+reads back its hand-off abstract, netlist, SPEF and SDCs and checks its
+clock crossings, took 778 s against 406 s before (run ci-3.0). The load
+average, sampled every 30 seconds, was 4.7 on average and 8.9 at most. Its
+16-lane finished DEF has the SHA-256 26ffbf97 of release 2.1, its 16-lane
+synthesized netlist 29ff7def, and the derivative's finished DEF the SHA-256
+4ab0cae7 of run 8lane-3. Nothing was skipped, and the aim of 30 minutes
+holds.
 
 The last commit of the derivative's first pass, 6e254c5, was run the same
 way from a shallow clone with an empty HOME, from 01:55 to 02:13 on

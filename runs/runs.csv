@@ -63,3 +63,7 @@ ir-estimate-8lane-3,2026-12-22,7d095a8,routed,,,,,,17859,50673,flow drop with ev
 ir-estimate-16lane,2026-12-22,7d095a8,routed,,,,,,23515,77763,the same on release 2.1's database at 1.25 GHz: global route 1.96% VDD 2.15% VSS (1.78% and 1.80% in release 2.1's records); finished stage 1.94% and 2.14%; sign-off 1.83% and 1.94%
 write-leaf-8lane,2026-12-22,67024c6,routed,15.7,0,7.5,0,0,17859,50194,each macro's write clock on a leaf one level up (12 of 18; uncommitted): hold cells 3692 to 3310 (write data 1313 to 986); setup in the flow's timing 18.9 to 15.7 ps on the same port path; not kept
 handoff-8lane-1,2026-12-22,975cd7f,hand-off,16.5,,19.4,,,17859,50691,make LANES=8 handoff on 8lane-3 at 4 threads in 4 min 31 s: every read-back passed and every damaged copy rejected; drop at 1.25x peak 2.502% VDD 2.281% VSS; crossings +36.8 ps axi_clk to core_clk at SS and +37.5 ps hold at FF; models within 2.7 ps of flat timing
+drc-draws-8lane,2026-12-22,67024c6,DRC draws,,,,,0,17859,50673,seeds 1 to 13 of the sign-off DRC on the layout of 8lane-3 (scripts/drc_draws.py with the grid taken from the die): 154 of 195 windows drawn and all 99 outside the macros; 0 markers beyond the stock rules in every draw
+ci-3.0,2026-12-22,b788a0e,CI,,,,,,,,.ci/run on a shallow clone with an empty HOME alone on the machine: exit 0 in 1144 s (16 lanes 1144 s and 8 lanes 778 s); load 4.7 mean and 8.9 max; finished DEFs 26ffbf97 (16 lanes) and 4ab0cae7 (8 lanes)
+release-3.0-try1,2026-12-22,b788a0e,sign-off,16.3,0,9.8,0,0,17859,50673,first release run from a clean clone: make LANES=8 signoff SIGNOFF_ARGS=--record SIGNOFF PASS with 28 checks and 19 figures in 1799 s; the 16-lane make signoff was cut off in its constraint audit by a machine shutdown and its build and logs were lost; started again as release-3.0
+release-3.0,2026-12-22,b788a0e,sign-off,16.3,0,9.8,0,0,17859,50673,make LANES=8 signoff SIGNOFF_ARGS=--record then make signoff SIGNOFF_ARGS=--record from a clean clone alone on the machine: all three configurations SIGNOFF PASS with 28 checks and recorded; 8 lanes in 1808 s (setup +16.3 func SS; hold +9.8 FF; IR 2.00% VDD 1.82% VSS; 2.50% at 1.25x; 52.05 mW); 16 lanes in 6836 s with every recorded figure equal to release-2.1 (+18.1/+39.3; hold +5.4); 2 h 24 min in all; own checks and both hand-off sets passed; DEFs 26ffbf97 and 4ab0cae7; synthesized netlist 29ff7def; the release draw added two DRC windows under the derivative's macros (156 of 195 drawn)

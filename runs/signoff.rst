@@ -275,7 +275,7 @@ Time   1.25 GHz func    1.25 GHz shift   1.18 GHz func    1.18 GHz shift
 The audit ran at two to four times the time a port of release 1.1 (about
 1.6 s a port in the first pass, against 0.56 s). Part of that is the
 machine's load: a CI run (13:34 to 13:57) and the DRC draws of
-``runs/release.rst``, section 2.3 (13:43 to 14:09) ran beside it, and once
+``runs/release.rst``, section 3.3 (13:43 to 14:09) ran beside it, and once
 the draws were stopped the first pass of 1.25 GHz func went from 16 to 33
 ports a minute. The rate also changes along the port list, slowest in its
 middle in both passes. The longest audit, 2 hours 43 minutes, lies within
@@ -284,7 +284,7 @@ now 55 minutes to 2 hours 43 minutes on this machine.
 
 The first release run of 2.0, of commit 9ce3fc4, was stopped after 62
 minutes, before its audit ended, once the electrical check had failed
-(``runs/release.rst``, section 2.5).
+(``runs/release.rst``, section 3.5).
 
 8. Release run of 2.1
 =====================
@@ -317,3 +317,27 @@ at about 140 a minute for the ``commit_*``, ``decode*``, ``s_axi_*`` and
 release 2.0. The log gives no times of its own, so it does not show why a
 port of these groups takes longer than in release 1.1, whose audit wrote
 the same rows (27,651 timed ends, 3,345 ports in each pass).
+
+9. Release run of 3.0
+=====================
+
+The release run of b788a0e (release-3.0) ran alone on the machine, the
+derivative first and the 16-lane block after it. The two 16-lane
+configurations started at 08:53, and the audit's four sessions were
+started at 09:00 and ended as below; the times are those of each session's
+command file and of the last write to its ``audit.tsv``.
+
+=============== ======== ======== ===================
+Session         Command  Ended    Length
+=============== ======== ======== ===================
+1.25 GHz func   09:00    10:33    1 hour 33 minutes
+1.25 GHz shift  09:00    10:29    1 hour 29 minutes
+1.18 GHz func   09:00    10:33    1 hour 33 minutes
+1.18 GHz shift  09:00    10:29    1 hour 29 minutes
+=============== ======== ======== ===================
+
+Each session wrote 82,887 (func) or 82,889 (shift) rows. The sessions took
+14 to 22 minutes less than in the release run of 2.1 on the same database
+and constraints, with nothing else running beside either. The log gives
+no times of its own, so the run does not show why. The derivative's sdc
+check, its audit included, ended 1,081 s after its sign-off began.
