@@ -24,8 +24,8 @@ CI_TARGETS  += place check-floorplan-damaged route check-routed
 
 # Parasitics. A build whose settings set open_parasitics is repaired in the
 # ECO stage and timed, checked and handed off on SPEF from flow/extract.tcl,
-# which equals sign-off's extraction. The 16-lane build keeps the layout
-# tool's own extraction, with which release 2.1 was built.
+# which equals sign-off's extraction. Both builds do so since release 3.1;
+# release 2.1 was built on the layout tool's own extraction.
 OPEN_PARASITICS := $(shell sed -n 's/^set open_parasitics *//p' $(BUILD_SETTINGS))
 EXTRACT_CMD     ?= openroad -no_init -no_splash -threads $(THREADS) -exit
 ECO_SPEF        := $(if $(OPEN_PARASITICS),$(LAYOUT_DIR)/14_detail_route_open.spef)
@@ -72,7 +72,8 @@ $(eval $(call layout_stage,5_power_grid,power_grid,$(LAYOUT_DIR)/4_taps.def))
 $(eval $(call layout_stage,6_scan_swap,scan_swap,$(LAYOUT_DIR)/5_power_grid.def))
 $(eval $(call layout_stage,7_global_place,global_place,$(LAYOUT_DIR)/6_scan_swap.def))
 $(eval $(call layout_stage,8_scan_stitch,scan_stitch,$(LAYOUT_DIR)/7_global_place.def))
-$(eval $(call layout_stage,9_repair,repair,$(LAYOUT_DIR)/8_scan_stitch.def))
+$(eval $(call layout_stage,8b_spares,spares,$(LAYOUT_DIR)/8_scan_stitch.def))
+$(eval $(call layout_stage,9_repair,repair,$(LAYOUT_DIR)/8b_spares.def))
 $(eval $(call layout_stage,10_detail_place,detail_place,$(LAYOUT_DIR)/9_repair.def))
 $(eval $(call layout_stage,11_clock_tree,clock_tree,$(LAYOUT_DIR)/10_detail_place.def))
 $(eval $(call layout_stage,12_tree_repair,tree_repair,$(LAYOUT_DIR)/11_clock_tree.def))

@@ -78,6 +78,60 @@ set grid_meshes {
 }
 
 # ---------------------------------------------------------------------------
+# Spare groups
+# ---------------------------------------------------------------------------
+
+# Cells of a full group by role, one master each, and the gate-only group
+# of the macro pin channels. Every spare instance and net starts with the
+# prefix.
+set spare_prefix spare_
+set spare_full_group {
+    nand2_0 NAND2x1_ASAP7_75t_R   nand2_1 NAND2x1_ASAP7_75t_R
+    nor2_0  NOR2x1_ASAP7_75t_R    nor2_1  NOR2x1_ASAP7_75t_R
+    inv_0   INVx1_ASAP7_75t_R     inv_1   INVx1_ASAP7_75t_R
+    aoi22   AOI22x1_ASAP7_75t_R   oai22   OAI22x1_ASAP7_75t_R
+    xor2    XOR2x2_ASAP7_75t_R    and2    AND2x2_ASAP7_75t_R
+    buf     BUFx4_ASAP7_75t_R
+    dff_0   DFFHQNx1_ASAP7_75t_R  dff_1   DFFHQNx1_ASAP7_75t_R
+    icg     ICGx1_ASAP7_75t_R
+    tielo   TIELOx1_ASAP7_75t_R   tiehi   TIEHIx1_ASAP7_75t_R
+}
+set spare_channel_group {
+    nand2_0 NAND2x1_ASAP7_75t_R   nand2_1 NAND2x1_ASAP7_75t_R
+    nor2_0  NOR2x1_ASAP7_75t_R    nor2_1  NOR2x1_ASAP7_75t_R
+    inv_0   INVx1_ASAP7_75t_R     inv_1   INVx1_ASAP7_75t_R
+    aoi22   AOI22x1_ASAP7_75t_R   oai22   OAI22x1_ASAP7_75t_R
+    xor2    XOR2x2_ASAP7_75t_R    and2    AND2x2_ASAP7_75t_R
+    buf     BUFx4_ASAP7_75t_R
+    tielo   TIELOx1_ASAP7_75t_R   tiehi   TIEHIx1_ASAP7_75t_R
+}
+
+# Rows of a group from the south, west to east
+set spare_rows {
+    full {
+        {dff_0 icg dff_1 tielo tiehi}
+        {nand2_0 nand2_1 nor2_0 nor2_1 inv_0 inv_1 aoi22 oai22 xor2 and2 buf}
+    }
+    channel {
+        {nand2_0 nand2_1 nor2_0 nor2_1 inv_0 inv_1 tielo tiehi}
+        {aoi22 oai22 xor2 and2 buf}
+    }
+}
+
+# Full groups on a square grid, clear of the core edge and of the macro
+# halos, each nudged off a keep-out by at most the nudge. A gap between
+# macro columns of at least the channel width takes one gate-only group per
+# tier. Every placeable spot must lie within the reach of a group's centre,
+# less the slack left for legalization.
+set spare_pitch       18.0
+set spare_margin       1.0
+set spare_halo         1.0
+set spare_nudge        3.0
+set spare_channel_min  2.0
+set spare_reach       20.0
+set spare_slack        1.0
+
+# ---------------------------------------------------------------------------
 # Parasitics
 # ---------------------------------------------------------------------------
 
