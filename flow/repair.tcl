@@ -32,6 +32,7 @@ repair_design
 
 # Setup repair runs in rounds with a legal placement after each, so every
 # round starts from the wires of cells that the legalizer has moved.
+run_hook repair
 set repair_rounds 3
 for {set round 1} {$round <= $repair_rounds} {incr round} {
     estimate_parasitics -placement
