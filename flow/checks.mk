@@ -10,11 +10,16 @@ PORT_CLOCK_ENV = $(LAYOUT_ENV) \
                  ROUTED_ODB=$(abspath $(ROUTED_DEF:.def=.odb)) \
                  ROUTED_SPEF=$(abspath $(ROUTED_SPEF))
 
-CI_TARGETS  += port-clocks port-clocks-tree port-clocks-damaged
+SPARE_DIR          := $(BUILD)/spares
+SPARE_STAGE_DUMP   := $(SPARE_DIR)/8b_spares.dump
+SPARE_ROUTED_DUMP  := $(SPARE_DIR)/$(notdir $(ROUTED_DEF:.def=.dump))
+SPARE_CHECK         = python3 scripts/check_spares.py --settings $(BUILD_SETTINGS) --stage $(SPARE_STAGE_DUMP)
 
-CLEAN_DIRS += $(PORT_CLOCK_DIR)
+CI_TARGETS  += port-clocks port-clocks-tree port-clocks-damaged check-spares
 
-.PHONY: port-clocks port-clocks-tree port-clocks-damaged
+CLEAN_DIRS += $(PORT_CLOCK_DIR) $(SPARE_DIR)
+
+.PHONY: port-clocks port-clocks-tree port-clocks-damaged check-spares
 
 # ---------------------------------------------------------------------------
 # Clock trees and port register clocks
@@ -93,3 +98,17 @@ port-clocks-damaged: $(ROUTED_DEF) $(ROUTED_SPEF) $(PORT_CLOCK_SCRIPT)
 	$(call port_clock_damage,ideal,tt,pins with ideal latency); \
 	$(call port_clock_damage,slew,tt,clock pin slew); \
 	exit $$failed
+
+# ---------------------------------------------------------------------------
+# Spare groups
+# ---------------------------------------------------------------------------
+
+# dont_touch is kept only in the databases, so the check reads a dump of
+# each that the layout tool writes.
+$(SPARE_DIR)/%.dump: $(LAYOUT_DIR)/%.def scripts/spare_dump.tcl
+	@mkdir -p $(@D)
+	@SPARE_ODB=$(abspath $(LAYOUT_DIR)/$*.odb) SPARE_DUMP=$(abspath $@) $(PNR_CMD) scripts/spare_dump.tcl \
+	    > $(SPARE_DIR)/$*_dump.log 2>&1 || { tail -20 $(SPARE_DIR)/$*_dump.log; exit 1; }
+
+check-spares: $(SPARE_STAGE_DUMP) $(SPARE_ROUTED_DUMP) scripts/check_spares.py
+	$(SPARE_CHECK) --routed $(SPARE_ROUTED_DUMP)
