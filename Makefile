@@ -219,7 +219,7 @@ SIGNOFF_ARGS  ?=
 SIGNOFF_DIR   := $(BUILD)/signoff
 SIGNOFF_CORES := $(if $(filter 8lane,$(VARIANT)),14,7)
 SIGNOFF_OWN_CHECKS := check-floorplan check-routed port-clocks-tree port-clocks scan-sim xprop-sim equiv \
-                      check-spares $(if $(filter 8lane,$(VARIANT)),ir-report-finish)
+                      check-spares check-spares-damaged $(if $(filter 8lane,$(VARIANT)),ir-report-finish)
 .PHONY: signoff-runs
 
 signoff-runs: route gds

@@ -15,11 +15,11 @@ SPARE_STAGE_DUMP   := $(SPARE_DIR)/8b_spares.dump
 SPARE_ROUTED_DUMP  := $(SPARE_DIR)/$(notdir $(ROUTED_DEF:.def=.dump))
 SPARE_CHECK         = python3 scripts/check_spares.py --settings $(BUILD_SETTINGS) --stage $(SPARE_STAGE_DUMP)
 
-CI_TARGETS  += port-clocks port-clocks-tree port-clocks-damaged check-spares
+CI_TARGETS  += port-clocks port-clocks-tree port-clocks-damaged check-spares check-spares-damaged
 
 CLEAN_DIRS += $(PORT_CLOCK_DIR) $(SPARE_DIR)
 
-.PHONY: port-clocks port-clocks-tree port-clocks-damaged check-spares
+.PHONY: port-clocks port-clocks-tree port-clocks-damaged check-spares check-spares-damaged
 
 # ---------------------------------------------------------------------------
 # Clock trees and port register clocks
@@ -112,3 +112,44 @@ $(SPARE_DIR)/%.dump: $(LAYOUT_DIR)/%.def scripts/spare_dump.tcl
 
 check-spares: $(SPARE_STAGE_DUMP) $(SPARE_ROUTED_DUMP) scripts/check_spares.py
 	$(SPARE_CHECK) --routed $(SPARE_ROUTED_DUMP)
+
+# $(call spare_damage,DAMAGE,ITEM) checks one damaged copy of the routed
+# database. It passes only if the check fails in ITEM on the victim that
+# the copy names. Each copy takes as much space as the routed database, so
+# it is removed once dumped.
+define spare_damage
+log=$(SPARE_DIR)/damaged/$(1).log; \
+copy=$(abspath $(SPARE_DIR))/damaged/$(1); \
+start=$$(date +%s); \
+rm -f $$copy.dump $$copy.txt; \
+BUILD_SETTINGS=$(abspath $(BUILD_SETTINGS)) SPARE_DAMAGE=$(1) SPARE_ODB=$(abspath $(ROUTED_DEF:.def=.odb)) \
+    SPARE_DAMAGED_ODB=$$copy.odb $(PNR_CMD) scripts/spare_damage.tcl > $$log 2>&1 && \
+SPARE_ODB=$$copy.odb SPARE_DUMP=$$copy.dump $(PNR_CMD) scripts/spare_dump.tcl >> $$log 2>&1 || tail -20 $$log; \
+rm -f $$copy.odb; \
+$(SPARE_CHECK) --routed $$copy.dump > $$copy.txt 2>&1; \
+status=$$?; \
+victim=$$(sed -n 's/^Spares: damaged, \(\S*\) .*/\1/p' $$log); \
+grep -h '^Spares: damaged' $$log; \
+grep -h ' FAIL$$' $$copy.txt; \
+if [ $$status -eq 1 ] && [ -n "$$victim" ] && \
+    grep ' FAIL$$' $$copy.txt | grep -F "$(2)" | grep -qF -- "$$victim"; then \
+    echo "spares: $(1) damage fails on $$victim in '$(2)', as it must ($$(( $$(date +%s) - start )) s)"; \
+else \
+    echo "spares: $(1) damage was not caught in '$(2)' (exit $$status)"; failed=1; \
+fi
+endef
+
+# input: a gate input moved onto a functional net
+# group: a full group removed with its nets
+# tiehi: a tie-high removed
+# dont_touch: dont_touch cleared on a gate
+# scan: a spare flop put into a scan chain link
+check-spares-damaged: $(SPARE_STAGE_DUMP) $(ROUTED_DEF) scripts/check_spares.py scripts/spare_damage.tcl
+	@mkdir -p $(SPARE_DIR)/damaged
+	@failed=0; \
+	$(call spare_damage,input,spare signal inputs tied to the low net); \
+	$(call spare_damage,group,groups of the spare stage kept after routing); \
+	$(call spare_damage,tiehi,tie-high present and open); \
+	$(call spare_damage,dont_touch,dont_touch on spare gates); \
+	$(call spare_damage,scan,spare cells off the scan chains and scan_en); \
+	exit $$failed
