@@ -175,10 +175,14 @@ synthesized with the rest of the block.
 
 The modes are ``func`` and ``shift``. Shift runs both clock ports at 100 MHz
 with ``scan_en`` = 1 by case analysis. The chip's clock controller must
-bypass the AXI clock divider during shift. Every clock gate has its test
-enable on ``scan_en``. There are 16 chains, balanced to within one flop and
-stitched by placement, with a DLLx1 lockup latch wherever a chain passes from
-``axi_clk`` flops to ``core_clk`` flops.
+bypass the AXI clock divider during shift. Every clock gate of the logic has
+its test enable on ``scan_en``. There are 16 chains, balanced to within one
+flop and stitched by placement, with a DLLx1 lockup latch wherever a chain
+passes from ``axi_clk`` flops to ``core_clk`` flops. The flops of the spare
+groups kept for metal-only changes stay off the chains, and the test enable
+of each spare clock gate is tied low instead of being on ``scan_en``,
+because a spare has no function to test. A function that an ECO later puts
+on them is therefore not scan-tested, and the ECO's run record must say so.
 
 5. Ports
 ========

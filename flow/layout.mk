@@ -138,26 +138,27 @@ $(BUMP_SOURCES): $(LAYOUT_DIR)/5_power_grid.def scripts/bump_map.py
 
 check-floorplan: $(LAYOUT_DIR)/6_scan_swap.def $(PLACED_DEF)
 	python3 scripts/check_floorplan.py --floorplan $(LAYOUT_DIR)/6_scan_swap.def \
-	    --placed $(PLACED_DEF) --setup flow/setup.tcl
+	    --placed $(PLACED_DEF) --setup flow/setup.tcl --settings $(BUILD_SETTINGS)
 
 # The same check with the routed figures added: utilization and the SLVT
 # share after hold buffers and post-route repair.
 check-routed: $(LAYOUT_DIR)/6_scan_swap.def $(PLACED_DEF) $(ROUTED_DEF)
 	python3 scripts/check_floorplan.py --floorplan $(LAYOUT_DIR)/6_scan_swap.def \
-	    --placed $(PLACED_DEF) --setup flow/setup.tcl --routed $(ROUTED_DEF)
+	    --placed $(PLACED_DEF) --setup flow/setup.tcl --settings $(BUILD_SETTINGS) --routed $(ROUTED_DEF)
 
 # The first macro is moved against the west die edge, which must fail the
-# channel and edge items, and a floorplan with one macro more (63.2%) must
-# fail the utilization ceiling, so this target passes only if both fail.
+# channel and edge items, and a floorplan with one macro more (63.8% with
+# the spares at 16 lanes) must fail the utilization ceiling, so this target
+# passes only if both fail.
 check-floorplan-damaged: $(LAYOUT_DIR)/6_scan_swap.def $(PLACED_DEF)
 	awk '/fakeregfile_64x64/ && !moved { sub(/\( [0-9]+ /, "( 0 "); moved = 1 } { print }' \
 	    $(PLACED_DEF) > $(LAYOUT_DIR)/damaged.def
 	! python3 scripts/check_floorplan.py --floorplan $(LAYOUT_DIR)/6_scan_swap.def \
-	    --placed $(LAYOUT_DIR)/damaged.def --setup flow/setup.tcl
+	    --placed $(LAYOUT_DIR)/damaged.def --setup flow/setup.tcl --settings $(BUILD_SETTINGS)
 	awk '/fakeregfile_64x64/ && /^ *- / && !done { print; sub(/^ *- [^ ]+/, "    - damaged_extra_macro"); done = 1 } { print }' \
 	    $(LAYOUT_DIR)/6_scan_swap.def > $(LAYOUT_DIR)/damaged_floorplan.def
 	! python3 scripts/check_floorplan.py --floorplan $(LAYOUT_DIR)/damaged_floorplan.def \
-	    --placed $(PLACED_DEF) --setup flow/setup.tcl
+	    --placed $(PLACED_DEF) --setup flow/setup.tcl --settings $(BUILD_SETTINGS)
 
 
 # ---------------------------------------------------------------------------

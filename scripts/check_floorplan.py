@@ -147,7 +147,18 @@ def core_box(design):
 # Floorplan database
 # ---------------------------------------------------------------------------
 
-def check_utilization(floorplan, sizes):
+def spare_prefix(settings_path):
+    if not os.path.isfile(settings_path):
+        raise CheckError(f"{settings_path} is missing")
+    prefix = re.search(r"^set spare_prefix\s+(\S+)", open(settings_path).read(), re.M)
+    if prefix is None:
+        raise CheckError(f"no spare_prefix in {settings_path}")
+    return prefix.group(1)
+
+
+# The spare groups are inserted after the floorplan stage, so their area
+# is taken from the placed design and added to the netlist's.
+def check_utilization(floorplan, placed, sizes, prefix):
     die = floorplan["die"]
     macro_area = cell_area = 0.0
     for master, *_ in floorplan["components"].values():
@@ -158,10 +169,19 @@ def check_utilization(floorplan, sizes):
             macro_area += width * height
         elif not master.startswith("TAPCELL"):
             cell_area += width * height
+    spare_area = 0.0
+    for name, (master, *_rest) in placed["components"].items():
+        if name.startswith(prefix):
+            if master not in sizes:
+                raise CheckError(f"no size for {master}")
+            spare_area += sizes[master][0] * sizes[master][1]
     llx, lly = core_box(floorplan)
     core_area = (die[2] - 2 * llx) * (die[3] - 2 * lly)
-    share = 100.0 * (cell_area + macro_area) / core_area
-    report("utilization at the floorplan", f"{share:.2f}% (ceiling {UTILIZATION_CEILING:.1f}%)",
+    netlist = round(100.0 * (cell_area + macro_area) / core_area, 2)
+    spares = round(100.0 * spare_area / core_area, 2)
+    share = netlist + spares
+    report("utilization at the floorplan",
+           f"{netlist:.2f}% + {spares:.2f}% spares = {share:.2f}% (ceiling {UTILIZATION_CEILING:.1f}%)",
            share <= UTILIZATION_CEILING)
     aspect = (die[3] - die[1]) / (die[2] - die[0])
     report("outline aspect (height / width)", f"{aspect:.3f}", abs(aspect - 1.2) < 0.01)
@@ -300,7 +320,9 @@ def check_layers(design, setup_path):
 # Scan chains and cells
 # ---------------------------------------------------------------------------
 
-def check_scan(design):
+# Spare flops and the spare clock gates' test enables stay off the chains
+# and off scan_en, so both scan items leave out the spare prefix.
+def check_scan(design, prefix):
     components = design["components"]
     loads = collections.defaultdict(list)
     driver_net = {}
@@ -341,6 +363,8 @@ def check_scan(design):
     plain = [n for n, (m, *_rest) in components.items()
              if re.match(r"(DFF|DHL|DLL)", m) and not m.startswith("DLL")
              and not (m.startswith("DFFASRHQN") and "reset" in n)]
+    spare_flops = [n for n in plain if n.startswith(prefix)]
+    plain = [n for n in plain if not n.startswith(prefix)]
     on_chain = collections.Counter()
     lengths, broken = [], []
     for chain in range(CHAINS):
@@ -368,7 +392,8 @@ def check_scan(design):
     missing = len(scan_flops - set(on_chain))
     twice = sum(1 for c in on_chain.values() if c > 1)
     report("scan flops on exactly one chain", f"{missing} off, {twice} repeated", missing == 0 and twice == 0)
-    report("flops left without scan", f"{len(plain)} (reset synchronizers aside)", not plain)
+    report("flops left without scan", f"{len(plain)} (reset synchronizers, {len(spare_flops)} spares aside)",
+           not plain)
 
     enable_net = design["pins"].get("scan_en", (None, None, None, None))[3]
     reached, todo, seen = set(), [(enable_net, 0)], set()
@@ -384,8 +409,11 @@ def check_scan(design):
             elif master.startswith(("BUF", "HB", "INV")) and pin == "A":
                 todo.append((driver_net.get((inst, "Y")), inverted ^ master.startswith("INV")))
     enables = [n for n, (m, *_rest) in components.items() if m.startswith(("SDFH", "ICG"))]
+    spare_gates = [n for n in enables if n.startswith(prefix)]
+    enables = [n for n in enables if not n.startswith(prefix)]
     off = [n for n in enables if n not in reached]
-    report("scan_en buffer tree to every SE pin", f"{len(enables) - len(off)} of {len(enables)}", not off)
+    report("scan_en buffer tree to every SE pin",
+           f"{len(enables) - len(off)} of {len(enables)} ({len(spare_gates)} spares aside)", not off)
 
     check_slvt(design, "placed")
 
@@ -432,17 +460,19 @@ def main():
     parser.add_argument("--floorplan", required=True, help="DEF after the scan swap")
     parser.add_argument("--placed", required=True, help="DEF after detailed placement")
     parser.add_argument("--setup", required=True, help="flow settings (setup.tcl)")
+    parser.add_argument("--settings", required=True, help="the build's layout settings, for the spare prefix")
     parser.add_argument("--routed", help="DEF of the finished stage")
     args = parser.parse_args()
     try:
         sizes = read_lef_sizes()
+        prefix = spare_prefix(args.settings)
         floorplan = read_def(args.floorplan)
         placed = read_def(args.placed)
-        check_utilization(floorplan, sizes)
+        check_utilization(floorplan, placed, sizes, prefix)
         check_macros(placed, sizes)
         check_pins(placed)
         check_layers(placed, args.setup)
-        check_scan(placed)
+        check_scan(placed, prefix)
         if args.routed:
             check_routed(read_def(args.routed), sizes)
     except (CheckError, OSError, ValueError, KeyError, IndexError) as error:
