@@ -6,11 +6,12 @@
 
 A cell whose name is in the synthesized netlist is a synthesized cell, even
 where a repair resized it. Every other cell was added by the layout flow and
-is classed by the name that its stage gave it, and tie cells by their
-master. Taps, edge cells, fillers and decaps are counted apart and left out
-of the total. With --stages, the first stage DEF that holds each added cell
-is given too. An added cell that no rule names is counted as unclassed, and
-the script exits 1 if there is one, so that the table never hides a class.
+is classed by the name that its stage gave it, spare groups by the prefix
+of the build's settings and tie cells by their master. Taps, edge cells,
+fillers and decaps are counted apart and left out of the total. With
+--stages, the first stage DEF that holds each added cell is given too. An
+added cell that no rule names is counted as unclassed, and the script exits
+1 if there is one, so that the table never hides a class.
 """
 
 import argparse
@@ -114,11 +115,20 @@ def netlist_instances(path):
     return names
 
 
-def classify(name, master, synthesized):
+def spare_prefix(settings_path):
+    match = re.search(r"^set spare_prefix\s+(\S+)", Path(settings_path).read_text(), re.M)
+    if match is None:
+        sys.exit(f"cell_origins: no spare_prefix in {settings_path}")
+    return match.group(1)
+
+
+def classify(name, master, synthesized, prefix):
     if PHYSICAL_MASTER.match(master) or PHYSICAL.match(name):
         return "physical"
     if name in synthesized:
         return "synthesized"
+    if name.startswith(prefix):
+        return "spare groups"
     if TIE_MASTER.match(master):
         return "tie cells"
     for label, pattern in NAME_RULES:
@@ -131,17 +141,19 @@ def main():
     parser = argparse.ArgumentParser(description=__doc__.splitlines()[0])
     parser.add_argument("routed", help="routed DEF")
     parser.add_argument("--netlist", required=True, help="synthesized netlist")
+    parser.add_argument("--settings", required=True, help="the build's layout settings, for the spare prefix")
     parser.add_argument("--stages", nargs="*", default=[], help="stage DEFs in flow order")
     parser.add_argument("--label", default="")
     parser.add_argument("--ends", nargs="*", default=[], help="classes whose cells are traced to the pins they serve")
     args = parser.parse_args()
 
     synthesized = netlist_instances(args.netlist)
+    prefix = spare_prefix(args.settings)
     routed = components(args.routed)
     classes = Counter()
     members = {}
     for name, master in routed.items():
-        label = classify(name, master, synthesized)
+        label = classify(name, master, synthesized, prefix)
         classes[label] += 1
         members.setdefault(label, []).append(name)
 
@@ -155,7 +167,7 @@ def main():
     in_netlist = len(synthesized)
     print(f"cell origins {args.label}: {args.routed}")
     print(f"  {'class':42s} {'cells':>7s} {'of added':>9s}  first stage")
-    order = ["synthesized"] + [label for label, _ in NAME_RULES] + ["tie cells", "unclassed"]
+    order = ["synthesized"] + [label for label, _ in NAME_RULES] + ["spare groups", "tie cells", "unclassed"]
     for label in order:
         count = classes.get(label, 0)
         share = "" if label == "synthesized" else f"{100.0 * count / added:8.1f}%" if added else ""
