@@ -19,7 +19,7 @@ CI_TARGETS  += port-clocks port-clocks-tree port-clocks-damaged check-spares che
 
 CLEAN_DIRS += $(PORT_CLOCK_DIR) $(SPARE_DIR)
 
-.PHONY: port-clocks port-clocks-tree port-clocks-damaged check-spares check-spares-damaged
+.PHONY: port-clocks port-clocks-tree port-clocks-damaged check-spares check-spares-damaged spares-picture
 
 # ---------------------------------------------------------------------------
 # Clock trees and port register clocks
@@ -153,3 +153,12 @@ check-spares-damaged: $(SPARE_STAGE_DUMP) $(ROUTED_DEF) scripts/check_spares.py 
 	$(call spare_damage,dont_touch,dont_touch on spare gates); \
 	$(call spare_damage,scan,spare cells off the scan chains and scan_en); \
 	exit $$failed
+
+# The picture is generated into runs/ and committed with the run record.
+SPARE_PICTURE      := runs/spares$(if $(filter 8lane,$(VARIANT)),_8lane).png
+SPARE_PICTURE_LEFS := $(foreach vt,R L SL,$(PLATFORM)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
+                      $(PLATFORM)/lef/fakeregfile_64x64.lef
+
+spares-picture: $(ROUTED_DEF) scripts/spares_picture.py
+	python3 scripts/spares_picture.py $(ROUTED_DEF) --settings $(BUILD_SETTINGS) --lef $(SPARE_PICTURE_LEFS) \
+	    --title "$(DESIGN), $(LANES) lanes, routed" --picture $(SPARE_PICTURE)
