@@ -624,3 +624,111 @@ The first pass met hold at FF by only +2.6 ps, because the layout tool's
 own extraction read the macro write paths 4.7 ps more favourably than
 sign-off's. The post-route ECO stage of the derivative now repairs on
 sign-off's extraction (the derivative's run record, section 3).
+
+12. Spare cells
+===============
+
+12.1 Design
+-----------
+
+From release 3.1 both builds carry groups of spare cells in their base
+layers, so that a later functional fix can be made in metal and vias alone.
+Such a change can add, move or remove no cell, tie and fill cells included,
+so every cell and constant that a fix may need is placed in the base. The
+spares are inserted by the layout flow after global placement (stage
+``8b_spares``, ``flow/spares.tcl``), outside the synthesized netlist, whose
+SHA-256 stays that of release 3.0. Their masters, grid pitch and reach are
+settings of each build.
+
+A full group holds the 16 cells listed below. The mix covers what a fix in
+this block most often needs: an enable or mask on a lane flag or a valid, an
+inversion, a two-input select, an equality bit, a stronger driver and a
+register bit. Every master is one that synthesis and repair already use at
+RVT, so the group takes no size that the flow avoids.
+
+============ ==================== ======= ============================================
+Role         Master               Count   Connection in the base
+============ ==================== ======= ============================================
+nand2, nor2  NAND2x1, NOR2x1      2 each  inputs on the group's tie-low, output open
+inv          INVx1                2       input on the tie-low, output open
+aoi22, oai22 AOI22x1, OAI22x1     1 each  inputs on the tie-low, output open
+xor2, and2   XOR2x2, AND2x2       1 each  inputs on the tie-low, output open
+buf          BUFx4                1       input on the tie-low, output open
+dff          DFFHQNx1             2       D on the tie-low, CLK on the group's gated
+                                          clock, QN open
+icg          ICGx1                1       ENA and SE on the tie-low, CLK on the
+                                          ``core_clk`` tree, GCLK to both flops
+tielo        TIELOx1              1       drives every input of the group
+tiehi        TIEHIx1              1       output open, a constant 1 for a fix
+============ ==================== ======= ============================================
+
+A gate-only group, placed in the macro pin channels, holds the eleven gates
+and both ties but no flops or clock gate. Every spare instance and net
+starts with ``spare_`` and is named by its group and role
+(``spare_f12_nand2_0``, ``spare_c03_low``), by which the flow, the checks
+and a later ECO find it.
+
+The spare gates and ties carry dont_touch, so that repair neither sizes nor
+removes them. The spare clock gate and flops carry none, because the tree
+builder reconnects their clock pins and stops on a dont_touch cell. Clock
+gates are outside repair's cell list and the gate drives its flops, so
+nothing removes them. The spare flops are clocked registers in every
+timing view without an exception, the tree is built and balanced with them
+in place, and a fix that uses a flop leaves the tree's structure as it is.
+With the enable low they draw no clock power beyond the gate's own clock
+pin. Spares are off the scan chains and off ``scan_en`` (section 4).
+
+12.2 Count and placement
+------------------------
+
+The spread rule is that every placed standard cell lies within 20 um
+(Manhattan) of a group's centre. A square grid of pitch p leaves no point
+farther than p from its nearest node, so the pitch must stay under the
+reach less what legalization moves a group (1 um is kept), and 18 um is
+used. The grid is centred in the core, and a node whose group would touch a
+macro outline grown by its 1 um halo, or a macro pin channel, is moved off
+by up to 3 um or dropped. Each inner pin channel gets one gate-only group
+at the mid-height of every tier with a macro on both sides. The placeable
+rows are then sampled, and any sample still out of reach gets a full group
+at the nearest free spot. The counts are listed below (run spares-3.1).
+
+=================================== =================== ===================
+Figure                              16 lanes            8 lanes
+=================================== =================== ===================
+Grid nodes (centred, 18 um)         8 x 9, 13 dropped   7 x 8, 15 dropped
+Full groups on the grid             59                  41
+Full groups filling gaps            6 (north and south  1 (between two
+                                    edge)               macro tiers)
+Gate-only groups in channels        10 (3 channels)     11 (4 channels)
+Groups, cells                       75, 1,170           53, 815
+Spare area                          142.4 um2           97.3 um2
+Utilization at the floorplan        62.14% to 62.76%    62.05% to 62.61%
+Farthest routed cell from a group   19.4 um             18.9 um
+=================================== =================== ===================
+
+The spares take 1.4% of the synthesized standard-cell area at 16 lanes
+(9,989 um2) and 1.5% in the derivative (6,512 um2). The
+floorplan check adds their placed area to the netlist's for its
+utilization figure, under the ceiling of 63%. ``runs/spares.png`` and
+``runs/spares_8lane.png`` show where the groups lie.
+
+12.3 Power
+----------
+
+Measured on the finished databases with their SPEF and the workload, the
+spares draw 0.028 mW at 1.25 GHz in the 16-lane block and 0.017 mW in the
+derivative (run power-3.1), almost all of it in the clock pins of the
+spare clock gates. Their leakage is 0.1 uW. The budget is 0.2 mW at
+1.25 GHz.
+
+12.4 Use in a metal-only fix
+----------------------------
+
+A fix takes a spare input off its group's tie-low net and wires it to the
+functional net, and wires the spare output to the load, in metal and vias
+only. A constant 1, for an unused input of an AND or a spare clock gate's
+enable, comes from the group's tie-high. A spare register takes its data
+from the fix and its enable from the clock gate, whose clock is already on
+the tree. Sign-off's ``frozen`` check then compares the fixed layout with
+this release's database and holds its base layers unchanged. A function
+put on spare flops is not scan-tested.
