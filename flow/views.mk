@@ -22,7 +22,8 @@ HANDOFF_LEF      := $(HANDOFF_DIR)/$(DESIGN).lef
 HANDOFF_NETLIST  := $(HANDOFF_DIR)/$(DESIGN).v
 HANDOFF_SPEF     := $(HANDOFF_DIR)/$(DESIGN).spef
 HANDOFF_BUMPS    := $(HANDOFF_DIR)/$(DESIGN)_bumps.csv
-HANDOFF_GRID     := $(HANDOFF_DIR)/grid/power_grid.tcl $(HANDOFF_DIR)/grid/bump_map.py
+HANDOFF_GRID_FLOORPLAN := $(HANDOFF_DIR)/grid/$(DESIGN)_floorplan.odb
+HANDOFF_GRID     := $(HANDOFF_DIR)/grid/power_grid.tcl $(HANDOFF_GRID_FLOORPLAN) $(HANDOFF_DIR)/grid/bump_map.py
 HANDOFF_MANIFEST := $(HANDOFF_DIR)/manifest.csv
 
 # Files of one grade
@@ -52,17 +53,19 @@ CLEAN_DIRS += $(HANDOFF_DIR) $(HANDOFF_SCRATCH)
 # which compares with the abstract of release 1.1 and so applies only to
 # the 16-lane outline. It adds the clock crossings on its own views.
 HANDOFF_CHECKS_16lane := check-dropin check-abstract check-netlist check-gds check-timing-views check-sdc \
-                         check-sdc-damaged check-bumps check-views-damaged-release
+                         check-sdc-damaged check-bumps check-grid check-grid-damaged check-views-damaged-release
 HANDOFF_CHECKS_8lane  := check-abstract check-netlist check-gds check-timing-views check-sdc check-sdc-damaged \
-                         check-bumps check-views-damaged check-views-damaged-release check-crossings
+                         check-bumps check-grid check-grid-damaged check-views-damaged check-views-damaged-release \
+                         check-crossings
 HANDOFF_CHECKS        := $(HANDOFF_CHECKS_$(VARIANT))
 
 CI_TARGETS += $(if $(filter 16lane,$(VARIANT)),check-dropin) check-abstract check-netlist check-sdc \
-              check-sdc-damaged check-bumps check-views-damaged $(if $(filter 8lane,$(VARIANT)),check-crossings)
+              check-sdc-damaged check-bumps check-grid check-grid-damaged check-views-damaged \
+              $(if $(filter 8lane,$(VARIANT)),check-crossings)
 
 .PHONY: handoff views check-views check-dropin check-abstract check-netlist check-timing-views
-.PHONY: check-sdc check-sdc-damaged check-bumps check-gds check-views-damaged check-views-damaged-release
-.PHONY: check-crossings
+.PHONY: check-sdc check-sdc-damaged check-bumps check-grid check-grid-damaged check-gds check-views-damaged
+.PHONY: check-views-damaged-release check-crossings
 
 # ---------------------------------------------------------------------------
 # Inputs
@@ -152,9 +155,17 @@ $(HANDOFF_BUMPS): $(HANDOFF_LAYOUT_DEF) scripts/bump_map.py
 	@mkdir -p $(@D) $(HANDOFF_SCRATCH)
 	python3 scripts/bump_map.py $(HANDOFF_LAYOUT_DEF) --map $@ --sources $(HANDOFF_SCRATCH)/bumps.toml
 
-$(HANDOFF_DIR)/grid/%: flow/%
+# The grid script is the flow's grid stage written out with the build's M8
+# and M9 straps, and runs alone on the floorplan database of the set, which
+# is that of the taps stage (check-grid).
+$(HANDOFF_DIR)/grid/power_grid.tcl: flow/power_grid.tcl $(BUILD_SETTINGS) scripts/grid_script.py
 	@mkdir -p $(@D)
-	cp $< $@
+	python3 scripts/grid_script.py flow/power_grid.tcl $(BUILD_SETTINGS) --design $(DESIGN) > $@.tmp
+	@mv $@.tmp $@
+
+$(HANDOFF_GRID_FLOORPLAN): $(LAYOUT_DIR)/4_taps.def
+	@mkdir -p $(@D)
+	cp $(LAYOUT_DIR)/4_taps.odb $@
 
 $(HANDOFF_DIR)/grid/%: scripts/%
 	@mkdir -p $(@D)
@@ -393,6 +404,66 @@ check-crossings: $(HANDOFF_NETLIST) $(HANDOFF_SPEF) $(FUNC_SDC) scripts/clock_cr
 	    grep -E '^Crossings SS: axi_clk +to core_clk +setup' $$log; \
 	else echo "crossings damaged: FAIL, axi_clk $(CROSSING_DELAY) ps late was not caught (exit $$status)"; failed=1; fi; \
 	exit $$failed
+
+# ---------------------------------------------------------------------------
+# Grid script
+# ---------------------------------------------------------------------------
+
+# The set's grid script must build the grid of the set's database without
+# the flow. It runs in an empty temporary folder on a copy of the set's
+# floorplan, with PATH alone in its environment and HOME empty, and its VDD
+# and VSS wires, vias and via definitions must equal those of the database.
+GRID_CHECK_DIR := $(HANDOFF_SCRATCH)/grid
+
+# $(call grid_shapes,DATABASE,LIST) lists the VDD and VSS shapes of a
+# database, both paths absolute
+grid_shapes = GRID_DB=$(1) SHAPES_FILE=$(2) $(PNR_CMD) scripts/grid_shapes.tcl
+
+# $(call grid_run,SCRIPT,NAME) runs a grid script as the chip would and
+# lists what it built in GRID_CHECK_DIR/NAME.txt
+define grid_run
+folder=$$(mktemp -d); \
+cp $(1) $$folder/power_grid.tcl && cp $(HANDOFF_GRID_FLOORPLAN) $$folder/ \
+    && ( cd $$folder && env -i PATH="$$PATH" HOME= $(PNR_CMD) -db $(notdir $(HANDOFF_GRID_FLOORPLAN)) power_grid.tcl ) \
+    > $(GRID_CHECK_DIR)/$(2).log 2>&1 \
+    && $(call grid_shapes,$$folder/$(DESIGN)_grid.odb,$(abspath $(GRID_CHECK_DIR))/$(2).txt) \
+    >> $(GRID_CHECK_DIR)/$(2).log 2>&1; \
+status=$$?; \
+rm -rf $$folder
+endef
+
+$(GRID_CHECK_DIR)/routed.txt: $(HANDOFF_ODB) scripts/grid_shapes.tcl
+	@mkdir -p $(@D)
+	@$(call grid_shapes,$(abspath $(HANDOFF_ODB)),$(abspath $@).tmp) > $(GRID_CHECK_DIR)/routed.log 2>&1 \
+	    || { tail -20 $(GRID_CHECK_DIR)/routed.log; exit 1; }
+	@mv $@.tmp $@
+
+check-grid: $(HANDOFF_GRID) $(GRID_CHECK_DIR)/routed.txt scripts/compare_grid.py
+	@$(call grid_shapes,$(abspath $(HANDOFF_GRID_FLOORPLAN)),$(abspath $(GRID_CHECK_DIR))/floorplan.txt) \
+	    > $(GRID_CHECK_DIR)/floorplan.log 2>&1 || { tail -20 $(GRID_CHECK_DIR)/floorplan.log; exit 1; }
+	@if [ -s $(GRID_CHECK_DIR)/floorplan.txt ]; then \
+	    echo "grid: FAIL, $(HANDOFF_GRID_FLOORPLAN) already holds VDD or VSS shapes"; exit 1; fi
+	@$(call grid_run,$(HANDOFF_DIR)/grid/power_grid.tcl,built); \
+	if [ $$status -ne 0 ]; then tail -20 $(GRID_CHECK_DIR)/built.log; exit 1; fi
+	@grep -h '^Power grid' $(GRID_CHECK_DIR)/built.log
+	@python3 scripts/compare_grid.py $(GRID_CHECK_DIR)/built.txt $(GRID_CHECK_DIR)/routed.txt
+
+# A copy of the script with the first M8 strap 0.1 um narrower must fail.
+check-grid-damaged: $(HANDOFF_GRID) $(GRID_CHECK_DIR)/routed.txt scripts/compare_grid.py
+	@awk '!done && /-layer M8 -width / { for (i = 1; i < NF; i++) if ($$i == "-width") { \
+	    $$(i + 1) = sprintf("%.3f", $$(i + 1) - 0.1); done = 1; break } } { print }' \
+	    $(HANDOFF_DIR)/grid/power_grid.tcl > $(GRID_CHECK_DIR)/damaged.tcl
+	@if cmp -s $(HANDOFF_DIR)/grid/power_grid.tcl $(GRID_CHECK_DIR)/damaged.tcl; then \
+	    echo "grid damaged: FAIL, $(HANDOFF_DIR)/grid/power_grid.tcl has no M8 strap to narrow"; exit 1; fi
+	@$(call grid_run,$(GRID_CHECK_DIR)/damaged.tcl,damaged); \
+	if [ $$status -ne 0 ]; then tail -20 $(GRID_CHECK_DIR)/damaged.log; exit 1; fi
+	@python3 scripts/compare_grid.py $(GRID_CHECK_DIR)/damaged.txt $(GRID_CHECK_DIR)/routed.txt \
+	    > $(GRID_CHECK_DIR)/compare_damaged.log 2>&1; \
+	status=$$?; \
+	if [ $$status -eq 1 ] && grep -qE '^grid: FAIL, (VDD|VSS) M8:' $(GRID_CHECK_DIR)/compare_damaged.log; then \
+	    echo "grid damaged: script with the first M8 strap narrower rejected, as it must be"; \
+	    grep -m 1 -E '^grid: FAIL, (VDD|VSS) M8:' $(GRID_CHECK_DIR)/compare_damaged.log; \
+	else echo "grid damaged: FAIL, a script with the first M8 strap narrower was not caught (exit $$status)"; exit 1; fi
 
 # ---------------------------------------------------------------------------
 # Bumps and damaged copies
