@@ -40,36 +40,39 @@ views`` builds the files without the read-back. GRADE stands for
 ``1250mhz`` (1.25 GHz) or ``1180mhz`` (1.18 GHz); the models and SDCs of the
 two grades differ in their library names and clock periods.
 
-=================================== ========= ===================================================
-File                                Size      Content
-=================================== ========= ===================================================
-``pistachio_dru.odb``               178.3 MB  database of the finished stage, behind the
-                                              post-route ECO, in the router's own format
-``pistachio_dru.def``               100.6 MB  the same layout as DEF, for tools that cannot
-                                              read that database
-``pistachio_dru.gds``               118.6 MB  merged layout, with the 18 register-file macros
-                                              as empty cells at their placements
-``pistachio_dru.lef``               0.54 MB   abstract with pins on their edges and layers,
-                                              M1 to M6, M8 and M9 blocked, M7 in stripes;
-                                              equal to that of releases 1.1 and 2.0
-``pistachio_dru.v``                 9.9 MB    routed netlist without taps, fillers and decaps
-                                              (77,763 instances)
-``pistachio_dru_GRADE_ss.lib``      8.9 MB    timing model at SS, 0.63 V, 100 C
-``pistachio_dru_GRADE_tt.lib``      9.1 MB    timing model at TT, 0.70 V, 25 C
-``pistachio_dru_GRADE_ff.lib``      9.2 MB    timing model at FF, 0.77 V, 0 C
-``pistachio_dru.spef``              118.2 MB  routed extraction, one file for every corner
-``pistachio_dru_GRADE_func.sdc``    1.5 MB    functional constraints of the grade, every value
-                                              resolved
-``pistachio_dru_GRADE_shift.sdc``   1.5 MB    scan shift constraints, every value resolved
-                                              (the grade sets only the reset bound)
-``pistachio_dru_bumps.csv``         803 B     net, centre and window of every bump
-``grid/power_grid.tcl``             4.6 kB    script that builds the grid (section 3.1)
-``grid/bump_map.py``                4.2 kB    script that writes the bump map and feed points
-``pistachio_dru_GRADE_ir.csv``      410 B     IR drop per rail at peak and 1.25 x peak of the
-                                              grade, with the worst point (estimate)
-``ir_drop_125_GRADE.png``           67-70 kB  drop map at 1.25 x peak of the grade (estimate)
-``manifest.csv``                              file, size in bytes and SHA-256 of each file above
-=================================== ========= ===================================================
+===================================== ========= ===================================================
+File                                  Size      Content
+===================================== ========= ===================================================
+``pistachio_dru.odb``                 178.3 MB  database of the finished stage, behind the
+                                                post-route ECO, in the router's own format
+``pistachio_dru.def``                 100.6 MB  the same layout as DEF, for tools that cannot
+                                                read that database
+``pistachio_dru.gds``                 118.6 MB  merged layout, with the 18 register-file macros
+                                                as empty cells at their placements
+``pistachio_dru.lef``                 0.54 MB   abstract with pins on their edges and layers,
+                                                M1 to M6, M8 and M9 blocked, M7 in stripes;
+                                                equal to that of releases 1.1 and 2.0
+``pistachio_dru.v``                   9.9 MB    routed netlist without taps, fillers and decaps
+                                                (77,763 instances)
+``pistachio_dru_GRADE_ss.lib``        8.9 MB    timing model at SS, 0.63 V, 100 C
+``pistachio_dru_GRADE_tt.lib``        9.1 MB    timing model at TT, 0.70 V, 25 C
+``pistachio_dru_GRADE_ff.lib``        9.2 MB    timing model at FF, 0.77 V, 0 C
+``pistachio_dru.spef``                118.2 MB  routed extraction, one file for every corner
+``pistachio_dru_GRADE_func.sdc``      1.5 MB    functional constraints of the grade, every value
+                                                resolved
+``pistachio_dru_GRADE_shift.sdc``     1.5 MB    scan shift constraints, every value resolved
+                                                (the grade sets only the reset bound)
+``pistachio_dru_bumps.csv``           803 B     net, centre and window of every bump
+``grid/power_grid.tcl``               5.6 kB    script that builds the grid of section 3.1 on
+                                                the floorplan below (section 3.4)
+``grid/pistachio_dru_floorplan.odb``  35.8 MB   floorplan without the grid: rows, pins, macros
+                                                and tap cells, in the router's own format
+``grid/bump_map.py``                  4.2 kB    script that writes the bump map and feed points
+``pistachio_dru_GRADE_ir.csv``        410 B     IR drop per rail at peak and 1.25 x peak of the
+                                                grade, with the worst point (estimate)
+``ir_drop_125_GRADE.png``             67-70 kB  drop map at 1.25 x peak of the grade (estimate)
+``manifest.csv``                                file, size in bytes and SHA-256 of each file above
+===================================== ========= ===================================================
 
 ASAP7 has one set of extraction rules, so the single SPEF serves every corner
 and no copies under corner names are delivered. The SPEF carries the routed
@@ -121,6 +124,12 @@ Target                 Result                                              CI
 ``check-bumps``        all 146 feed points that sign-off uses lie on       yes
                        routed M9 straps inside their windows, and each
                        window uses every point its straps hold
+``check-grid``         the grid script, run alone on the floorplan         yes
+                       database, builds VDD and VSS wires, vias and via
+                       definitions equal to those of the set's database
+                       (section 3.4)
+``check-grid-damaged`` a copy of the grid script with the first M8 strap   yes
+                       0.1 um narrower fails
 ``check-views-``       a netlist with a filler, an abstract without        yes
 ``damaged``            ``redirect_valid`` and feed points short of one
                        point are each rejected
@@ -307,9 +316,9 @@ own grid over it on M8 and M9.
 The block has one supply pair, VDD and VSS, at 0.70 V (TT). The grid is
 built by ``flow/power_grid.tcl`` at the power grid stage and is listed
 below. Positions are strap centres from the block's origin. The M8 and M9
-straps are set in the build's settings (``flow/settings_16lane.tcl``),
-which the hand-off's grid script reads and the hand-off set does not carry,
-so this table is their record for the chip.
+straps are set in the build's settings (``flow/settings_16lane.tcl``) and
+are written out in the hand-off's grid script, which builds this grid
+without the flow (section 3.4).
 
 ===== ========== ========= ========= ========= ================================
 Layer Direction  Width um  Pitch um  Set by    Positions
@@ -401,6 +410,68 @@ The picture shows the worst drop of the rail pins in each 1 um square at
 outlined and the worst point in red. The macros have no rail pins and are
 left blank. The map of the base grade, ``ir_drop_125_1180mhz.png``, has the
 same shape at about 94% of the drop.
+
+3.4 Grid script
+---------------
+
+The chip can build the grid of section 3.1 again, without the flow, from
+two files of the hand-off set. ``grid/power_grid.tcl`` is written by
+``scripts/grid_script.py`` from the flow's grid stage
+(``flow/power_grid.tcl``) and the build's settings, and its head names both
+inputs with their SHA-256. The M8 and M9 straps of the settings are written
+out as ``add_pdn_stripe`` commands, and every other command is that of the
+flow. ``grid/pistachio_dru_floorplan.odb`` is the database of the taps
+stage, with the technology, the masters, the rows, pins, macros and tap
+cells, and no grid. The script reads no other file and no environment
+variable.
+
+The database is in the router's own format, like ``pistachio_dru.odb``, so
+the script is run in the router that wrote it (``tools/README.rst`` gives
+its version). An OpenROAD build with an older database schema rejects the
+file (``incompatible database schema revision 0.139 > 0.129``). The router
+takes no arguments after its script, so the floorplan is opened with
+``-db``, in the folder that holds both files::
+
+   ROUTER -exit -db pistachio_dru_floorplan.odb power_grid.tcl
+
+The files of the run are listed below.
+
+================================= ======= ==================================================
+File                              Use     Content
+================================= ======= ==================================================
+``power_grid.tcl``                script  supply connections, M7 rule, straps of M1 to M9,
+                                          macro grids and via cut pitches
+``pistachio_dru_floorplan.odb``   input   floorplan of the taps stage, without a grid
+``pistachio_dru_grid.odb``        output  the floorplan with the grid and every cell's
+                                          supply pins on VDD and VSS, written into the
+                                          working folder
+================================= ======= ==================================================
+
+In an interactive session, ``set argv {FLOORPLAN GRID}`` followed by
+``source power_grid.tcl`` reads and writes the files named instead. The run
+prints the pitch of the M7 pairs and their clearance (12.288 um and 0.770
+um) and ends with ``Power grid: wrote pistachio_dru_grid.odb``.
+
+The M7 straps are the only ones whose positions are not written in. The
+script places them from the M7 obstructions of the database, one pair in
+every second kept band of section 2.3, so they follow the reservation of
+the floorplan that it reads.
+
+``check-grid`` runs the script this way in an empty temporary folder, with
+PATH as its only environment variable and HOME empty, and compares the VDD
+and VSS wires, vias and via definitions that it builds with those of
+``pistachio_dru.odb``. The counts of both builds are listed below, each
+equal to the finished database of release 3.0 shape for shape.
+
+============ ========= ========= ========= =========
+Build        VDD wires VSS wires VDD vias  VSS vias
+============ ========= ========= ========= =========
+16 lanes     8,647     8,693     22,073    22,598
+8 lanes      6,780     6,758     16,292    16,604
+============ ========= ========= ========= =========
+
+The wires include the M1 and M2 rails and an M3 patch at each via stack
+from M2 to M5.
 
 4. Clocks
 =========
@@ -678,7 +749,9 @@ File                                         Size      Content
 ``pistachio_dru_1180mhz_func.sdc``           0.93 MB   functional constraints, every value resolved
 ``pistachio_dru_1180mhz_shift.sdc``          0.93 MB   scan shift constraints, every value resolved
 ``pistachio_dru_bumps.csv``                  634 B     net, centre and window of every bump
-``grid/power_grid.tcl``                      4.6 kB    script that builds the grid
+``grid/power_grid.tcl``                      5.9 kB    script that builds the grid on the
+                                                       floorplan below (section 3.4)
+``grid/pistachio_dru_floorplan.odb``         23.5 MB   floorplan without the grid
 ``grid/bump_map.py``                         4.2 kB    script that writes the bump map and feed
                                                        points
 ``pistachio_dru_1180mhz_ir.csv``             410 B     IR drop per rail at peak and 1.25 x peak
@@ -736,8 +809,8 @@ rules of sections 2.3 and 2.4 apply unchanged.
 
 The derivative's M8 and M9 straps are listed below, as the finished DEF of
 release 3.0 holds them; positions are strap centres from the block's
-origin, every 8 um. They are set in ``flow/settings_8lane.tcl``, which the
-hand-off's grid script reads and the hand-off set does not carry.
+origin, every 8 um. They are set in ``flow/settings_8lane.tcl`` and are
+written out in the derivative's grid script (section 3.4).
 
 ===== ========== ===== ========= ===========================================
 Layer Direction  Net   Width um  Positions
@@ -873,8 +946,9 @@ Target                    Result on the derivative                              
 ========================= ============================================================ ====
 
 The other checks (``check-abstract``, ``check-netlist``, ``check-gds``,
-``check-timing-views``, ``check-sdc`` and ``check-views-damaged-release``)
-run as listed in section 1.1, on the derivative's files.
+``check-timing-views``, ``check-sdc``, ``check-grid``, ``check-grid-damaged``
+and ``check-views-damaged-release``) run as listed in section 1.1, on the
+derivative's files.
 
 10.8 Against the 16-lane hand-off
 ---------------------------------

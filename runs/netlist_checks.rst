@@ -166,6 +166,21 @@ Routed DEF with one hold cell renamed           ``scripts/cell_origins.py``: ``1
 ``mystery11180``                                rule`` (exit 1)
 =============================================== =========================================================
 
+The hand-off grid script was given the damaged inputs below, on the release
+3.0 build of both sizes. The narrower strap is made again by CI in both
+builds (``check-grid-damaged``), and the others were run once by hand.
+
+=============================================== =========================================================
+Damage                                          Failure
+=============================================== =========================================================
+Grid script with the first M8 strap 0.1 um      ``VDD M8: 21 shapes only in the built grid`` at 16 lanes,
+narrower                                        12 at 8 lanes, and the vias on M7 to M9 (exit 1)
+The flow's ``power_grid.tcl`` as the set's      ``couldn't read file "./setup.tcl"`` in the empty folder
+grid script, as release 3.0 shipped it          (``check-grid``, exit 1)
+The grid stage's database as the floorplan      ``already holds VDD or VSS shapes`` (``check-grid``)
+Grid script without its M8 lines                ``has no M8 strap to narrow`` (``check-grid-damaged``)
+=============================================== =========================================================
+
 4. Cause and fix
 ================
 
