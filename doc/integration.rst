@@ -932,8 +932,10 @@ The targets marked for CI run in ``make ci`` after the derivative's route.
 ========================= ============================================================ ====
 Target                    Result on the derivative                                     CI
 ========================= ============================================================ ====
-``check-dropin``          left out, since it compares with release 1.1's abstract,     no
-                          which fits the 16-lane outline only
+``check-dropin``          the abstract's SIZE and all 2,008 PIN sections and the       yes
+                          bump map equal those of release 3.0
+                          (``runs/abstract_3.0_8lane.digest``); a copy with
+                          ``redirect_valid`` moved 0.144 um fails
 ``check-bumps``           the 120 feed points that sign-off uses                       yes
                           (``signoff/pistachio_dru_8lane.bumps.toml``) lie on routed
                           straps in their 9 windows
@@ -949,6 +951,13 @@ The other checks (``check-abstract``, ``check-netlist``, ``check-gds``,
 ``check-timing-views``, ``check-sdc``, ``check-grid``, ``check-grid-damaged``
 and ``check-views-damaged-release``) run as listed in section 1.1, on the
 derivative's files.
+
+The derivative's digest was written by ``make LANES=8 dropin-digest`` from
+the hand-off set of release 3.0, whose finished DEF has the SHA-256
+4ab0cae7, and its comment lines name the abstract and bump map with their
+SHA-256. A later build of the derivative passes ``check-dropin`` only with
+the outline, pins, pin order and bump map of release 3.0, so that the
+chip's floorplan takes it as a drop-in.
 
 10.8 Against the 16-lane hand-off
 ---------------------------------

@@ -49,21 +49,19 @@ HANDOFF_ENV = $(LAYOUT_ENV) HANDOFF_DIR=$(abspath $(HANDOFF_DIR)) \
 
 CLEAN_DIRS += $(HANDOFF_DIR) $(HANDOFF_SCRATCH)
 
-# Read-back checks of each build. The derivative leaves out check-dropin,
-# which compares with the abstract of release 1.1 and so applies only to
-# the 16-lane outline. It adds the clock crossings on its own views.
+# Read-back checks of each build. The derivative adds the clock crossings
+# on its own views.
 HANDOFF_CHECKS_16lane := check-dropin check-abstract check-netlist check-gds check-timing-views check-sdc \
                          check-sdc-damaged check-bumps check-grid check-grid-damaged check-views-damaged-release
-HANDOFF_CHECKS_8lane  := check-abstract check-netlist check-gds check-timing-views check-sdc check-sdc-damaged \
-                         check-bumps check-grid check-grid-damaged check-views-damaged check-views-damaged-release \
-                         check-crossings
+HANDOFF_CHECKS_8lane  := check-dropin check-abstract check-netlist check-gds check-timing-views check-sdc \
+                         check-sdc-damaged check-bumps check-grid check-grid-damaged check-views-damaged \
+                         check-views-damaged-release check-crossings
 HANDOFF_CHECKS        := $(HANDOFF_CHECKS_$(VARIANT))
 
-CI_TARGETS += $(if $(filter 16lane,$(VARIANT)),check-dropin) check-abstract check-netlist check-sdc \
-              check-sdc-damaged check-bumps check-grid check-grid-damaged check-views-damaged \
-              $(if $(filter 8lane,$(VARIANT)),check-crossings)
+CI_TARGETS += check-dropin check-abstract check-netlist check-sdc check-sdc-damaged check-bumps check-grid \
+              check-grid-damaged check-views-damaged $(if $(filter 8lane,$(VARIANT)),check-crossings)
 
-.PHONY: handoff views check-views check-dropin check-abstract check-netlist check-timing-views
+.PHONY: handoff views check-views check-dropin dropin-digest check-abstract check-netlist check-timing-views
 .PHONY: check-sdc check-sdc-damaged check-bumps check-grid check-grid-damaged check-gds check-views-damaged
 .PHONY: check-views-damaged-release check-crossings
 
@@ -231,11 +229,28 @@ ROUTED_PORTS   = $$(sed -n '/^PINS /{s/^PINS \([0-9]*\) ;.*/\1/p;q}' $(HANDOFF_L
 check-views: $(HANDOFF_CHECKS)
 
 # The abstract's SIZE and PIN sections and the bump map must equal those of
-# release 1.1, so that the chip's floorplan takes the block as a drop-in.
-# runs/abstract_1.1.digest holds them, written by the same script from the
-# abstract and bump map that the release run of c36cb1c built. A copy of the
-# abstract with redirect_valid moved north by 0.144 um must fail.
-DROPIN_DIGEST := runs/abstract_1.1.digest
+# the build's reference release, so that the chip's floorplan takes the
+# block as a drop-in. The 16-lane digest, runs/abstract_1.1.digest, was
+# written by the same script from the abstract and bump map that the
+# release run of c36cb1c built, and is kept as it was. The derivative's is
+# written by make LANES=8 dropin-digest from its own set, and release 3.0's
+# from the set of the finished DEF 4ab0cae7. A copy of the abstract with
+# redirect_valid moved north by 0.144 um must fail.
+DROPIN_DIGEST_16lane := runs/abstract_1.1.digest
+DROPIN_DIGEST_8lane  := runs/abstract_3.0_8lane.digest
+DROPIN_DIGEST        := $(DROPIN_DIGEST_$(VARIANT))
+
+ifeq ($(VARIANT),8lane)
+dropin-digest: $(HANDOFF_LEF) $(HANDOFF_BUMPS) $(HANDOFF_DEF) scripts/compare_abstract.py
+	python3 scripts/compare_abstract.py digest $(HANDOFF_LEF) $(HANDOFF_BUMPS) \
+	    "by make LANES=8 dropin-digest, the set of the finished DEF of sha256 $$(sha256sum $(HANDOFF_DEF) | cut -c1-64)" \
+	    > $(DROPIN_DIGEST).tmp
+	@mv $(DROPIN_DIGEST).tmp $(DROPIN_DIGEST)
+	@grep -c '^pin ' $(DROPIN_DIGEST) | sed 's|^|dropin digest: $(DROPIN_DIGEST) with |; s|$$| pins|'
+else
+dropin-digest:
+	@echo "dropin digest: the 16-lane reference is release 1.1's and is not written again"; exit 1
+endif
 
 check-dropin: $(HANDOFF_LEF) $(HANDOFF_BUMPS) scripts/compare_abstract.py $(DROPIN_DIGEST)
 	@python3 scripts/compare_abstract.py compare $(HANDOFF_LEF) $(HANDOFF_BUMPS) $(DROPIN_DIGEST)

@@ -166,9 +166,11 @@ Routed DEF with one hold cell renamed           ``scripts/cell_origins.py``: ``1
 ``mystery11180``                                rule`` (exit 1)
 =============================================== =========================================================
 
-The hand-off grid script was given the damaged inputs below, on the release
-3.0 build of both sizes. The narrower strap is made again by CI in both
-builds (``check-grid-damaged``), and the others were run once by hand.
+The hand-off grid script and the derivative's drop-in comparison were given
+the damaged inputs below, on the release 3.0 build of both sizes. The
+narrower strap and the moved pin are made again by CI in both builds
+(``check-grid-damaged``, ``check-dropin``), and the others were run once by
+hand.
 
 =============================================== =========================================================
 Damage                                          Failure
@@ -179,6 +181,10 @@ The flow's ``power_grid.tcl`` as the set's      ``couldn't read file "./setup.tc
 grid script, as release 3.0 shipped it          (``check-grid``, exit 1)
 The grid stage's database as the floorplan      ``already holds VDD or VSS shapes`` (``check-grid``)
 Grid script without its M8 lines                ``has no M8 strap to narrow`` (``check-grid-damaged``)
+Derivative's abstract with ``redirect_valid``   ``1 of 2008 pins changed redirect_valid FAIL``
+moved north by 0.144 um                         (``check-dropin`` at 8 lanes)
+Derivative's abstract and bump map against      the size, 1,342 pins removed, 2,008 changed and the bump
+release 1.1's digest                            map (exit 1)
 =============================================== =========================================================
 
 4. Cause and fix

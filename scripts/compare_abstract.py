@@ -3,15 +3,16 @@
 # compare_abstract.py : an abstract and bump map equal to a reference
 # ===========================================================================
 """Usage:
-  compare_abstract.py digest LEF BUMPS > DIGEST
+  compare_abstract.py digest LEF BUMPS [NOTE] > DIGEST
   compare_abstract.py compare LEF BUMPS DIGEST
 
 'digest' writes the reference: the abstract's SIZE line, one SHA-256 for each
 PIN section (its text whole, in file order), and one SHA-256 of the bump map
-with its comment lines left out. 'compare' holds an abstract and bump map to
-such a digest and prints what differs: the size, any pin added, removed,
-moved or reordered, and the bump map. It exits 1 on any difference and on an
-input that cannot be read or parsed.
+with its comment lines left out, under comment lines that name the two
+inputs with their SHA-256 and give the NOTE. 'compare' holds an abstract and
+bump map to such a digest and prints what differs: the size, any pin added,
+removed, moved or reordered, and the bump map. It exits 1 on any difference
+and on an input that cannot be read or parsed.
 """
 
 import hashlib
@@ -39,10 +40,19 @@ def bump_digest(bumps_path):
     return hashlib.sha256("".join(rows).encode()).hexdigest(), len(rows) - 1
 
 
-def write_digest(lef_path, bumps_path):
+def file_sha256(path):
+    with open(path, "rb") as handle:
+        return hashlib.sha256(handle.read()).hexdigest()
+
+
+def write_digest(lef_path, bumps_path, note=None):
     size, pins = read_abstract(lef_path)
     bumps, count = bump_digest(bumps_path)
     print("# abstract and bump map digest, written by scripts/compare_abstract.py")
+    print(f"# from {lef_path} (sha256 {file_sha256(lef_path)})")
+    print(f"# and {bumps_path} (sha256 {file_sha256(bumps_path)})")
+    if note:
+        print(f"# {note}")
     print(f"size {size}")
     print(f"bumps {bumps} {count}")
     for name, digest in pins:
@@ -96,8 +106,8 @@ def compare(lef_path, bumps_path, digest_path):
 
 def main():
     try:
-        if len(sys.argv) == 4 and sys.argv[1] == "digest":
-            return write_digest(sys.argv[2], sys.argv[3])
+        if len(sys.argv) in (4, 5) and sys.argv[1] == "digest":
+            return write_digest(*sys.argv[2:])
         if len(sys.argv) == 5 and sys.argv[1] == "compare":
             return compare(sys.argv[2], sys.argv[3], sys.argv[4])
     except (OSError, ValueError) as error:
