@@ -471,7 +471,9 @@ Build        VDD wires VSS wires VDD vias  VSS vias
 ============ ========= ========= ========= =========
 
 The wires include the M1 and M2 rails and an M3 patch at each via stack
-from M2 to M5.
+from M2 to M5. Written out as DEF after a run, the script's result equals
+the flow's ``5_power_grid.def`` byte for byte in both builds (SHA-256
+6f7eb765 at 16 lanes and f415f882 at 8 lanes).
 
 4. Clocks
 =========
