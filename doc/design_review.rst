@@ -195,3 +195,49 @@ block. With VSS favoured on both meshes, VDD is the weaker rail of the first
 pass. The synthesis of D2 gave fewer cells than the plan's corrected
 estimate of 47,000, mostly in the history ring, the decode output and the
 FTQ control (``runs/synthesis.rst``, section 5.3).
+
+6. Findings of the review of the spare-cell plan
+================================================
+
+The plan of release 3.1 (spare groups in both builds for later metal-only
+changes, every configuration signed off again with the margins of release
+3.0, and a hand-off grid script that runs alone) was reviewed by reading,
+against the requirements, the plan and release 3.0. The plan carries every
+fix. The runs are rows of ``runs/runs.csv`` and are described in
+``runs/spares.rst``.
+
+===== ======== ================================================== ================================================== ======================================
+ID    Severity Failing case                                       Fix                                                Test or run
+===== ======== ================================================== ================================================== ======================================
+E1    high     With dont_touch on every spare cell, the spare     The spare clock gate and flops carry no            the clock-tree stage of both builds
+               clock gate included, the tree builder must         dont_touch. Clock gates are outside repair's cell  (spares-3.1); check-spares: 65 and 42
+               reconnect a clock pin of a dont_touch cell, and    list and the gate drives its flops, so nothing     spare clock gates on the core_clk
+               it stops there. The clock-tree stage of both       removes them.                                      tree, 130 and 84 flops on their gated
+               builds would stop.                                                                                    clock (checks-3.1)
+E2    high     With groups barred from the macro pin channels,    Each inner channel gets one gate-only group per    check-spares' spread item, 19.4 um
+               which have rows and hold the macro pins' hold and  tier at mid-height, and the spread rule covers     and 18.9 um; its damaged copy without
+               repair buffers, a buffer in the 16-lane channel    channel and port-band cells. The stage fills any   spare_f01 fails at 26.3 um
+               between columns 2 and 3 lies at least 29.8 um from spot still out of reach (10 and 11 channel         (checks-3.1)
+               a group, and the 20 um spread rule fails in both   groups, 6 and 1 filling groups).
+               builds.
+E3    medium   The floorplan check counts every plain flop        The two scan items leave out the ``spare_``        check-floorplan of both builds, 62.76%
+               outside the reset synchronizers as off the chains  prefix, with the reason in the specification's     and 62.61% with spares; with another
+               and wants every clock gate's test enable on        section 4, and the utilization figure adds the     prefix both scan items fail (130
+               scan_en, so it fails on the spares, and its        placed spares' area.                               flops, 65 test enables); its damaged
+               utilization item reads the DEF before the spares                                                      floorplans still fail (checks-3.1)
+               are placed, so it would pass any count.
+E4    medium   The 16-lane ECO stage repairs hold to 6 ps on the  The 16-lane build repairs, times and hands off on  sign-off hold +7.0 ps at 1.25 GHz
+               layout tool's extraction, which reads up to 1.3 ps the open extractor's SPEF, as the derivative       (slack-3.1); the ten worst hold ends
+               optimistic at 16 lanes and 4.6 ps in the           does.                                              in ``runs/spares.rst``, section 3
+               derivative. A new layout stopped at that margin
+               lands at about 2 to 4.7 ps, under +5 ps.
+E5    medium   The hand-off grid script sources the flow's setup  A generated script holds every value and reads     check-grid of both builds: VDD and VSS
+               script, loads a stage database and reads its       the floorplan database that the set now carries;   wires, vias and via definitions equal
+               straps from the settings file, none of which the   the read-back runs it in an empty folder with a    to the routed database's;
+               set carries, so it has never run alone.            bare environment and compares the grid it builds   check-grid-damaged: a script with the
+                                                                  with the routed database's.                        first M8 strap 0.1 um narrower fails
+E6    medium   A metal-only change can add no cell, so a fix that Every group carries one unloaded tie-high cell.    check-spares' tie-high item; its
+               needs a constant 1 (a spare clock gate's enable,                                                      damaged copy without
+               an unused input of an AND) finds only tie-low                                                         ``spare_f02_tiehi`` fails
+               cells and cannot be made in metal.                                                                    (checks-3.1)
+===== ======== ================================================== ================================================== ======================================

@@ -67,3 +67,9 @@ drc-draws-8lane,2026-12-22,67024c6,DRC draws,,,,,0,17859,50673,seeds 1 to 13 of 
 ci-3.0,2026-12-22,b788a0e,CI,,,,,,,,.ci/run on a shallow clone with an empty HOME alone on the machine: exit 0 in 1144 s (16 lanes 1144 s and 8 lanes 778 s); load 4.7 mean and 8.9 max; finished DEFs 26ffbf97 (16 lanes) and 4ab0cae7 (8 lanes)
 release-3.0-try1,2026-12-22,b788a0e,sign-off,16.3,0,9.8,0,0,17859,50673,first release run from a clean clone: make LANES=8 signoff SIGNOFF_ARGS=--record SIGNOFF PASS with 28 checks and 19 figures in 1799 s; the 16-lane make signoff was cut off in its constraint audit by a machine shutdown and its build and logs were lost; started again as release-3.0
 release-3.0,2026-12-22,b788a0e,sign-off,16.3,0,9.8,0,0,17859,50673,make LANES=8 signoff SIGNOFF_ARGS=--record then make signoff SIGNOFF_ARGS=--record from a clean clone alone on the machine: all three configurations SIGNOFF PASS with 28 checks and recorded; 8 lanes in 1808 s (setup +16.3 func SS; hold +9.8 FF; IR 2.00% VDD 1.82% VSS; 2.50% at 1.25x; 52.05 mW); 16 lanes in 6836 s with every recorded figure equal to release-2.1 (+18.1/+39.3; hold +5.4); 2 h 24 min in all; own checks and both hand-off sets passed; DEFs 26ffbf97 and 4ab0cae7; synthesized netlist 29ff7def; the release draw added two DRC windows under the derivative's macros (156 of 195 drawn)
+spares-3.1,2026-12-22,94e097f,route,14.0,0,6.4,0,0,23515,79168,first layouts with the spare stage (75 groups at 16 lanes and 53 in the derivative) and the 16-lane build on the open extractor's SPEF: 16 lanes +14.0 ps setup and +6.4 ps hold in the flow on that SPEF (placement repair stalled at clockgate$_357/ENA and ended at -55.3 ps); derivative +26.6 ps and +7.3 ps; 0 router violations
+tree-margin-3.1,2026-12-22,94e097f,route,15.4,0,8.7,0,0,23515,,experiment not committed: setup margin of the tree repair 15 ps instead of 5 on the spares-3.1 16-lane flow; tree stage +5.5 ps; routed +15.4 ps setup and +8.7 ps hold on the open SPEF; 29 um2 more cell area after the tree stage; the stalled placement repair left in place
+repair-hook-3.1,2026-12-22,3cc2958,route,17.3,0,7.0,0,0,23515,79168,placement repair hook with close_reachable: 16-lane placement repair +3.8 ps (second round closed to -3.5 ps); tree stage +7.4 ps; routed +17.3 ps setup and +7.0 ps hold in the flow on the open SPEF; derivative's placement repair output byte-equal so its layout unchanged
+slack-3.1,2026-12-22,3cc2958,sign-off,16.4,0,7.0,0,0,23515,79168,signoff --only slack electrical on both layouts: 16 lanes at 1.25 GHz setup +16.4 ps and hold +7.0 ps; derivative setup +27.7 ps and hold +7.3 ps; both checks passed in both
+power-3.1,2026-12-22,3cc2958,power,,,,,,23515,79168,flow power report of the finished databases with SPEF and the workload: 16 lanes 73.41 mW at 1.25 GHz (goal 73.9); derivative 52.37 mW; spares by instance 0.028 mW and 0.017 mW (spare clock gates' clock pins; leakage 0.1 uW)
+checks-3.1,2026-12-22,015bdf7,checks,,,,,,23515,79168,check-spares and check-spares-damaged with check-floorplan and check-routed on both builds: all passed; spread 19.4 um (16 lanes) and 18.9 um (derivative); utilization at the floorplan 62.76% and 62.61% with spares; each of the five damaged copies failed on its own item
