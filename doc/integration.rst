@@ -977,3 +977,39 @@ parasitics                      the sign-off extraction, against the layout
                                 tool's own
 drop-in                         none: new outline, pins and bump map
 =============================== ==============================================
+
+11. Spare cells
+===============
+
+From release 3.1 both builds carry groups of spare cells in their base
+layers for later metal-only fixes (specification, section 12). They are
+internal to the block: the outline, pins, pin order, bump map, grid and the
+M7 reservation are those of release 3.0, and the drop-in comparisons
+(``check-dropin``) hold the 16-lane abstract and bump map to release 1.1's
+and the derivative's to release 3.0's. No port, timing arc or constraint of
+the hand-off set changes, and the spares appear in the timing views only as
+the extra load of their clock gates on the ``core_clk`` tree.
+
+The groups of each build are listed below. A full group holds 16 cells
+(eleven gates, two flops behind a clock gate, a tie-low that holds every
+spare input and an unloaded tie-high); a gate-only group holds the gates
+and ties.
+
+============ ============================= ============================= =========
+Build        Full groups                   Gate-only groups              Cells
+============ ============================= ============================= =========
+16 lanes     65: 59 on an 18 um grid over  10: one per tier in the three 1,170
+             the standard-cell area, 6 at  macro pin channels (4, 2 and
+             the north and south edges     4 tiers)
+8 lanes      42: 41 on the grid, 1 between 11: one per tier in the four  815
+             two macro tiers               channels (3, 3, 2 and 3)
+============ ============================= ============================= =========
+
+Every placed standard cell lies within 20 um (Manhattan) of a group's
+centre (19.4 um at most at 16 lanes and 18.9 um in the derivative). The
+pictures ``runs/spares.png`` and ``runs/spares_8lane.png`` show the
+groups, and the finished database of the set holds each one under the
+``spare_`` prefix (``spare_f12_nand2_0``, ``spare_c03_low``). A metal-only
+fix of the block is made and signed off by the block's owner on this
+database and delivered as a new hand-off set with the same abstract; the
+chip sees only its new GDS, netlist, SPEF and timing views.
