@@ -75,9 +75,11 @@ File                                  Size      Content
 ===================================== ========= ===================================================
 
 ASAP7 has one set of extraction rules, so the single SPEF serves every corner
-and no copies under corner names are delivered. The SPEF carries the routed
-stage's extraction. Its only unannotated drivers are 215 outputs that load
-nothing, such as unread macro read data and adder carries.
+and no copies under corner names are delivered. Since release 3.1 the SPEF
+is that of ``flow/extract.tcl``, the extraction that sign-off makes, on the
+finished database (release 2.1's set carried the layout tool's own). Its
+unannotated drivers are outputs that load nothing, such as unread macro
+read data, adder carries and the outputs of the spare gates.
 
 The IR files of a grade are drawn from the voltage files of a sign-off
 output folder of that grade's configuration, which the make variable
@@ -973,9 +975,11 @@ outline                         122.040 x 146.340 um against 140.022 x 167.940
 signal pins                     2,008 against 3,350, no port-1 interfaces
 bumps                           9 against 12, with a current table per bump
 grades                          1.18 GHz only, one set of models and SDCs
-parasitics                      the sign-off extraction, against the layout
-                                tool's own
-drop-in                         none: new outline, pins and bump map
+parasitics                      the sign-off extraction in both since
+                                release 3.1 (the layout tool's own in the
+                                16-lane set of release 2.1)
+drop-in                         held to release 3.0's abstract and bump map,
+                                the 16-lane block to release 1.1's
 =============================== ==============================================
 
 11. Spare cells
