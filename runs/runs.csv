@@ -73,3 +73,4 @@ repair-hook-3.1,2026-12-22,3cc2958,route,17.3,0,7.0,0,0,23515,79168,placement re
 slack-3.1,2026-12-22,3cc2958,sign-off,16.4,0,7.0,0,0,23515,79168,signoff --only slack electrical on both layouts: 16 lanes at 1.25 GHz setup +16.4 ps and hold +7.0 ps; derivative setup +27.7 ps and hold +7.3 ps; both checks passed in both
 power-3.1,2026-12-22,3cc2958,power,,,,,,23515,79168,flow power report of the finished databases with SPEF and the workload: 16 lanes 73.41 mW at 1.25 GHz (goal 73.9); derivative 52.37 mW; spares by instance 0.028 mW and 0.017 mW (spare clock gates' clock pins; leakage 0.1 uW)
 checks-3.1,2026-12-22,015bdf7,checks,,,,,,23515,79168,check-spares and check-spares-damaged with check-floorplan and check-routed on both builds: all passed; spread 19.4 um (16 lanes) and 18.9 um (derivative); utilization at the floorplan 62.76% and 62.61% with spares; each of the five damaged copies failed on its own item
+signoff-8lane-3.1,2026-12-22,015bdf7,sign-off,27.7,0,7.3,0,0,17859,51166,whole signoff run of pistachio_dru_8lane on the spare-cell layout at 8 threads in 27 min beside other jobs: SIGNOFF PASS with 29 checks (record passed against release 3.0's rows); setup func SS +27.7 ps; hold +7.3 ps at FF and +18.6 ps at SS; IR 1.981% VDD and 1.819% VSS at peak; 2.476% at 1.25x; 52.14 mW; port registers 17.0 ps of their mean at SS; equiv and rtl passed with the spares

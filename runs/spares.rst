@@ -152,3 +152,26 @@ and a spare flop put into a scan link. The floorplan check leaves the 130
 spare flops and 65 spare test enables of the 16-lane block (84 and 42 in
 the derivative) out of its scan items and reads 62.76% and 62.61% at the
 floorplan with the spares' area added.
+
+6. Sign-off of the derivative
+=============================
+
+A whole sign-off run of the derivative's spare-cell layout
+(signoff-8lane-3.1, without recording) gave SIGNOFF PASS with 29 checks,
+the record check among them, since every recorded figure of release 3.0
+lies within its tolerance. The equivalence and RTL checks prove the routed
+netlist with its 84 spare flops equal to the synthesized netlist and the
+RTL, and the structure check passes with the open spare outputs. The main
+figures are listed below.
+
+================================ ============ ============ =================
+Figure                           Margin       release 3.0  signoff-8lane-3.1
+================================ ============ ============ =================
+Setup, func at SS                +15 ps       +16.3 ps     +27.7 ps
+Hold at FF, both modes           +5 ps        +9.8 ps      +7.3 ps
+Hold at SS, both modes           +5 ps        +18.9 ps     +18.6 ps
+Port registers at SS             30 ps        16.5 ps      17.0 ps
+Drop at peak, VDD and VSS        2.2% aimed   2.00%, 1.82% 1.98%, 1.82%
+Drop at 1.25 x peak              3%           2.50%        2.48%
+Power                            none         52.05 mW     52.14 mW
+================================ ============ ============ =================
