@@ -233,6 +233,7 @@ foreach clock $clocks {
     set bare     {}
     set ideal    {}
     set unread   {}
+    set spare_flops {}
     set arrivals {}
     set worst_slew -1.0
     set worst_pin  ""
@@ -246,9 +247,15 @@ foreach clock $clocks {
             }
         }
 
+        # A spare flop sits behind its own clock gate, whose enable is tied
+        # low, so the timer carries no clock to it. It is counted apart.
         with_output_to_variable text {report_arrival -scene $corner -digits 3 $pin}
         if {![regexp "\\($clock \\^\\) r (\[-0-9.\]+):(\[-0-9.\]+)" $text -> early late]} {
-            lappend unread $name
+            if {[string match ${::spare_prefix}*_dff_* $name]} {
+                lappend spare_flops $name
+            } else {
+                lappend unread $name
+            }
             continue
         }
         if {$early <= 0 || $late <= $early} {
@@ -298,6 +305,9 @@ foreach clock $clocks {
     }
     if {[llength $unread]} {
         add_count_row $clock "unread arrivals" $unread
+    }
+    if {[llength $spare_flops]} {
+        add_row $clock "spare flops, gated off" [llength $spare_flops] "" info "[lindex [lsort $spare_flops] 0], enable tied low"
     }
 
     # The slew limit holds at the typical corner only.
