@@ -187,3 +187,21 @@ congestion-map: $(LAYOUT_DIR)/13_global_route.def scripts/congestion_map.py flow
 	    $(PNR_CMD) flow/guides.tcl > $(LAYOUT_DIR)/guides.log 2>&1 || { tail -5 $(LAYOUT_DIR)/guides.log; exit 1; }
 	@python3 scripts/congestion_map.py $(LAYOUT_DIR)/13_global_route.guide $(LAYOUT_DIR)/13_global_route.def \
 	    | tee $(LAYOUT_DIR)/congestion_map.txt
+
+# ---------------------------------------------------------------------------
+# Scan links
+# ---------------------------------------------------------------------------
+
+# Each link of the routed chains with its clock leaves, the hold cells on
+# it and the hold slack of its SI pin at FF, summed by kind of link. The
+# run fails where the netlist differs from the listing of the chains.
+SCAN_LINKS := $(LAYOUT_DIR)/scan_links.txt
+
+.PHONY: scan-links
+scan-links: $(ROUTED_DEF) $(ROUTED_SPEF) scripts/scan_links.tcl
+	@$(LAYOUT_ENV) STAGE_ODB=$(abspath $(ROUTED_DEF:.def=.odb)) STAGE_SPEF=$(abspath $(ROUTED_SPEF)) \
+	    SCAN_LISTING=$(abspath $(LAYOUT_DIR)/scan_chains.txt) SCAN_LINKS_FILE=$(abspath $(SCAN_LINKS)) \
+	    $(PNR_CMD) scripts/scan_links.tcl > $(LAYOUT_DIR)/scan_links.log 2>&1; \
+	status=$$?; \
+	grep -h '^Scan links' $(LAYOUT_DIR)/scan_links.log || tail -5 $(LAYOUT_DIR)/scan_links.log; \
+	exit $$status
