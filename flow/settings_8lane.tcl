@@ -132,6 +132,15 @@ set spare_reach       20.0
 set spare_slack        1.0
 
 # ---------------------------------------------------------------------------
+# Scan order
+# ---------------------------------------------------------------------------
+
+# Chains keep the placement order of scan stitch (placement), or are
+# relinked behind the clock tree so that the flops of each clock leaf
+# follow one another (leaf).
+set scan_order placement
+
+# ---------------------------------------------------------------------------
 # Parasitics
 # ---------------------------------------------------------------------------
 

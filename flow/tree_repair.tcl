@@ -5,7 +5,7 @@
 source [file join [file dirname [info script]] setup.tcl]
 
 set ::clock_tree_built 1
-load_stage 11_clock_tree
+load_stage 11b_scan_order
 set_propagated_clock [all_clocks]
 
 set_dont_use $dont_use_cells
