@@ -142,10 +142,12 @@ check-floorplan: $(LAYOUT_DIR)/6_scan_swap.def $(PLACED_DEF)
 	    --placed $(PLACED_DEF) --setup flow/setup.tcl --settings $(BUILD_SETTINGS)
 
 # The same check with the routed figures added: utilization and the SLVT
-# share after hold buffers and post-route repair.
+# share after hold buffers and post-route repair, and the routed chains in
+# the order of their listing.
 check-routed: $(LAYOUT_DIR)/6_scan_swap.def $(PLACED_DEF) $(ROUTED_DEF)
 	python3 scripts/check_floorplan.py --floorplan $(LAYOUT_DIR)/6_scan_swap.def \
-	    --placed $(PLACED_DEF) --setup flow/setup.tcl --settings $(BUILD_SETTINGS) --routed $(ROUTED_DEF)
+	    --placed $(PLACED_DEF) --setup flow/setup.tcl --settings $(BUILD_SETTINGS) --routed $(ROUTED_DEF) \
+	    --chains $(LAYOUT_DIR)/scan_chains.txt
 
 # The first macro is moved against the west die edge, which must fail the
 # channel and edge items, and a floorplan with one macro more (63.8% with

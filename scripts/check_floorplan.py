@@ -320,10 +320,8 @@ def check_layers(design, setup_path):
 # Scan chains and cells
 # ---------------------------------------------------------------------------
 
-# Spare flops and the spare clock gates' test enables stay off the chains
-# and off scan_en, so both scan items leave out the spare prefix.
-def check_scan(design, prefix):
-    components = design["components"]
+def net_maps(design):
+    """Loads of each net, and the net on each instance pin."""
     loads = collections.defaultdict(list)
     driver_net = {}
     for net, pins in design["nets"].items():
@@ -334,7 +332,14 @@ def check_scan(design, prefix):
                 loads[net].append((inst, pin))
                 driver_net[(inst, pin)] = net
     if not design["nets"]:
-        raise CheckError("no nets in the placed design")
+        raise CheckError("no nets in the design")
+    return loads, driver_net
+
+
+def scan_chains(design):
+    """Flops of each chain in order from scan_in, and the chains that never reach scan_out."""
+    components = design["components"]
+    loads, driver_net = net_maps(design)
 
     def next_stops(net):
         found, todo, seen = [], [net], set()
@@ -357,41 +362,54 @@ def check_scan(design, prefix):
                         todo.append(driver_net[(inst, pin_out)])
         return found
 
+    scan_flops = sum(1 for m, *_rest in components.values() if m.startswith("SDFH"))
+    chains, broken = [], []
+    for chain in range(CHAINS):
+        net = design["pins"].get(f"scan_in[{chain}]", (None, None, None, None))[3]
+        flops, ended = [], False
+        while net is not None and len(flops) <= scan_flops:
+            stops = next_stops(net)
+            found = [stop for stop in stops if stop[0] != "PIN"]
+            if ("PIN", f"scan_out[{chain}]") in stops and not found:
+                ended = True
+                break
+            if len(found) != 1:
+                break
+            flops.append(found[0][0])
+            net = driver_net.get((found[0][0], "QN"))
+        chains.append(flops)
+        if not ended:
+            broken.append(chain)
+    return chains, broken
+
+
+def check_chains(design, label=""):
+    chains, broken = scan_chains(design)
+    report(f"{label}scan chains from scan_in to scan_out", f"{CHAINS - len(broken)} of {CHAINS} complete", not broken)
+    lengths = [len(flops) for flops in chains]
+    spread = max(lengths) - min(lengths)
+    report(f"{label}scan chain balance", f"{min(lengths)} to {max(lengths)} flops", spread <= 1 and min(lengths) > 0)
+    scan_flops = {n for n, (m, *_rest) in design["components"].items() if m.startswith("SDFH")}
+    on_chain = collections.Counter(inst for flops in chains for inst in flops)
+    missing = len(scan_flops - set(on_chain))
+    twice = sum(1 for c in on_chain.values() if c > 1)
+    report(f"{label}scan flops on exactly one chain", f"{missing} off, {twice} repeated", missing == 0 and twice == 0)
+    return chains
+
+
+# Spare flops and the spare clock gates' test enables stay off the chains
+# and off scan_en, so both scan items leave out the spare prefix.
+def check_scan(design, prefix):
+    components = design["components"]
+    loads, driver_net = net_maps(design)
     unplaced = [n for n, (_m, x, *_rest) in components.items() if x is None]
     report("every instance placed", f"{len(unplaced)} unplaced", not unplaced)
-    scan_flops = {n for n, (m, *_rest) in components.items() if m.startswith("SDFH")}
     plain = [n for n, (m, *_rest) in components.items()
              if re.match(r"(DFF|DHL|DLL)", m) and not m.startswith("DLL")
              and not (m.startswith("DFFASRHQN") and "reset" in n)]
     spare_flops = [n for n in plain if n.startswith(prefix)]
     plain = [n for n in plain if not n.startswith(prefix)]
-    on_chain = collections.Counter()
-    lengths, broken = [], []
-    for chain in range(CHAINS):
-        port = f"scan_in[{chain}]"
-        net = design["pins"].get(port, (None, None, None, None))[3]
-        count, ended = 0, False
-        while net is not None and count <= len(scan_flops):
-            stops = next_stops(net)
-            flops = [s for s in stops if s[0] != "PIN"]
-            if any(s == ("PIN", f"scan_out[{chain}]") for s in stops) and not flops:
-                ended = True
-                break
-            if len(flops) != 1:
-                break
-            inst = flops[0][0]
-            on_chain[inst] += 1
-            count += 1
-            net = driver_net.get((inst, "QN"))
-        lengths.append(count)
-        if not ended:
-            broken.append(chain)
-    report("scan chains from scan_in to scan_out", f"{CHAINS - len(broken)} of {CHAINS} complete", not broken)
-    spread = max(lengths) - min(lengths) if lengths else 0
-    report("scan chain balance", f"{min(lengths)} to {max(lengths)} flops", spread <= 1 and min(lengths) > 0)
-    missing = len(scan_flops - set(on_chain))
-    twice = sum(1 for c in on_chain.values() if c > 1)
-    report("scan flops on exactly one chain", f"{missing} off, {twice} repeated", missing == 0 and twice == 0)
+    check_chains(design)
     report("flops left without scan", f"{len(plain)} (reset synchronizers, {len(spare_flops)} spares aside)",
            not plain)
 
@@ -455,6 +473,24 @@ def check_routed(routed, sizes):
     check_slvt(routed, "routed")
 
 
+# The chains may be relinked after placement (flow/scan_order.tcl), so the
+# routed chains are traced again and held to the listing of the last stage
+# that linked them.
+def check_routed_chains(routed, listing_path):
+    chains = check_chains(routed, "routed ")
+    listed = collections.defaultdict(list)
+    for line in open(listing_path):
+        fields = line.split()
+        if line.startswith("#") or not fields:
+            continue
+        if len(fields) != 4:
+            raise CheckError(f"unreadable line in {os.path.basename(listing_path)}")
+        if fields[3] != "lockup":
+            listed[int(fields[0])].append(fields[2])
+    differ = [chain for chain in range(CHAINS) if chains[chain] != listed.get(chain, [])]
+    report("routed scan chains in the listed order", f"{CHAINS - len(differ)} of {CHAINS} as listed", not differ)
+
+
 def main():
     parser = argparse.ArgumentParser(description="Holds a placed design to the floorplan and scan targets.")
     parser.add_argument("--floorplan", required=True, help="DEF after the scan swap")
@@ -462,6 +498,7 @@ def main():
     parser.add_argument("--setup", required=True, help="flow settings (setup.tcl)")
     parser.add_argument("--settings", required=True, help="the build's layout settings, for the spare prefix")
     parser.add_argument("--routed", help="DEF of the finished stage")
+    parser.add_argument("--chains", help="listing of the scan chains, held against the routed DEF")
     args = parser.parse_args()
     try:
         sizes = read_lef_sizes()
@@ -474,7 +511,10 @@ def main():
         check_layers(placed, args.setup)
         check_scan(placed, prefix)
         if args.routed:
-            check_routed(read_def(args.routed), sizes)
+            routed = read_def(args.routed)
+            check_routed(routed, sizes)
+            if args.chains:
+                check_routed_chains(routed, args.chains)
     except (CheckError, OSError, ValueError, KeyError, IndexError) as error:
         report("inputs", str(error)[:40], False)
     print(f"check_floorplan: {'FAIL' if failures else 'PASS'} ({failures} failed)")
