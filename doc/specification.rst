@@ -183,6 +183,10 @@ groups kept for metal-only changes stay off the chains, and the test enable
 of each spare clock gate is tied low instead of being on ``scan_en``,
 because a spare has no function to test. A function that an ECO later puts
 on them is therefore not scan-tested, and the ECO's run record must say so.
+The flow can instead relink the ``core_clk`` flops of each chain by clock
+leaf after the clock tree (``set scan_order leaf`` in the layout settings).
+Both builds keep the placement order, because the leaf order raised power at
+both sizes (``runs/scan_order.rst``).
 
 5. Ports
 ========

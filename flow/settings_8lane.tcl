@@ -137,7 +137,8 @@ set spare_slack        1.0
 
 # Chains keep the placement order of scan stitch (placement), or are
 # relinked behind the clock tree so that the flops of each clock leaf
-# follow one another (leaf).
+# follow one another (leaf). The leaf order took most hold cells off the
+# scan links but raised power, so it is left off (runs/scan_order.rst).
 set scan_order placement
 
 # ---------------------------------------------------------------------------
