@@ -187,6 +187,27 @@ Derivative's abstract and bump map against      the size, 1,342 pins removed, 2,
 release 1.1's digest                            map (exit 1)
 =============================================== =========================================================
 
+The scan order stage, the routed chain items of ``check-routed`` and the
+scan link report were given the damaged inputs below, once each and by
+hand, on the derivative's databases of runs scan-links-3.1 and
+scan-order-leaf-3.1 (``runs/scan_order.rst``).
+
+=============================================== =========================================================
+Damage                                          Failure
+=============================================== =========================================================
+Leaf-ordered routed DEF against the placement   ``routed scan chains in the listed order`` 0 of 16
+listing                                         (``scripts/check_floorplan.py``, exit 1)
+Leaf-ordered routed DEF with one SI pin cut off all four routed chain items, 15 of 16 chains complete
+                                                and 350 flops off the chains (exit 1)
+Settings with ``set scan_order leaves``         ``Scan order: unknown order 'leaves'`` (exit 1)
+Chain listing with a flop moved to another      ``Scan order: chain 0 differs from`` the listing (exit 1)
+chain
+Copy of ``flow/scan_order.tcl`` with two        ``chain 0 is not linked in the planned order``
+relinks swapped                                 (exit 1)
+Chain listing with two flops swapped, read by   three links driven from other flops than listed and
+``make scan-links``                             ``3 links differ from the listing`` (exit 1)
+=============================================== =========================================================
+
 4. Cause and fix
 ================
 

@@ -74,3 +74,6 @@ slack-3.1,2026-12-22,3cc2958,sign-off,16.4,0,7.0,0,0,23515,79168,signoff --only 
 power-3.1,2026-12-22,3cc2958,power,,,,,,23515,79168,flow power report of the finished databases with SPEF and the workload: 16 lanes 73.41 mW at 1.25 GHz (goal 73.9); derivative 52.37 mW; spares by instance 0.028 mW and 0.017 mW (spare clock gates' clock pins; leakage 0.1 uW)
 checks-3.1,2026-12-22,015bdf7,checks,,,,,,23515,79168,check-spares and check-spares-damaged with check-floorplan and check-routed on both builds: all passed; spread 19.4 um (16 lanes) and 18.9 um (derivative); utilization at the floorplan 62.76% and 62.61% with spares; each of the five damaged copies failed on its own item
 signoff-8lane-3.1,2026-12-22,015bdf7,sign-off,27.7,0,7.3,0,0,17859,51166,whole signoff run of pistachio_dru_8lane on the spare-cell layout at 8 threads in 27 min beside other jobs: SIGNOFF PASS with 29 checks (record passed against release 3.0's rows); setup func SS +27.7 ps; hold +7.3 ps at FF and +18.6 ps at SS; IR 1.981% VDD and 1.819% VSS at peak; 2.476% at 1.25x; 52.14 mW; port registers 17.0 ps of their mean at SS; equiv and rtl passed with the spares
+scan-links-3.1,2026-12-22,a47acba,route,17.3,0,7.0,0,0,23515,79168,make scan-links on main's routed databases: links within one clock leaf carry 0 of the 16-lane block's 1115 scan hold cells and 1 of the derivative's 897; links across leaves carry 1055 and 821 (6329 and 4600 links); with each chain's members the links across leaves can fall to 2227 and 1669
+scan-order-leaf-3.1,2026-12-22,db2ad64,route,16.8,0,7.1,0,0,23515,78335,set scan_order leaf in both builds (not kept): scan hold cells 1115 to 436 and 897 to 344; hold cells 4312 to 3726 and 3281 to 3085; 16 lanes setup +16.8 ps (-0.50) hold +7.1 ps 73.531 mW (+0.118); derivative setup +14.9 ps (-11.7) hold +9.6 ps 52.414 mW (+0.049) SLVT 11.6%; check-routed and scan-sim passed at both sizes
+scan-order-off-3.1,2026-12-22,3a9a14b,route,17.3,0,7.0,0,0,23515,79168,both builds as committed with the scan order stage off: every stage DEF from 11_clock_tree to 16_finish equal to main's but for the header; 16 lanes +17.3/+7.0 ps 73.413 mW; derivative +26.6/+7.3 ps 52.365 mW
