@@ -76,7 +76,8 @@ $(eval $(call layout_stage,8b_spares,spares,$(LAYOUT_DIR)/8_scan_stitch.def))
 $(eval $(call layout_stage,9_repair,repair,$(LAYOUT_DIR)/8b_spares.def))
 $(eval $(call layout_stage,10_detail_place,detail_place,$(LAYOUT_DIR)/9_repair.def))
 $(eval $(call layout_stage,11_clock_tree,clock_tree,$(LAYOUT_DIR)/10_detail_place.def))
-$(eval $(call layout_stage,12_tree_repair,tree_repair,$(LAYOUT_DIR)/11_clock_tree.def))
+$(eval $(call layout_stage,11b_scan_order,scan_order,$(LAYOUT_DIR)/11_clock_tree.def))
+$(eval $(call layout_stage,12_tree_repair,tree_repair,$(LAYOUT_DIR)/11b_scan_order.def))
 $(eval $(call layout_stage,13_global_route,global_route,$(LAYOUT_DIR)/12_tree_repair.def))
 $(eval $(call layout_stage,14_detail_route,detail_route,$(LAYOUT_DIR)/13_global_route.def))
 $(eval $(call layout_stage,15_eco,eco,$(LAYOUT_DIR)/14_detail_route.def $(ECO_SPEF)))
@@ -141,10 +142,12 @@ check-floorplan: $(LAYOUT_DIR)/6_scan_swap.def $(PLACED_DEF)
 	    --placed $(PLACED_DEF) --setup flow/setup.tcl --settings $(BUILD_SETTINGS)
 
 # The same check with the routed figures added: utilization and the SLVT
-# share after hold buffers and post-route repair.
+# share after hold buffers and post-route repair, and the routed chains in
+# the order of their listing.
 check-routed: $(LAYOUT_DIR)/6_scan_swap.def $(PLACED_DEF) $(ROUTED_DEF)
 	python3 scripts/check_floorplan.py --floorplan $(LAYOUT_DIR)/6_scan_swap.def \
-	    --placed $(PLACED_DEF) --setup flow/setup.tcl --settings $(BUILD_SETTINGS) --routed $(ROUTED_DEF)
+	    --placed $(PLACED_DEF) --setup flow/setup.tcl --settings $(BUILD_SETTINGS) --routed $(ROUTED_DEF) \
+	    --chains $(LAYOUT_DIR)/scan_chains.txt
 
 # The first macro is moved against the west die edge, which must fail the
 # channel and edge items, and a floorplan with one macro more (63.8% with
@@ -187,3 +190,21 @@ congestion-map: $(LAYOUT_DIR)/13_global_route.def scripts/congestion_map.py flow
 	    $(PNR_CMD) flow/guides.tcl > $(LAYOUT_DIR)/guides.log 2>&1 || { tail -5 $(LAYOUT_DIR)/guides.log; exit 1; }
 	@python3 scripts/congestion_map.py $(LAYOUT_DIR)/13_global_route.guide $(LAYOUT_DIR)/13_global_route.def \
 	    | tee $(LAYOUT_DIR)/congestion_map.txt
+
+# ---------------------------------------------------------------------------
+# Scan links
+# ---------------------------------------------------------------------------
+
+# Each link of the routed chains with its clock leaves, the hold cells on
+# it and the hold slack of its SI pin at FF, summed by kind of link. The
+# run fails where the netlist differs from the listing of the chains.
+SCAN_LINKS := $(LAYOUT_DIR)/scan_links.txt
+
+.PHONY: scan-links
+scan-links: $(ROUTED_DEF) $(ROUTED_SPEF) scripts/scan_links.tcl
+	@$(LAYOUT_ENV) STAGE_ODB=$(abspath $(ROUTED_DEF:.def=.odb)) STAGE_SPEF=$(abspath $(ROUTED_SPEF)) \
+	    SCAN_LISTING=$(abspath $(LAYOUT_DIR)/scan_chains.txt) SCAN_LINKS_FILE=$(abspath $(SCAN_LINKS)) \
+	    $(PNR_CMD) scripts/scan_links.tcl > $(LAYOUT_DIR)/scan_links.log 2>&1; \
+	status=$$?; \
+	grep -h '^Scan links' $(LAYOUT_DIR)/scan_links.log || tail -5 $(LAYOUT_DIR)/scan_links.log; \
+	exit $$status
