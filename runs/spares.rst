@@ -175,3 +175,12 @@ Drop at peak, VDD and VSS        2.2% aimed   2.00%, 1.82% 1.98%, 1.82%
 Drop at 1.25 x peak              3%           2.50%        2.48%
 Power                            none         52.05 mW     52.14 mW
 ================================ ============ ============ =================
+
+7. Scan order by clock leaf
+===========================
+
+A chain order by clock leaf was tried on the spare-cell base at both sizes
+and left off, because it raised the power of both builds (0.118 and 0.049
+mW) and cost setup (0.50 ps at 16 lanes, 11.7 ps in the derivative), though
+it took 679 and 553 of the scan hold cells. Its record is
+``runs/scan_order.rst``.
