@@ -77,3 +77,4 @@ signoff-8lane-3.1,2026-12-22,015bdf7,sign-off,27.7,0,7.3,0,0,17859,51166,whole s
 scan-links-3.1,2026-12-22,a47acba,route,17.3,0,7.0,0,0,23515,79168,make scan-links on main's routed databases: links within one clock leaf carry 0 of the 16-lane block's 1115 scan hold cells and 1 of the derivative's 897; links across leaves carry 1055 and 821 (6329 and 4600 links); with each chain's members the links across leaves can fall to 2227 and 1669
 scan-order-leaf-3.1,2026-12-22,db2ad64,route,16.8,0,7.1,0,0,23515,78335,set scan_order leaf in both builds (not kept): scan hold cells 1115 to 436 and 897 to 344; hold cells 4312 to 3726 and 3281 to 3085; 16 lanes setup +16.8 ps (-0.50) hold +7.1 ps 73.531 mW (+0.118); derivative setup +14.9 ps (-11.7) hold +9.6 ps 52.414 mW (+0.049) SLVT 11.6%; check-routed and scan-sim passed at both sizes
 scan-order-off-3.1,2026-12-22,3a9a14b,route,17.3,0,7.0,0,0,23515,79168,both builds as committed with the scan order stage off: every stage DEF from 11_clock_tree to 16_finish equal to main's but for the header; 16 lanes +17.3/+7.0 ps 73.413 mW; derivative +26.6/+7.3 ps 52.365 mW
+ci-3.1,2026-12-22,5004b3f,CI,,,,,,,,.ci/run on a shallow clone with an empty HOME alone on the machine: exit 0 in 1532 s (16 lanes 1532 s and 8 lanes 937 s side by side); load 4.1 mean and 7.8 max; nothing skipped; finished DEFs afa278c7 (16 lanes) and 0ac81f56 (8 lanes)
