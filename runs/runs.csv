@@ -78,3 +78,5 @@ scan-links-3.1,2026-12-22,a47acba,route,17.3,0,7.0,0,0,23515,79168,make scan-lin
 scan-order-leaf-3.1,2026-12-22,db2ad64,route,16.8,0,7.1,0,0,23515,78335,set scan_order leaf in both builds (not kept): scan hold cells 1115 to 436 and 897 to 344; hold cells 4312 to 3726 and 3281 to 3085; 16 lanes setup +16.8 ps (-0.50) hold +7.1 ps 73.531 mW (+0.118); derivative setup +14.9 ps (-11.7) hold +9.6 ps 52.414 mW (+0.049) SLVT 11.6%; check-routed and scan-sim passed at both sizes
 scan-order-off-3.1,2026-12-22,3a9a14b,route,17.3,0,7.0,0,0,23515,79168,both builds as committed with the scan order stage off: every stage DEF from 11_clock_tree to 16_finish equal to main's but for the header; 16 lanes +17.3/+7.0 ps 73.413 mW; derivative +26.6/+7.3 ps 52.365 mW
 ci-3.1,2026-12-22,5004b3f,CI,,,,,,,,.ci/run on a shallow clone with an empty HOME alone on the machine: exit 0 in 1532 s (16 lanes 1532 s and 8 lanes 937 s side by side); load 4.1 mean and 7.8 max; nothing skipped; finished DEFs afa278c7 (16 lanes) and 0ac81f56 (8 lanes)
+release-3.1,2026-12-22,5004b3f,sign-off,16.4,0,7.0,0,0,23515,79168,make LANES=8 signoff SIGNOFF_ARGS=--record then make signoff SIGNOFF_ARGS=--record from a clean clone alone on the machine: all three configurations SIGNOFF PASS with 28 checks and recorded; 8 lanes in 1984 s (setup +27.7 func SS; hold +7.3 FF; IR 1.98% VDD 1.82% VSS; 2.476% at 1.25x; 52.14 mW); 16 lanes in 6006 s (1.25 GHz setup +16.4 and 73.55 mW and 2.389% at 1.25x; 1.18 GHz setup +37.5 and 69.38 mW; hold +7.0 FF); 2 h 13 min in all; own checks and both hand-off sets passed; DEFs afa278c7 and 0ac81f56; synthesized netlist 29ff7def
+crossings-3.1,2026-12-22,5004b3f,hand-off,40.9,,28.6,,,23515,79168,make check-crossings in the release clone on the 16-lane hand-off netlist and SPEF at 1.25 GHz: axi_clk to core_clk +40.9 ps setup at SS and +28.6 ps hold at FF; core_clk to axi_clk +50.1 ps setup and +91.5 ps hold; damaged copy rejected at -19.1 ps
