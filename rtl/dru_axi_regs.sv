@@ -7,6 +7,7 @@ module dru_axi_regs
 (
   input  logic         axi_clk,
   input  logic         axi_rst,
+  input  logic         axi_rst_early,
   input  logic         core_rst,
 
   // AXI4-Lite slave
@@ -104,10 +105,10 @@ module dru_axi_regs
   logic  b_pending;
   logic  r_pending;
 
-  // The response registers only clear at the next edge, so the first cycle
-  // of a reset masks them.
-  assign s_axi_bvalid  = b_pending & ~axi_rst;
-  assign s_axi_rvalid  = r_pending & ~axi_rst;
+  // Both response valids are low from the fall of axi_rst_n, before the
+  // domain's reset reaches the response registers.
+  assign s_axi_bvalid  = b_pending & ~axi_rst & ~axi_rst_early;
+  assign s_axi_rvalid  = r_pending & ~axi_rst & ~axi_rst_early;
 
   assign s_axi_awready = ~axi_rst & ~aw_held & ~b_pending;
   assign s_axi_wready  = ~axi_rst & ~w_held & ~b_pending;

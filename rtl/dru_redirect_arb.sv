@@ -77,6 +77,7 @@ module dru_redirect_arb
   logic [CANDIDATES-1:0]            take;
   logic                             take_any;
   logic [KEY_W-1:0]                 held_key;
+  logic                             held_by_decode;
   logic                             release_held;
   logic [2:0]                       drop_count;
 
@@ -143,12 +144,15 @@ module dru_redirect_arb
     end
   end
 
-  // Held winner, aged from the current base
-  assign held_key = {winner_qidx - age_base, winner_slot};
+  // Held winner, aged from the current base. At the held winner's own
+  // position an execute candidate is older than a decode winner.
+  assign held_key       = {winner_qidx - age_base, winner_slot};
+  assign held_by_decode = winner_source == SOURCE_DECODE;
 
   always_comb begin
     for (int i = 0; i < CANDIDATES; i++) begin
-      older_than_held[i] = cand_key[i] < held_key;
+      older_than_held[i] = (cand_key[i] < held_key)
+                         | ((i != DECODE) & held_by_decode & (cand_key[i] == held_key));
       take[i]            = oldest[i] & (~winner_valid | older_than_held[i]);
     end
   end

@@ -5,7 +5,8 @@
 module dru_reset_sync (
   input  logic clk,
   input  logic rst_n_in,
-  output logic rst
+  output logic rst,
+  output logic rst_early
 );
 
   logic release_n;
@@ -31,6 +32,10 @@ module dru_reset_sync (
     .SETN   (rst_n_in),
     .QN     (settled_n)
   );
+
+  // High from the pin's fall, without a clock edge, until the second edge
+  // after release. Only outputs that must be quiet during reset use it.
+  assign rst_early = ~settled_n;
 
   // Synchronous assertion
   always_ff @(posedge clk) begin

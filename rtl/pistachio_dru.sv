@@ -175,17 +175,20 @@ module pistachio_dru
 
   logic rst;
   logic axi_rst;
+  logic axi_rst_early;
 
   dru_reset_sync u_core_reset (
     .clk      (core_clk),
-    .rst_n_in (core_rst_n),
-    .rst      (rst)
+    .rst_n_in  (core_rst_n),
+    .rst       (rst),
+    .rst_early ()
   );
 
   dru_reset_sync u_axi_reset (
     .clk      (axi_clk),
-    .rst_n_in (axi_rst_n),
-    .rst      (axi_rst)
+    .rst_n_in  (axi_rst_n),
+    .rst       (axi_rst),
+    .rst_early (axi_rst_early)
   );
 
   // Chains are stitched after placement.
@@ -742,6 +745,7 @@ module pistachio_dru
   dru_axi_regs u_axi_regs (
     .axi_clk             (axi_clk),
     .axi_rst             (axi_rst),
+    .axi_rst_early       (axi_rst_early),
     .core_rst            (rst),
     .s_axi_awvalid       (s_axi_awvalid),
     .s_axi_awready       (s_axi_awready),
