@@ -28,13 +28,17 @@ execute redirect counts as the older one. Among execute ports that name the
 same position, the lower port number counts as older.
 
 Every interface is valid/ready. A transfer happens on a rising core_clk
-edge (axi_clk for ``s_axi_``) where valid and ready are both high. Senders
-keep an offer stable until its transfer, except on the ports named in
-section 7, which may replace or withdraw an offer. Receivers sample only on
-a transfer. Where a port pair has suffixes 0 and 1, port 1 carries the
-younger block: port 1 may be valid only while port 0 is valid, and its
-ready may only be high while port 0's ready is high, so a block on port 1
-never transfers without the block on port 0.
+edge (axi_clk for ``s_axi_``) where valid and ready are both high. A
+transfer, or a winner being registered, on the rising edge that ends cycle
+c happens in cycle c. Senders keep an offer stable until its transfer,
+except on the ports named in section 7, which may replace or withdraw an
+offer. Receivers sample only on a transfer.
+
+Where a port pair has suffixes 0 and 1, port 1 carries the younger block:
+port 1 may be valid only while port 0 is valid, and its ready may only be
+high while port 0's ready is high, so a block on port 1 never transfers
+without the block on port 0. When port 0 transfers alone, the block on
+port 1 moves to port 0 in the next cycle.
 
 With 8 check lanes (the ``DRU_LANES_8`` build) the ports ``fetch1_``,
 ``enq1_``, ``update1_`` and ``decode1_`` are not built. Section 9 describes
@@ -116,6 +120,9 @@ Bits      Field     Meaning
 61:15     stack_top Return-stack top, the entry at stack_ptr - 1
 63:62     spare     Stored, not interpreted
 ========= ========= ============================================================
+
+``hist_ptr`` advances by one from each block to the next on a path, and the
+first block after a repair takes ``repair_hist_ptr``.
 
 2.4 West: redirect and repair
 -----------------------------
@@ -355,6 +362,11 @@ In the cycle after a winner on block k, slot s is registered:
 Two cycles after the winner is registered, the redirect is offered on the
 west port. A replacing winner repeats all of this.
 
+A block that a flush drops may already have changed the return stack and
+written its history bit. Block 1 of a pair that is dropped for an error of
+block 0 writes no history bit, and it changes the return stack only when the
+oldest error of block 0 is a target or return error.
+
 4.3 The redirect window
 -----------------------
 
@@ -424,7 +436,9 @@ in order, up to two a cycle. The outcome of block k includes every redirect
 on block k that was accepted no later than the cycle in which the commit
 pointer passed k. The commit pointer never moves back, never passes the
 tail, never passes a block that decode has not taken, and never passes k + 1
-while a redirect on block k is held or in flight.
+while a redirect on block k is held or in flight. Execution may still send a
+redirect on a block that the commit pointer has passed. Section 4.1 decides
+whether it is eligible.
 
 5.2 Requests that meet
 ----------------------
@@ -446,12 +460,12 @@ redirect on block k in the same cycle        from the new age base
 A held redirect and a newer candidate        Older replaces, younger or equal is dropped
 Decode redirect and execute redirect in      The older position wins
 one cycle
-AXI write to a counter and a counter event   The written value is stored; the events of that
-in one cycle                                 axi_clk cycle are lost
+AXI write to a counter and a counter event   The written value is stored, and events from the
+in one cycle                                 core_clk cycle of the write on are added to it
 Counter events that would carry a counter    The counter takes 0xFFFF_FFFF and stays there
 out of bit 31                                until a write or an AXI reset (revision 2;
                                              revision 1 wrapped)
-AXI read of a counter and an event           The read returns the value before the event
+AXI read of a counter and an event           Section 6 gives the events that the read returns
 AXI write and read of one register in one    The read returns the value before the write
 cycle
 ============================================ ====================================================
@@ -476,10 +490,12 @@ enters reset.
 
 The core counts each kind of counter event in a small free-running count,
 which the AXI side samples in every axi_clk cycle and adds to the counter.
-While either domain is in reset, the AXI side reloads its sample without
-adding. Events whose count the AXI side samples in a cycle in which neither
-domain is in reset are counted, and the others are lost, so a reset can
-lose events but never invent one.
+A counter read returns every event of a core_clk cycle at least three
+cycles before its AR transfer, and none later. While either domain is in
+reset, the AXI side reloads its sample without adding. Events whose count
+the AXI side samples in a cycle in which neither domain is in reset are
+counted, and the others are lost, so a reset can lose events but never
+invent one.
 
 The first cycle in which a domain is out of reset behaves as any other: an
 access offered then is accepted with its ready, and a read returns the reset
@@ -491,7 +507,10 @@ value.
 The redirect, repair and east ports may replace or withdraw an offer before
 its transfer. A replacing winner replaces the redirect offer, a later repair
 replaces an untaken repair, and a flush withdraws east offers younger than
-its point. Their receivers sample only on a transfer.
+its point. Fetch and the predictor withdraw or replace their pending north
+and enqueue offers at a redirect's transfer, because every later offer
+belongs to the new path (section 4.3). Their receivers sample only on a
+transfer.
 
 8. Registers
 ============
@@ -503,7 +522,8 @@ addresses answer SLVERR and read as zero. Writes honour the byte strobes.
 Offset  Name        Type  Reset         Description
 ======= =========== ===== ============= ===================================================
 0x000   ID          RO    0x5044_02LL   Bits 15:8 are the revision (see 8.1) and LL is the
-                                        number of check lanes; writes are ignored
+                                        number of check lanes; writes are ignored and
+                                        answer OKAY
 0x004   CTRL        RW    0x0000_010F   Bits 3:0 enable the unconditional, target, return and
                                         not-a-branch errors; bit 8 enables the counters;
                                         other bits read zero
@@ -521,7 +541,9 @@ bit 8 is 0 their events are not counted.
 
 The slave takes one write and one read at a time: AW and W may arrive
 together or in either order, B follows the cycle after both, and R the
-cycle after AR.
+cycle after AR. New error enables written to CTRL apply to every bundle
+that transfers on or after the edge that completes the write (the later of
+AW and W).
 
 8.1 Revisions
 -------------

@@ -68,7 +68,9 @@ The lanes decide the exit of each block from predecode alone, since the
 target and return compares can only flag the predicted-taken slot, which is
 the exit anyway. The return stack therefore takes both blocks' exits in D1
 without waiting for the adders, and the lanes of the second block compare
-with the top that the first block leaves.
+with the top that the first block leaves. When the second block is dropped
+for an error of the first, its exit still reaches the stack in the cases
+that the interface datasheet gives (section 4.2).
 
 The arbiter keeps one winner. A winner that ``redirect_ready`` holds back is
 compared again with every later candidate, and age is always measured from
@@ -398,8 +400,8 @@ net carries no other macro leaf. Both
 macro clocks then sit at the depth of the register leaves. A separate leaf
 is needed because a macro clock pin loads 25 fF, as much as fifty register
 clock pins. The macros come out 10 to 40 ps after the register mean. This
-helps hold into their inputs and costs setup on their read paths, which are
-timed with the derated 240 ps clock to output.
+helps setup and costs hold into their inputs, and costs setup on their read
+paths, which are timed with the derated 240 ps clock to output.
 
 In release 2.1, 6,833 of the block's 11,805 registers sit behind 1,000
 clock gates: 996 that synthesis infers, each for four to six registers, and
