@@ -31,7 +31,10 @@ BENCH_RUNS     := \
   +test=core_reset+seed=7 \
   +test=axi_reset+seed=8 \
   +test=axi+seed=9 \
-  +test=saturate+seed=10
+  +test=saturate+seed=10 \
+  +test=held_exec+seed=11 \
+  +test=held_exec_transfer+seed=12 \
+  +test=axi_reset_valids+seed=13
 
 # ---------------------------------------------------------------------------
 # Build
@@ -76,7 +79,7 @@ bench: $(BENCH_BIN)
 	    verdict=FAIL; \
 	    failed=$$((failed + 1)); \
 	  fi; \
-	  printf '%-22s %-5s %6.2f s\n' $$name $$verdict $$(echo "$$end - $$start" | bc); \
+	  printf '%-26s %-5s %6.2f s\n' $$name $$verdict $$(echo "$$end - $$start" | bc); \
 	done; \
 	echo "$$((total - failed)) passed, $$failed failed"; \
 	[ $$failed -eq 0 ]
