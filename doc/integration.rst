@@ -704,8 +704,8 @@ Protocol rules from the interface datasheet:
   transfers, and only new-path blocks after a redirect's transfer.
 - The predictor enqueues only new-path blocks after a redirect's transfer,
   starting at block k + 1.
-- Execution sends a redirect only for a block that decode has taken, and
-  stops sending wrong-path redirects before the new block of the same queue
+- Execution sends a redirect only for a block that decode has taken, the
+  commit pointer's having passed it or not, and stops sending wrong-path redirects before the new block of the same queue
   index reaches decode.
 - The commit pointer never moves back, never passes the tail, never passes a
   block that decode has not taken, and never passes k + 1 while a redirect

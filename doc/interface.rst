@@ -485,7 +485,9 @@ transfers go on during it.
 
 An AXI reset alone returns CTRL to its reset value, clears the counters, and
 holds every ``s_axi_`` valid and ready output low, while the core keeps
-running. The core reads the reset value of CTRL from the cycle the AXI domain
+running. ``s_axi_bvalid`` and ``s_axi_rvalid`` are low from the fall of
+``axi_rst_n`` itself, as AXI requires of a slave in reset, and a response
+pending then is lost. The core reads the reset value of CTRL from the cycle the AXI domain
 enters reset.
 
 The core counts each kind of counter event in a small free-running count,
