@@ -89,46 +89,49 @@ bench: $(BENCH_BIN)
 # ---------------------------------------------------------------------------
 
 # The bench of release 2.1 and this bench run on the RTL of release 2.1 at
-# 16 lanes, and every line that they print must be the same, with and
-# without the model's trace. The damaged copy of this bench skips the
-# repair check, and its comparison must fail (exit 1), not merely fail to
-# run.
-# The release bench is a test input of the project's own, kept in
-# tests/cases/release_2.1. It is written from commit b38742c by make
-# bench-release-copy, its generator, with the checksums of its own files
-# (bench.sha256) and of that commit's RTL and macro model
-# (sources.sha256), so that the comparison needs no history in the
+# 16 lanes, with the run list of release 2.1, and every line that they
+# print must be the same, with and without the model's trace. The damaged
+# copy of this bench skips the repair check, and its comparison must fail
+# (exit 1), not merely fail to run.
+# The release bench, RTL, macro model and run list are test inputs of the
+# project's own, kept in tests/cases/release_2.1. They are written from
+# commit b38742c by make bench-release-copy, their generator, with the
+# checksums of the bench files (bench.sha256) and of the RTL and macro
+# model (sources.sha256), so that the comparison needs no history in the
 # checkout. The copy is checked against its checksums before it is built.
-# The RTL is the working tree's, and the comparison stops unless it equals
-# release 2.1's.
 COMPARE_RELEASE := b38742c
 COMPARE_DIR     := $(BUILD)/bench_compare
 COMPARE_SOURCE  := tests/cases/release_2.1
-COMPARE_RTL     := $(BENCH_RTL)
+COMPARE_RTL     := $(addprefix $(COMPARE_SOURCE)/,$(filter-out $(MACRO_MODEL),$(BENCH_RTL)) $(MACRO_MODEL))
 COMPARE_PERIOD  := $(shell awk "BEGIN { printf \"%.3f\", $(FLOW_CORE_PERIOD) / 1000 }")
-COMPARE_RUN      = python3 tests/bench_compare.py --runs design.json --period $(COMPARE_PERIOD) \
+COMPARE_RUN      = python3 tests/bench_compare.py --runs $(COMPARE_SOURCE)/design.json --period $(COMPARE_PERIOD) \
                    --reference $(COMPARE_DIR)/release/obj/Vpistachio_dru_tb
 
 .PHONY: bench-compare bench-compare-damaged bench-release-copy
 
-$(COMPARE_DIR)/rtl.ok: $(COMPARE_SOURCE)/sources.sha256 $(BENCH_RTL)
+$(COMPARE_DIR)/rtl.ok: $(COMPARE_SOURCE)/sources.sha256 $(COMPARE_RTL)
 	@mkdir -p $(@D)
-	@sha256sum --check --quiet $< || { echo "bench comparison: the RTL is not that of release 2.1  FAIL"; exit 1; }
+	@cd $(COMPARE_SOURCE) && sha256sum --check --quiet sources.sha256 \
+	    || { echo "bench comparison: the copy of the release 2.1 RTL differs from its checksums  FAIL"; exit 1; }
 	@touch $@
 
-$(COMPARE_DIR)/bench.ok: $(COMPARE_SOURCE)/bench.sha256 $(wildcard $(COMPARE_SOURCE)/*.sv)
+$(COMPARE_DIR)/bench.ok: $(COMPARE_SOURCE)/bench.sha256 $(wildcard $(COMPARE_SOURCE)/*.sv) $(COMPARE_SOURCE)/design.json
 	@mkdir -p $(@D)
 	@cd $(COMPARE_SOURCE) && sha256sum --check --quiet bench.sha256 \
 	    || { echo "bench comparison: the copy of the release 2.1 bench differs from its checksums  FAIL"; exit 1; }
 	@touch $@
 
 bench-release-copy:
-	@rm -rf $(COMPARE_SOURCE) && mkdir -p $(COMPARE_SOURCE)
+	@mkdir -p $(COMPARE_SOURCE) && find $(COMPARE_SOURCE) -mindepth 1 -maxdepth 1 ! -name README.rst -exec rm -rf {} +
 	@for file in $(BENCH_TB) $(BENCH_CELLS); do git show $(COMPARE_RELEASE):$$file > $(COMPARE_SOURCE)/$$(basename $$file) || exit 1; done
+	@git show $(COMPARE_RELEASE):design.json > $(COMPARE_SOURCE)/design.json
 	@git ls-tree -r --name-only $(COMPARE_RELEASE) rtl models | while read file; do \
-	    printf '%s  %s\n' $$(git show $(COMPARE_RELEASE):$$file | sha256sum | cut -d' ' -f1) $$file; \
-	done > $(COMPARE_SOURCE)/sources.sha256
-	@cd $(COMPARE_SOURCE) && sha256sum $(notdir $(BENCH_TB) $(BENCH_CELLS)) > bench.sha256
+	    mkdir -p $(COMPARE_SOURCE)/$$(dirname $$file); \
+	    git show $(COMPARE_RELEASE):$$file > $(COMPARE_SOURCE)/$$file || exit 1; \
+	done
+	@files=$$(git ls-tree -r --name-only $(COMPARE_RELEASE) rtl models); \
+	cd $(COMPARE_SOURCE) && sha256sum $$files > sources.sha256
+	@cd $(COMPARE_SOURCE) && sha256sum $(notdir $(BENCH_TB) $(BENCH_CELLS)) design.json > bench.sha256
 
 $(COMPARE_DIR)/release/obj/Vpistachio_dru_tb: $(COMPARE_DIR)/rtl.ok $(COMPARE_DIR)/bench.ok $(wildcard $(COMPARE_SOURCE)/*.sv)
 	$(call bench_build,$(COMPARE_DIR)/release,$(COMPARE_RTL) $(addprefix $(COMPARE_SOURCE)/,$(notdir $(BENCH_CELLS) $(BENCH_TB))))
