@@ -49,17 +49,17 @@ HANDOFF_ENV = $(LAYOUT_ENV) HANDOFF_DIR=$(abspath $(HANDOFF_DIR)) \
 
 CLEAN_DIRS += $(HANDOFF_DIR) $(HANDOFF_SCRATCH)
 
-# Read-back checks of each build. The derivative adds the clock crossings
-# on its own views.
+# Read-back checks of each build
 HANDOFF_CHECKS_16lane := check-dropin check-abstract check-netlist check-gds check-timing-views check-sdc \
-                         check-sdc-damaged check-bumps check-grid check-grid-damaged check-views-damaged-release
+                         check-sdc-damaged check-bumps check-grid check-grid-damaged check-views-damaged-release \
+                         check-crossings
 HANDOFF_CHECKS_8lane  := check-dropin check-abstract check-netlist check-gds check-timing-views check-sdc \
                          check-sdc-damaged check-bumps check-grid check-grid-damaged check-views-damaged \
                          check-views-damaged-release check-crossings
 HANDOFF_CHECKS        := $(HANDOFF_CHECKS_$(VARIANT))
 
 CI_TARGETS += check-dropin check-abstract check-netlist check-sdc check-sdc-damaged check-bumps check-grid \
-              check-grid-damaged check-views-damaged $(if $(filter 8lane,$(VARIANT)),check-crossings)
+              check-grid-damaged check-views-damaged check-crossings
 
 .PHONY: handoff views check-views check-dropin dropin-digest check-abstract check-netlist check-timing-views
 .PHONY: check-sdc check-sdc-damaged check-bumps check-grid check-grid-damaged check-gds check-views-damaged
@@ -390,34 +390,61 @@ check-sdc-damaged: $(HANDOFF_DIR)/$(DESIGN)_$(FLOW_GRADE)_func.sdc $(DAMAGED_PER
 # ---------------------------------------------------------------------------
 
 # The worst paths between core_clk and axi_clk on the hand-off netlist and
-# SPEF with the flow grade's functional SDC. Setup at every corner and hold
-# at FF must keep the margin. A copy of that SDC with axi_clk arriving
-# 60 ps late at its source must fail the axi_clk to core_clk setup at SS.
+# SPEF, with each grade's functional SDC, at every corner. Setup at every
+# corner and hold at FF must keep the margin, and every figure must meet the
+# clock window that the integration notes publish for the build and grade
+# (section 4.1, and section 10.5 for the derivative): how far a rising
+# axi_clk edge may lead and lag the coincident core_clk edge at the pins.
+# Two damaged runs at the flow grade must fail: axi_clk arriving 60 ps late
+# at its source (setup at SS), and a lead 40 ps wider than published (hold
+# at FF).
 CROSSING_CORNERS := ss tt ff
 CROSSING_MARGIN  := 15
 CROSSING_DELAY   := 60
+CROSSING_WIDEN   := 40
 CROSSING_DIR     := $(HANDOFF_SCRATCH)/crossings
 
-check-crossings: $(HANDOFF_NETLIST) $(HANDOFF_SPEF) $(FUNC_SDC) scripts/clock_crossings.tcl
+# Published window, lead and lag in ps, by build and grade
+CROSSING_WINDOW_16lane_1250mhz := 49 25
+CROSSING_WINDOW_16lane_1180mhz := 49 72
+CROSSING_WINDOW_8lane_1180mhz  := 44 50
+crossing_lead = $(word 1,$(CROSSING_WINDOW_$(VARIANT)_$(1)))
+crossing_lag  = $(word 2,$(CROSSING_WINDOW_$(VARIANT)_$(1)))
+crossing_env  = $(CHECK_ENV) VIEW_CORNER=$(2) SDC_FILE=$(3) CROSSING_MARGIN=$(CROSSING_MARGIN) \
+                CROSSING_LEAD=$(4) CROSSING_LAG=$(call crossing_lag,$(1))
+
+check-crossings: $(HANDOFF_NETLIST) $(HANDOFF_SPEF) $(foreach grade,$(GRADES),$(call grade_sdc,$(grade),func)) \
+                 scripts/clock_crossings.tcl
 	@mkdir -p $(CROSSING_DIR)
 	@printf 'source %s\nset_clock_latency -source %s [get_clocks axi_clk]\n' $(abspath $(FUNC_SDC)) $(CROSSING_DELAY) \
 	    > $(CROSSING_DIR)/damaged.sdc
 	@failed=0; \
+	$(foreach grade,$(GRADES), \
 	for corner in $(CROSSING_CORNERS); do \
-	    log=$(CROSSING_DIR)/$$corner.log; \
-	    $(CHECK_ENV) VIEW_CORNER=$$corner SDC_FILE=$(FUNC_SDC) CROSSING_MARGIN=$(CROSSING_MARGIN) \
+	    log=$(CROSSING_DIR)/$(grade)_$$corner.log; \
+	    $(call crossing_env,$(grade),$$corner,$(call grade_sdc,$(grade),func),$(call crossing_lead,$(grade))) \
 	        $(CHECK_STA_CMD) scripts/clock_crossings.tcl > $$log 2>&1 || failed=1; \
 	    [ $$(grep -c '^Crossings' $$log) -ge 4 ] || { tail -20 $$log; failed=1; }; \
+	    echo "$(grade), window lead $(call crossing_lead,$(grade)) ps, lag $(call crossing_lag,$(grade)) ps:"; \
 	    grep '^Crossings' $$log; \
-	done; \
+	done;) \
 	log=$(CROSSING_DIR)/damaged.log; \
-	$(CHECK_ENV) VIEW_CORNER=ss SDC_FILE=$(CROSSING_DIR)/damaged.sdc CROSSING_MARGIN=$(CROSSING_MARGIN) \
+	$(call crossing_env,$(FLOW_GRADE),ss,$(CROSSING_DIR)/damaged.sdc,$(call crossing_lead,$(FLOW_GRADE))) \
 	    $(CHECK_STA_CMD) scripts/clock_crossings.tcl > $$log 2>&1; \
 	status=$$?; \
 	if [ $$status -eq 1 ] && grep -qE '^Crossings SS: axi_clk +to core_clk +setup .* FAIL' $$log; then \
 	    echo "crossings damaged: axi_clk $(CROSSING_DELAY) ps late rejected, as it must be"; \
 	    grep -E '^Crossings SS: axi_clk +to core_clk +setup' $$log; \
 	else echo "crossings damaged: FAIL, axi_clk $(CROSSING_DELAY) ps late was not caught (exit $$status)"; failed=1; fi; \
+	wide=$$(( $(call crossing_lead,$(FLOW_GRADE)) + $(CROSSING_WIDEN) )); \
+	log=$(CROSSING_DIR)/damaged_window.log; \
+	$(call crossing_env,$(FLOW_GRADE),ff,$(FUNC_SDC),$$wide) \
+	    $(CHECK_STA_CMD) scripts/clock_crossings.tcl > $$log 2>&1; \
+	status=$$?; \
+	if [ $$status -eq 1 ] && grep -qE '^Crossings FF: axi_clk +to core_clk +hold .* FAIL under \+'$$wide' ps \(axi_clk lead window\)' $$log; then \
+	    echo "crossings damaged: a lead of $$wide ps rejected, as it must be"; \
+	    grep -E '^Crossings FF: axi_clk +to core_clk +hold' $$log; \
+	else echo "crossings damaged: FAIL, a lead of $$wide ps was not caught (exit $$status)"; failed=1; fi; \
 	exit $$failed
 
 # ---------------------------------------------------------------------------

@@ -5,11 +5,17 @@
 # Reads the hand-off netlist and SPEF at one corner (VIEW_CORNER: ss, tt or
 # ff) with one grade's functional SDC (SDC_FILE), and prints the worst setup
 # and hold slack of the paths from the registers of axi_clk to those of
-# core_clk and back (port paths left out). The hold
-# figures at FF bound how far the two clock edges may stand apart at the
-# pins; the integration notes give the window. It exits 1 when a figure
-# cannot be found, or, with CROSSING_MARGIN (ps) set, when a setup figure or
-# a hold figure at FF lies under it.
+# core_clk and back (port paths left out).
+#
+# Bounds, all optional, in ps:
+#   CROSSING_MARGIN  every setup figure, and every hold figure at FF
+#   CROSSING_LEAD    how far an axi_clk edge may come before the coincident
+#                    core_clk edge at the pins: bounds the hold from axi_clk
+#                    to core_clk and the setup from core_clk to axi_clk
+#   CROSSING_LAG     how far it may come after: bounds the setup from
+#                    axi_clk to core_clk and the hold from core_clk to axi_clk
+# The window bounds hold at every corner. The script exits 1 when a figure
+# cannot be found or lies under one of its bounds.
 
 set design  $::env(DESIGN)
 set corner  [string toupper $::env(VIEW_CORNER)]
@@ -28,7 +34,28 @@ read_spef $::env(HANDOFF_SPEF)
 read_sdc $::env(SDC_FILE)
 set_propagated_clock [all_clocks]
 
-set margin [expr {[info exists ::env(CROSSING_MARGIN)] ? $::env(CROSSING_MARGIN) : ""}]
+proc bound {name} {
+    expr {[info exists ::env($name)] && $::env($name) ne "" ? $::env($name) : ""}
+}
+set margin [bound CROSSING_MARGIN]
+set lead   [bound CROSSING_LEAD]
+set lag    [bound CROSSING_LAG]
+
+# Bounds of one figure as {value label} pairs
+proc limits {corner kind from} {
+    global margin lead lag
+    set result {}
+    if {$margin ne "" && ($kind eq "setup" || $corner eq "FF")} {
+        lappend result $margin "margin"
+    }
+    set window [expr {($from eq "axi_clk") == ($kind eq "hold") ? $lead : $lag}]
+    set side   [expr {($from eq "axi_clk") == ($kind eq "hold") ? "lead" : "lag"}]
+    if {$window ne ""} {
+        lappend result $window "axi_clk $side window"
+    }
+    return $result
+}
+
 set failed 0
 foreach {from to} {axi_clk core_clk core_clk axi_clk} {
     foreach {kind delay} {setup max hold min} {
@@ -42,9 +69,9 @@ foreach {from to} {axi_clk core_clk core_clk axi_clk} {
         set path  [lindex $paths 0]
         set slack [get_property $path slack]
         set verdict ""
-        if {$margin ne "" && ($kind eq "setup" || $corner eq "FF")} {
-            if {$slack < $margin} {
-                set verdict ", FAIL under +$margin ps"
+        foreach {value label} [limits $corner $kind $from] {
+            if {$slack < $value} {
+                append verdict ", FAIL under +$value ps ($label)"
                 set failed 1
             }
         }
