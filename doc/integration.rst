@@ -498,24 +498,26 @@ shift    10 ns (100 MHz), either grade    10 ns, the same shift clock, rising wi
 
 Both SDCs of a grade create the two clocks at their ports with their first
 rise at 0 and time every path between them, so the block assumes the two
-port edges to be aligned. The worst register-to-register crossings, from
-``scripts/clock_crossings.tcl`` on the hand-off netlist and SPEF with each
-grade's functional SDC, are listed below.
+port edges to be aligned. The worst register-to-register crossings of
+release 3.2, from ``scripts/clock_crossings.tcl`` on the hand-off netlist
+and SPEF with each grade's functional SDC, are listed below.
 
 =========================== ============== ============== ============== ==============
 Crossing                    Hold at FF     Setup at SS,   Setup at SS,   Hold at SS
                                            1.25 GHz       1.18 GHz
 =========================== ============== ============== ============== ==============
-axi_clk to core_clk         34.0 ps        24.7 ps        71.7 ps        104.8 ps
-core_clk to axi_clk         86.9 ps        70.1 ps        117.1 ps       139.7 ps
+axi_clk to core_clk         49.9 ps        25.4 ps        72.4 ps        129.8 ps
+core_clk to axi_clk         82.1 ps        61.0 ps        108.0 ps       132.1 ps
 =========================== ============== ============== ============== ==============
 
 A rising edge of ``axi_clk`` at its pin must therefore arrive no more than
-34 ps before the coincident ``core_clk`` edge, and no more than 24 ps after
-it at 1.25 GHz (71 ps at 1.18 GHz), with the block's uncertainty (8 ps
-hold, 25 ps setup) already counted. The late side at 1.25 GHz is bound by
-the setup of the path from the AXI reset register ``u_axi_reset.rst`` into
-the return stack.
+49 ps before the coincident ``core_clk`` edge, and no more than 25 ps after
+it at 1.25 GHz (72 ps at 1.18 GHz), with the block's uncertainty (8 ps
+hold, 25 ps setup) already counted. The early side is bound by the hold
+from the AXI reset register ``u_axi_reset.rst`` into a lane's error
+register, the late side by the setup from an error enable of CTRL into a
+lane. ``make check-crossings`` fails the read-back when the views miss this
+window at any corner.
 
 The insertion delays of the models are listed below, the same at both
 grades. They are each model's minimum and maximum clock tree paths for a
@@ -874,20 +876,22 @@ VSS   12.77 mV (1.824%)     15.96 mV (2.281%)     (88.614, 99.360), macro clock 
 the two clocks are those of section 4.1 at 1.18 GHz. The worst
 register-to-register crossings below come from ``make LANES=8
 check-crossings``, which runs ``scripts/clock_crossings.tcl`` on the
-hand-off netlist and SPEF with ``constraints/func_1180mhz.sdc`` and fails
-any setup figure, or hold figure at FF, under +15 ps.
+hand-off netlist and SPEF of release 3.2 with
+``constraints/func_1180mhz.sdc``, and fails any setup figure, or hold
+figure at FF, under +15 ps, and any figure outside the window below.
 
 =================== ========== ========== ========== ========== ========== ==========
 Crossing            Setup SS   Setup TT   Setup FF   Hold SS    Hold TT    Hold FF
 =================== ========== ========== ========== ========== ========== ==========
-axi_clk to core_clk 36.8 ps    281.0 ps   412.7 ps   125.0 ps   70.7 ps    37.5 ps
-core_clk to axi_clk 80.7 ps    280.3 ps   389.2 ps   144.1 ps   109.2 ps   90.1 ps
+axi_clk to core_clk 50.2 ps    292.6 ps   423.5 ps   154.1 ps   87.8 ps    44.6 ps
+core_clk to axi_clk 76.3 ps    281.2 ps   386.0 ps   143.4 ps   110.5 ps   94.3 ps
 =================== ========== ========== ========== ========== ========== ==========
 
 A rising edge of ``axi_clk`` at its pin must therefore arrive no more than
-37 ps before the coincident ``core_clk`` edge and no more than 36 ps after
-it. The late side is bound by the setup from the AXI reset register
-``u_axi_reset.rst`` into the return stack, as at 16 lanes.
+44 ps before the coincident ``core_clk`` edge and no more than 50 ps after
+it. The early side is bound by the hold from an error enable of CTRL into a
+lane, the late side by the setup from an error enable into the return
+stack.
 
 The insertion delays of the models are listed below, as each model's
 minimum and maximum clock tree paths for a sharp edge at the pin.
