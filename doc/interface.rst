@@ -7,8 +7,8 @@ Pistachio-DRU interface datasheet
 =================================
 
 This datasheet describes register revision 0x02, the current revision,
-built by the sources of this repository (releases 1.1 and 2.0). Section 8.1
-lists the revisions.
+built by the sources of this repository (release 3.2). Section 8.1 lists
+the revisions.
 
 1. Conventions
 ==============
@@ -558,7 +558,7 @@ Revision Release Register behaviour
 ======== ======= =========================================================
 0x01     1.0     The counters wrap from 0xFFFF_FFFF to the carry's remainder
 0x02     1.1     The counters saturate at 0xFFFF_FFFF (current revision;
-                 release 2.0 keeps it)
+                 releases 2.0 to 3.2 keep it)
 ======== ======= =========================================================
 
 9. The 8-lane derivative

@@ -158,10 +158,14 @@ axi_rst_n    AXI reset (ARESETn), active low  asynchronous assertion
 
 Each reset pin feeds ``dru_reset_sync``: two DFFASRHQNx1 cells that assert
 asynchronously and release synchronously, followed by two plain flops on the
-same clock. Only the plain flops' output is used, as the synchronous reset
-of the domain and as the reset indication to the other domain, so that
-assertion is synchronized too and a flop of the running domain never sees a
-reset edge that static timing cannot check. A domain therefore enters reset
+same clock. Only the plain flops' output reaches a flop, as the
+synchronous reset of the domain and as the reset indication to the other
+domain, so that assertion is synchronized too and a flop of the running
+domain never sees a reset edge that static timing cannot check. The AXI
+synchronizer's second cell, which sets at the pin's fall, also masks
+``s_axi_bvalid`` and ``s_axi_rvalid``, so that both are low from the fall,
+as AXI asks of a slave in reset; that path ends at the two ports and is
+bounded by the reset pins' maximum delay in the SDC. A domain therefore enters reset
 on the second clock edge after its pin falls and leaves it on the fourth
 edge after the pin rises. The four DFFASRHQNx1 cells are the only flops with
 an asynchronous reset, and they stay off the scan chains.

@@ -80,3 +80,10 @@ scan-order-off-3.1,2026-12-22,3a9a14b,route,17.3,0,7.0,0,0,23515,79168,both buil
 ci-3.1,2026-12-22,5004b3f,CI,,,,,,,,.ci/run on a shallow clone with an empty HOME alone on the machine: exit 0 in 1532 s (16 lanes 1532 s and 8 lanes 937 s side by side); load 4.1 mean and 7.8 max; nothing skipped; finished DEFs afa278c7 (16 lanes) and 0ac81f56 (8 lanes)
 release-3.1,2026-12-22,5004b3f,sign-off,16.4,0,7.0,0,0,23515,79168,make LANES=8 signoff SIGNOFF_ARGS=--record then make signoff SIGNOFF_ARGS=--record from a clean clone alone on the machine: all three configurations SIGNOFF PASS with 28 checks and recorded; 8 lanes in 1984 s (setup +27.7 func SS; hold +7.3 FF; IR 1.98% VDD 1.82% VSS; 2.476% at 1.25x; 52.14 mW); 16 lanes in 6006 s (1.25 GHz setup +16.4 and 73.55 mW and 2.389% at 1.25x; 1.18 GHz setup +37.5 and 69.38 mW; hold +7.0 FF); 2 h 13 min in all; own checks and both hand-off sets passed; DEFs afa278c7 and 0ac81f56; synthesized netlist 29ff7def
 crossings-3.1,2026-12-22,5004b3f,hand-off,40.9,,28.6,,,23515,79168,make check-crossings in the release clone on the 16-lane hand-off netlist and SPEF at 1.25 GHz: axi_clk to core_clk +40.9 ps setup at SS and +28.6 ps hold at FF; core_clk to axi_clk +50.1 ps setup and +91.5 ps hold; damaged copy rejected at -19.1 ps
+bench-held-exec-3.2,2026-12-23,63c79c4,bench,,,,,,,,directed runs held_exec (seed 11) held_exec_transfer (12) and axi_reset_valids (13) at 16 and 8 lanes: on the RTL of release 3.1 all three fail at both lane counts (no second decode_flush for the execute redirect at the held decode redirect's position; s_axi_bvalid and s_axi_rvalid high just after the fall of axi_rst_n); with the fix of e33ce41 make bench and make LANES=8 bench 14 of 14 passed; the reference model needed no change
+bench-compare-3.2,2026-12-23,71b1cfc,bench,,,,,,,,make bench-compare and bench-compare-damaged with both benches on the generated copy of release 2.1's RTL and run list: 22 of 22 transcripts equal; the damaged bench 0 of 22 and rejected
+layout-3.2,2026-12-23,e33ce41,route,22.9,0,5.0,0,0,,,make handoff and make LANES=8 handoff on the fixed RTL (new synthesis and layout of both builds; 0 router violations): derivative +22.9 ps setup and +5.0 ps hold in the flow's own timing; finished DEFs cb6933ce (16 lanes) and e4d82e50 (8 lanes)
+slack-3.2,2026-12-23,e33ce41,sign-off,16.6,0,6.6,0,0,,,signoff --only slack electrical on the layout-3.2 databases: 16 lanes at 1.25 GHz setup +16.6 ps (commit_qidx to an execute distance register) and hold +6.6 ps at FF and +13.1 ps at SS; derivative setup +19.3 ps (exec1_qidx to an execute distance register) and hold +6.2 ps at FF and +24.7 ps at SS; both checks passed in both
+crossings-window-3.1,2026-12-23,5a3c5fb,hand-off,40.9,,28.6,,,,,the new window check (bc15c6d's scripts) on the release 3.1 16-lane views rebuilt from 5a3c5fb against the published 34 ps lead and 24 ps lag (71 ps at 1.18 GHz): fails at FF on the hold from axi_clk to core_clk (+28.6 ps under +34 ps) at both grades; the damaged lead of 74 ps and axi_clk 60 ps late rejected
+crossings-3.2,2026-12-23,bc15c6d,hand-off,25.4,,49.9,,,,,make check-crossings on the layout-3.2 views of both builds: 16 lanes axi_clk to core_clk +25.4 ps setup SS at 1.25 GHz (+72.4 at 1.18 GHz) and +49.9 ps hold FF; core_clk to axi_clk +61.0 ps setup SS and +82.1 ps hold FF; derivative +50.2 and +44.6 ps and +76.3 and +94.3 ps; published windows lead 49 ps lag 25 ps (72 ps at 1.18 GHz) and lead 44 ps lag 50 ps all met; the lead widened by 40 ps rejected in both builds
+pre-signoff-8lane-3.2,2026-12-23,bc15c6d,sign-off,,,,,,,,signoff --only structure crossings equiv rtl gatesim (sdc constrained exceptions stopped for the release run) on the layout-3.2 derivative: all five passed
