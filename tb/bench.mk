@@ -32,9 +32,7 @@ BENCH_RUNS     := \
   +test=axi_reset+seed=8 \
   +test=axi+seed=9 \
   +test=saturate+seed=10 \
-  +test=held_exec+seed=11 \
-  +test=held_exec_transfer+seed=12 \
-  +test=axi_reset_valids+seed=13
+  +test=held_and_valids+seed=11
 
 # ---------------------------------------------------------------------------
 # Build
