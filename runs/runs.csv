@@ -87,3 +87,4 @@ slack-3.2,2026-12-23,e33ce41,sign-off,16.6,0,6.6,0,0,,,signoff --only slack elec
 crossings-window-3.1,2026-12-23,5a3c5fb,hand-off,40.9,,28.6,,,,,the new window check (bc15c6d's scripts) on the release 3.1 16-lane views rebuilt from 5a3c5fb against the published 34 ps lead and 24 ps lag (71 ps at 1.18 GHz): fails at FF on the hold from axi_clk to core_clk (+28.6 ps under +34 ps) at both grades; the damaged lead of 74 ps and axi_clk 60 ps late rejected
 crossings-3.2,2026-12-23,bc15c6d,hand-off,25.4,,49.9,,,,,make check-crossings on the layout-3.2 views of both builds: 16 lanes axi_clk to core_clk +25.4 ps setup SS at 1.25 GHz (+72.4 at 1.18 GHz) and +49.9 ps hold FF; core_clk to axi_clk +61.0 ps setup SS and +82.1 ps hold FF; derivative +50.2 and +44.6 ps and +76.3 and +94.3 ps; published windows lead 49 ps lag 25 ps (72 ps at 1.18 GHz) and lead 44 ps lag 50 ps all met; the lead widened by 40 ps rejected in both builds
 pre-signoff-8lane-3.2,2026-12-23,bc15c6d,sign-off,,,,,,,,signoff --only structure crossings equiv rtl gatesim (sdc constrained exceptions stopped for the release run) on the layout-3.2 derivative: all five passed
+bench-one-run-3.2,2026-12-23,b86a46d,bench,,,,,,,,the three directed cases as one run held_and_valids (seed 11) after the derivative's first release run (950b1f7; 1666 s) failed sign-off's design check on 14 bench runs (at most 12) with every other check passed: make bench and make LANES=8 bench 12 of 12 passed; on the RTL of release 3.1 the run fails at both lane counts
