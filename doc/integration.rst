@@ -731,7 +731,7 @@ register-file macros are estimates, as in the rest of this document.
 10.1 Hand-off set
 -----------------
 
-``make LANES=8 handoff`` builds the set below into ``build/8lane/handoff/``
+``make LANES=8 handoff`` builds the set below (sizes of release 3.2) into ``build/8lane/handoff/``
 from the derivative's finished database, reads every view back and then
 writes ``manifest.csv``. ``make LANES=8 signoff`` builds it after the
 derivative's sign-off and takes the IR view from that run. The files carry
@@ -740,20 +740,20 @@ the names of the 16-lane set, and the folder tells the two builds apart.
 ============================================ ========= ===========================================
 File                                         Size      Content
 ============================================ ========= ===========================================
-``pistachio_dru.odb``                        115.8 MB  database of the finished stage
+``pistachio_dru.odb``                        115.5 MB  database of the finished stage
 ``pistachio_dru.def``                        63.4 MB   the same layout as DEF
-``pistachio_dru.gds``                        75.1 MB   merged layout, 18 register-file macros as
+``pistachio_dru.gds``                        75.3 MB   merged layout, 18 register-file macros as
                                                        empty cells
 ``pistachio_dru.lef``                        0.32 MB   abstract, M7 in stripes, M1 to M6, M8 and
                                                        M9 blocked
-``pistachio_dru.v``                          6.2 MB    routed netlist without taps, fillers and
-                                                       decaps (50,691 instances)
+``pistachio_dru.v``                          6.3 MB    routed netlist without taps, fillers and
+                                                       decaps (51,629 instances)
 ``pistachio_dru_1180mhz_ss.lib``             5.5 MB    timing model at SS, 0.63 V, 100 C
 ``pistachio_dru_1180mhz_tt.lib``             5.5 MB    timing model at TT, 0.70 V, 25 C
 ``pistachio_dru_1180mhz_ff.lib``             5.5 MB    timing model at FF, 0.77 V, 0 C
-``pistachio_dru.spef``                       97.0 MB   routed extraction, one file for every corner
-``pistachio_dru_1180mhz_func.sdc``           0.93 MB   functional constraints, every value resolved
-``pistachio_dru_1180mhz_shift.sdc``          0.93 MB   scan shift constraints, every value resolved
+``pistachio_dru.spef``                       97.3 MB   routed extraction, one file for every corner
+``pistachio_dru_1180mhz_func.sdc``           0.88 MB   functional constraints, every value resolved
+``pistachio_dru_1180mhz_shift.sdc``          0.88 MB   scan shift constraints, every value resolved
 ``pistachio_dru_bumps.csv``                  634 B     net, centre and window of every bump
 ``grid/power_grid.tcl``                      5.9 kB    script that builds the grid on the
                                                        floorplan below (section 3.4)
@@ -834,24 +834,24 @@ M9    vertical   VDD   1.600     x = 6.080 to 118.080 (15 straps)
 
 The nine bumps keep the 45 um checkerboard of section 3.2, with VDD where
 i + j is even. The windows of the east column are cut at the die edge
-(x = 102.5 to 122.04 um). The currents below come from the sign-off's IR
-run of ``signoff/pistachio_dru_8lane.toml`` (``--only ir``) at the peak
-workload of 1.18 GHz, 52.1 mW, with each macro at 1.6 mW. Each bump's
-current is the sum of the currents that its feed points deliver, and the
-bumps of each rail add up to 74.36 mA of the rail's 74.43 mA.
+(x = 102.5 to 122.04 um). The currents below come from the sign-off's IR run of
+``signoff/pistachio_dru_8lane.toml`` in release 3.2, at the peak workload
+of 1.18 GHz, 52.1 mW, with each macro at 1.6 mW. Each bump's current is the
+sum of the currents that its feed points deliver: 74.5 mA on VDD and 74.5 mA
+on VSS.
 
 === === ===== ========= ========= =========== ============ ================
 i   j   Net   Centre x  Centre y  Feed points At peak (mA) At 1.25 x peak
                                                            (mA)
 === === ===== ========= ========= =========== ============ ================
-0   0   VDD   22.5      22.5      18          17.8         22.2
-0   1   VSS   22.5      67.5      12          23.0         28.7
-0   2   VDD   22.5      112.5     18          15.6         19.6
+0   0   VDD   22.5      22.5      18          17.9         22.3
+0   1   VSS   22.5      67.5      12          23.0         28.8
+0   2   VDD   22.5      112.5     18          15.7         19.6
 1   0   VSS   67.5      22.5      12          17.8         22.3
 1   1   VDD   67.5      67.5      12          20.8         26.0
-1   2   VSS   67.5      112.5     12          22.1         27.6
-2   0   VDD   112.5     22.5      12          8.7          10.9
-2   1   VSS   112.5     67.5      12          11.5         14.4
+1   2   VSS   67.5      112.5     12          22.2         27.7
+2   0   VDD   112.5     22.5      12          8.7          10.8
+2   1   VSS   112.5     67.5      12          11.4         14.3
 2   2   VDD   112.5     112.5     12          11.5         14.3
 === === ===== ========= ========= =========== ============ ================
 
@@ -862,9 +862,9 @@ drop from its bumps and package adds to it.
 ===== ===================== ===================== ===================================
 Rail  Drop at peak          Drop at 1.25 x peak   Worst point (um)
 ===== ===================== ===================== ===================================
-VDD   14.01 mV (2.002%)     17.51 mV (2.502%)     (88.614, 67.770), macro clock leaf
-                                                  ``clkbuf_macro_7_core_clk`` on M1
-VSS   12.77 mV (1.824%)     15.96 mV (2.281%)     (88.614, 99.360), macro clock leaf
+VDD   12.99 mV (1.855%)     16.23 mV (2.319%)     (88.614, 99.090), macro clock leaf
+                                                  ``clkbuf_macro_0_core_clk`` on M1
+VSS   12.60 mV (1.800%)     15.75 mV (2.250%)     (88.614, 98.820), macro clock leaf
                                                   ``clkbuf_macro_0_core_clk`` on M1
 ===== ===================== ===================== ===================================
 
@@ -893,15 +893,15 @@ it. The early side is bound by the hold from an error enable of CTRL into a
 lane, the late side by the setup from an error enable into the return
 stack.
 
-The insertion delays of the models are listed below, as each model's
-minimum and maximum clock tree paths for a sharp edge at the pin.
+The insertion delays of the release 3.2 models are listed below, as each
+model's minimum and maximum clock tree paths for a sharp edge at the pin.
 
 ======== ===================== =====================
 Corner   core_clk, min to max  axi_clk, min to max
 ======== ===================== =====================
-SS       177 to 246 ps         84 to 111 ps
-TT       135 to 196 ps         64 to 80 ps
-FF       113 to 170 ps         52 to 64 ps
+SS       176 to 246 ps         80 to 106 ps
+TT       137 to 190 ps         60 to 78 ps
+FF       115 to 161 ps         49 to 62 ps
 ======== ===================== =====================
 
 10.6 Timing model
@@ -917,19 +917,19 @@ except that the derivative has one grade and one set of library names
 Corner   Largest difference                        Other figures  redirect_valid
                                                                   clock-to-output
 ======== ========================================= ============== ===========
-SS       +2.7 ps on decode0_valid late arrival,    within 0.5 ps  565.9 ps
-         -2.7 ps on its early arrival
-TT       +0.8 ps on decode0_valid late arrival     within 0.6 ps  419.5 ps
-FF       +2.6 ps on decode0_valid late arrival     within 0.4 ps  338.0 ps
+SS       +0.9 ps on decode0_valid late arrival     within 0.6 ps  522.9 ps
+TT       +0.7 ps on decode0_valid late arrival     within 0.5 ps  391.6 ps
+FF       +0.6 ps on decode0_valid late arrival     within 0.5 ps  318.2 ps
 ======== ========================================= ============== ===========
 
-Every difference lies within the 3 ps floor of the tolerance. The model
-gives decode0_valid later than the flat netlist at every corner, which is
-the pessimistic side for the chip's setup checks.
+These are the figures of the release 3.2 models. Every difference lies
+within the 3 ps floor of the tolerance. The model gives decode0_valid later
+than the flat netlist at every corner, which is the pessimistic side for
+the chip's setup checks.
 
 ``check-sdc`` reads each SDC on the netlist and SPEF at SS without a
-message, and gives func setup +16.5 ps and hold +19.4 ps, and shift setup
-+773.8 ps and hold +37.6 ps.
+message, and gives func setup +19.3 ps and hold +25.1 ps, and shift setup
++712.3 ps and hold +28.2 ps.
 
 10.7 Read-back
 --------------

@@ -520,3 +520,78 @@ The runs leave the following unchecked.
   run by hand and are not part of CI.
 - The timing, routing and checks of the 8-lane layout were not looked at.
   Only its netlist was simulated.
+
+9. Release 3.2
+==============
+
+9.1 Directed run
+----------------
+
+Run ``held_and_valids`` (seed 11) holds three directed cases, each also
+callable alone as ``held_exec``, ``held_exec_transfer`` and
+``axi_reset_valids``. The first two follow the cases of the interface
+datasheet's sections 1, 4.1 and 5.2 cycle by cycle from the fetch of the
+block: a decode redirect on an unconditional ``bclr`` held with
+``redirect_ready`` low (block 2, slot 5) or transferring (block 3, slot 3),
+and an execute redirect at the same position. They check each flush and its
+point, the withdrawal of the decode offer, the execute offer with its
+source and target, the repair two cycles after each transfer, and the exact
+rise of CNT_DECODE, CNT_EXEC and CNT_DROPPED. The third leaves a CTRL write
+and an ID read with their responses pending and lowers ``axi_rst_n``
+between two axi_clk edges, 0.45 and 1.3 core periods after an edge; both
+valids must be low just after the fall and before every axi_clk edge while
+the pin is low, and the registers must answer normally after the release.
+The bench's AXI master no longer asks for a response that falls due after
+``axi_rst_n`` has fallen.
+
+Run bench-held-exec-3.2: on the RTL of release 3.1 each case fails at 16
+and at 8 lanes, the held cases on the missing second flush and the AXI case
+on both valids high just after the fall of ``axi_rst_n``; with the fix every
+run passes at both lane counts. The first mismatches of the joined run on
+the RTL of release 3.1 at 16 lanes:
+
+::
+
+   MISMATCH cycle 58: held execute case, cycle 7: decode_flush_valid 0 at 2.5, expected 1 at 2.5
+   MISMATCH cycle 58: held execute case, cycle 7: redirect offer 2.5 source 0 target 29f49015df6f, expected none
+   MISMATCH cycle 59: held execute case, cycle 8: redirect offer 2.5 source 0 target 29f49015df6f, expected 2.5 source 1 target 000000123456
+ The reference model already ranked an
+execute redirect ahead of a held decode winner at one position, in the
+winner's transfer cycle too, and is unchanged. The three cases were first
+three runs; sign-off allows twelve, so they became one (run
+bench-one-run-3.2), which fails on the RTL of release 3.1 at both lane
+counts and passes with the fix.
+
+Weaknesses of the directed run: each case is one position and one port,
+with commit held off; the valids are sampled just after the fall and 0.1
+core period before each axi_clk edge, not continuously; and the
+valid-low rule is checked in this run alone, not on every AXI reset of the
+other runs.
+
+9.2 Comparison with the release 2.1 bench
+-----------------------------------------
+
+The RTL is no longer release 2.1's, so ``make bench-compare`` now builds
+both benches on a copy of release 2.1's RTL and macro model and runs the
+eleven runs of release 2.1's design file, all written by ``make
+bench-release-copy`` into ``tests/cases/release_2.1`` and checked against
+their checksums (run bench-compare-3.2): 22 of 22 transcripts equal, and
+the damaged bench rejected.
+
+9.3 Mutants and coverage
+------------------------
+
+From the release run release-3.2, on the bench of 966b354:
+
+============================== ============= ============= ==========
+Measure                        16 lanes      8 lanes       Bar
+============================== ============= ============= ==========
+Mutants caught, all modules    MUT16ALL      28 of 30      26 of 30
+Mutants caught, control logic  MUT16CTL      18 of 20      14 of 20
+Line coverage                  COV16L        98.41%        90%
+Branch coverage                COV16B        98.72%        90%
+============================== ============= ============= ==========
+
+At 8 lanes the survivors are 19, 24, 93 and 108, the changes of release
+3.1's 18, 23, 93 and 108 (section 7.4) under the numbers of the new
+netlist, with the same reasons. SURV16
