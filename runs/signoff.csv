@@ -3,57 +3,57 @@ pistachio_dru,bench_blocks_per_kcycle,2000
 pistachio_dru,bench_check_lanes,16
 pistachio_dru,bench_delivered_blocks_per_kcycle,1375
 pistachio_dru,blocks_per_kcycle_per_8_lanes,1000
-pistachio_dru,cell_area_um2,11394.5
+pistachio_dru,cell_area_um2,11468.3
 pistachio_dru,core_area_um2,22854.8
 pistachio_dru,die_area_um2,23515.3
 pistachio_dru,excepted_endpoints,16
 pistachio_dru,exceptions,4
-pistachio_dru,hold_slack_ns,0.007019
-pistachio_dru,ir_drop_at_125_pct,2.25464
+pistachio_dru,hold_slack_ns,0.006607
+pistachio_dru,ir_drop_at_125_pct,2.34429
 pistachio_dru,max_delays_ns,0.847
 pistachio_dru,period_ns,0.847
-pistachio_dru,power_mw,69.3811
-pistachio_dru,setup_slack_ns,0.037507
-pistachio_dru,synth_cells,61484
-pistachio_dru,timed_endpoints,55300
-pistachio_dru,wire_length_um,707880
+pistachio_dru,power_mw,69.3802
+pistachio_dru,setup_slack_ns,0.037784
+pistachio_dru,synth_cells,61743
+pistachio_dru,timed_endpoints,55302
+pistachio_dru,wire_length_um,708384
 pistachio_dru_1250mhz,bench_blocks_per_kcycle,2000
 pistachio_dru_1250mhz,bench_check_lanes,16
 pistachio_dru_1250mhz,bench_delivered_blocks_per_kcycle,1375
 pistachio_dru_1250mhz,blocks_per_kcycle_per_8_lanes,1000
-pistachio_dru_1250mhz,cell_area_um2,11394.5
+pistachio_dru_1250mhz,cell_area_um2,11468.3
 pistachio_dru_1250mhz,core_area_um2,22854.8
 pistachio_dru_1250mhz,die_area_um2,23515.3
 pistachio_dru_1250mhz,excepted_endpoints,16
 pistachio_dru_1250mhz,exceptions,4
-pistachio_dru_1250mhz,hold_slack_ns,0.007019
-pistachio_dru_1250mhz,ir_drop_at_125_pct,2.38911
+pistachio_dru_1250mhz,hold_slack_ns,0.006607
+pistachio_dru_1250mhz,ir_drop_at_125_pct,2.48411
 pistachio_dru_1250mhz,max_delays_ns,0.8
 pistachio_dru_1250mhz,period_ns,0.8
-pistachio_dru_1250mhz,power_mw,73.5534
-pistachio_dru_1250mhz,setup_slack_ns,0.016357
-pistachio_dru_1250mhz,synth_cells,61484
-pistachio_dru_1250mhz,timed_endpoints,55300
-pistachio_dru_1250mhz,wire_length_um,707880
+pistachio_dru_1250mhz,power_mw,73.5507
+pistachio_dru_1250mhz,setup_slack_ns,0.016634
+pistachio_dru_1250mhz,synth_cells,61743
+pistachio_dru_1250mhz,timed_endpoints,55302
+pistachio_dru_1250mhz,wire_length_um,708384
 pistachio_dru_8lane,bench_blocks_per_kcycle,1000
 pistachio_dru_8lane,bench_check_lanes,8
 pistachio_dru_8lane,bench_delivered_blocks_per_kcycle,687
 pistachio_dru_8lane,blocks_per_kcycle_per_8_lanes,1000
-pistachio_dru_8lane,cell_area_um2,7498.29
+pistachio_dru_8lane,cell_area_um2,7533.03
 pistachio_dru_8lane,core_area_um2,17284.3
 pistachio_dru_8lane,die_area_um2,17859.3
 pistachio_dru_8lane,die_aspect,1.19912
 pistachio_dru_8lane,excepted_endpoints,16
 pistachio_dru_8lane,exceptions,4
-pistachio_dru_8lane,hold_slack_ns,0.007314
-pistachio_dru_8lane,ir_drop_at_125_pct,2.47625
+pistachio_dru_8lane,hold_slack_ns,0.0062
+pistachio_dru_8lane,ir_drop_at_125_pct,2.31911
 pistachio_dru_8lane,max_delays_ns,0.847
 pistachio_dru_8lane,period_ns,0.847
-pistachio_dru_8lane,power_mw,52.1392
-pistachio_dru_8lane,setup_slack_ns,0.027727
-pistachio_dru_8lane,synth_cells,38773
-pistachio_dru_8lane,timed_endpoints,41422
-pistachio_dru_8lane,wire_length_um,439298
+pistachio_dru_8lane,power_mw,52.1214
+pistachio_dru_8lane,setup_slack_ns,0.019332
+pistachio_dru_8lane,synth_cells,38945
+pistachio_dru_8lane,timed_endpoints,41420
+pistachio_dru_8lane,wire_length_um,440528
 pistachio_dru_rev2,bench_blocks_per_kcycle,2000
 pistachio_dru_rev2,bench_check_lanes,16
 pistachio_dru_rev2,bench_delivered_blocks_per_kcycle,1375
