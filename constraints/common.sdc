@@ -44,10 +44,11 @@ set_load 10 [all_outputs]
 
 set reset_ports [get_ports {core_rst_n axi_rst_n}]
 
-# The raw resets reach only the asynchronous pins of their synchronizers,
-# and through the AXI synchronizer's set stage the masks of s_axi_bvalid and
-# s_axi_rvalid. Bound each path from a reset pin to one functional core_clk
-# period of the grade, in every mode.
+# The raw resets reach only the asynchronous pins of their synchronizers.
+# Bound each pin-to-synchronizer path to one functional core_clk period of
+# the grade, in every mode. The AXI synchronizer's set stage also masks
+# s_axi_bvalid and s_axi_rvalid; the timer does not trace the set arc, so
+# that path from axi_rst_n stays untimed (block datasheet, section 4).
 set_max_delay $grade_core_period -ignore_clock_latency -from $reset_ports
 
 # Assertion is asynchronous by design, so the resets carry no hold check.

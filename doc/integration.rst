@@ -21,7 +21,7 @@ same for both; each grade has its own SDCs, timing models and IR result,
 named ``pistachio_dru_1250mhz_*`` and ``pistachio_dru_1180mhz_*``. The chip
 takes the files of the grade at which it runs the block, and the abstract
 and bump map equal those of releases 1.1 and 2.0, so its floorplan takes
-either grade as a drop-in (sections 1.2 and 1.3).
+either grade as a drop-in (sections 1.2 to 1.4).
 
 Unless a figure names another run, it comes from the release run of
 release 2.1 (commit b38742c, run release-2.1, ``runs/release.rst``), which
@@ -145,7 +145,42 @@ that matches nothing fails it. Its setup figures are those of the netlist
 and SPEF timed alone; sign-off's own figures are in ``runs/release.rst``.
 
 
-1.2 Release 2.1 against release 2.0
+1.2 Release 3.2 against release 3.1
+-----------------------------------
+
+Release 3.2 mends two faults of the RTL at both lane counts and is a new
+layout of both builds (``runs/release.rst``, section 1). An execute
+redirect at the position of a held decode redirect now replaces it, in the
+held redirect's transfer cycle too (interface datasheet, sections 4.1 and
+5.2), and ``s_axi_bvalid`` and ``s_axi_rvalid`` are low from the fall of
+``axi_rst_n`` (section 6 there). Registers (ID bits 15:8 read 0x02),
+outline, pins, pin order, bump maps and grids are those of release 3.1, so
+either build is a drop-in for its 3.1 set. For the chip:
+
+=============================== ==============================================
+Files                           Against release 3.1
+=============================== ==============================================
+abstract LEF, bump map, grid    equal, byte for byte
+script
+database, DEF, GDS, netlist,    a new layout of a new netlist with the same
+SPEF                            spare groups
+timing models                   written again; insertion delays in sections
+                                4.1 and 10.5. The fall of ``s_axi_bvalid``
+                                and ``s_axi_rvalid`` behind a fall of
+                                ``axi_rst_n`` runs through an asynchronous
+                                set arc and has no arc in the models (about
+                                0.23 ns at SS, not timed)
+SDCs                            the same constraints
+clock window (sections 4.1 and  16 lanes: axi_clk may lead core_clk by 49 ps
+10.5)                           (34 ps published before, which the 3.1 views
+                                did not meet: +28.6 ps hold at FF) and lag it
+                                by 25 ps at 1.25 GHz (24 ps) and 72 ps at
+                                1.18 GHz (71 ps); derivative: 44 ps and 50 ps
+                                (37 ps and 36 ps). A chip built to the former
+                                window meets the new one.
+=============================== ==============================================
+
+1.3 Release 2.1 against release 2.0
 -----------------------------------
 
 Release 2.1 is a new layout of the same netlist as release 2.0, with its
@@ -179,7 +214,7 @@ clock window (section 4.1)      axi_clk may lead core_clk by 34 ps, against
                                 at 1.25 GHz
 =============================== ==============================================
 
-1.3 Release 2.0 against release 1.1
+1.4 Release 2.0 against release 1.1
 -----------------------------------
 
 Release 2.0 is a new layout of the revision 2 RTL, closed at 1.25 GHz on the

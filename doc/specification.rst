@@ -164,8 +164,10 @@ domain, so that assertion is synchronized too and a flop of the running
 domain never sees a reset edge that static timing cannot check. The AXI
 synchronizer's second cell, which sets at the pin's fall, also masks
 ``s_axi_bvalid`` and ``s_axi_rvalid``, so that both are low from the fall,
-as AXI asks of a slave in reset; that path ends at the two ports and is
-bounded by the reset pins' maximum delay in the SDC. A domain therefore enters reset
+as AXI asks of a slave in reset. That path runs through the cell's
+asynchronous set arc, which static timing does not trace, so it is not
+timed: summed by hand from its arcs on the derivative's hand-off netlist at
+SS, the valids fall about 0.23 ns after the pin. A domain therefore enters reset
 on the second clock edge after its pin falls and leaves it on the fourth
 edge after the pin rises. The four DFFASRHQNx1 cells are the only flops with
 an asynchronous reset, and they stay off the scan chains.
