@@ -424,7 +424,7 @@ sign-off's IR run of the grade's configuration (``--only ir``, the default
 input of ``make handoff``) scaled by 1.25. The peak workload runs at the
 grade's clock, and each macro draws the configuration's figure (1.7 mW at
 1.25 GHz, 1.6 mW at 1.18 GHz); the power by group is in
-``runs/release.rst``, section 3.1. Every figure in the table below is an
+``runs/release.rst``, section 4.1. Every figure in the table below is an
 estimate.
 
 ======== ===== ===================== ===================== =========================================

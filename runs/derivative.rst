@@ -292,7 +292,7 @@ draws with other seeds (``scripts/drc_draws.py``) were run on the layout of
 8lane-3, which the release keeps, until every window outside the macro
 outlines had been drawn or the time set aside for them ran out. The draws,
 the windows drawn and those never drawn are listed in the release record
-(``runs/release.rst``, section 2). No draw found a marker beyond the stock
+(``runs/release.rst``, section 3). No draw found a marker beyond the stock
 rules.
 
 7. Sign-off

@@ -139,7 +139,7 @@ electrical 13 of 13, parasitics, corners, slack 42 of 42 (setup +19.1 ps
 func SS, hold +7.0 ps FF), drc, lvs, design, bench 15 of 15, gatesim 22 of
 22, power (73.89 mW), ir (2.443% at 1.25 times peak) and goals 13 of 13.
 The release run of 1.1 then ran every check in one run, with the same
-figures (``runs/release.rst``, section 5.1).
+figures (``runs/release.rst``, section 6.1).
 
 The frozen figures against the targets of the configuration are listed
 below. The targets come from the gate count of section 2, with a margin of

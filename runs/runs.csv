@@ -88,3 +88,4 @@ crossings-window-3.1,2026-12-23,5a3c5fb,hand-off,40.9,,28.6,,,,,the new window c
 crossings-3.2,2026-12-23,bc15c6d,hand-off,25.4,,49.9,,,,,make check-crossings on the layout-3.2 views of both builds: 16 lanes axi_clk to core_clk +25.4 ps setup SS at 1.25 GHz (+72.4 at 1.18 GHz) and +49.9 ps hold FF; core_clk to axi_clk +61.0 ps setup SS and +82.1 ps hold FF; derivative +50.2 and +44.6 ps and +76.3 and +94.3 ps; published windows lead 49 ps lag 25 ps (72 ps at 1.18 GHz) and lead 44 ps lag 50 ps all met; the lead widened by 40 ps rejected in both builds
 pre-signoff-8lane-3.2,2026-12-23,bc15c6d,sign-off,,,,,,,,signoff --only structure crossings equiv rtl gatesim (sdc constrained exceptions stopped for the release run) on the layout-3.2 derivative: all five passed
 bench-one-run-3.2,2026-12-23,b86a46d,bench,,,,,,,,the three directed cases as one run held_and_valids (seed 11) after the derivative's first release run (950b1f7; 1666 s) failed sign-off's design check on 14 bench runs (at most 12) with every other check passed: make bench and make LANES=8 bench 12 of 12 passed; on the RTL of release 3.1 the run fails at both lane counts
+release-3.2,2026-12-23,966b354,sign-off,16.6,0,6.6,0,0,23515,79779,make LANES=8 signoff SIGNOFF_ARGS=--record and make signoff SIGNOFF_ARGS=--record side by side from a clean clone with nothing else running: all three configurations SIGNOFF PASS with 28 checks and recorded; 8 lanes in 2219 s (setup +19.3 func SS; hold +6.2 FF and +24.7 SS; IR 1.86% VDD 1.80% VSS; 2.319% at 1.25x; 52.12 mW; 51611 routed cells); 16 lanes in 6785 s (1.25 GHz setup +16.6 and 1.18 GHz +37.8; hold +6.6 FF and +13.1 SS; 73.55 and 69.38 mW; IR 1.84% VDD 1.99% VSS at 1.25 GHz; 2.484% and 2.344% at 1.25x; port registers 28.5 ps); crossings within the published windows in both builds; finished DEFs cb6933ce and e4d82e50 as in layout-3.2; every own check and both hand-off sets passed

@@ -275,7 +275,7 @@ Time   1.25 GHz func    1.25 GHz shift   1.18 GHz func    1.18 GHz shift
 The audit ran at two to four times the time a port of release 1.1 (about
 1.6 s a port in the first pass, against 0.56 s). Part of that is the
 machine's load: a CI run (13:34 to 13:57) and the DRC draws of
-``runs/release.rst``, section 4.3 (13:43 to 14:09) ran beside it, and once
+``runs/release.rst``, section 5.3 (13:43 to 14:09) ran beside it, and once
 the draws were stopped the first pass of 1.25 GHz func went from 16 to 33
 ports a minute. The rate also changes along the port list, slowest in its
 middle in both passes. The longest audit, 2 hours 43 minutes, lies within
@@ -284,7 +284,7 @@ now 55 minutes to 2 hours 43 minutes on this machine.
 
 The first release run of 2.0, of commit 9ce3fc4, was stopped after 62
 minutes, before its audit ended, once the electrical check had failed
-(``runs/release.rst``, section 4.5).
+(``runs/release.rst``, section 5.5).
 
 8. Release run of 2.1
 =====================
