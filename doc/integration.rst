@@ -23,9 +23,11 @@ takes the files of the grade at which it runs the block, and the abstract
 and bump map equal those of releases 1.1 and 2.0, so its floorplan takes
 either grade as a drop-in (sections 1.2 to 1.4).
 
-Unless a figure names another run, it comes from the release run of
-release 2.1 (commit b38742c, run release-2.1, ``runs/release.rst``), which
-built the database, the hand-off set and its read-back from a clean clone.
+Figures that name release 3.2 come from its release run (commit 966b354,
+run release-3.2, ``runs/release.rst``, section 1), which built the
+databases, the hand-off sets and their read-back from a clean clone. Unless
+a figure names another run, the others come from the release run of
+release 2.1 (commit b38742c, run release-2.1).
 Every figure that rests on the
 register-file macros, whose view is abstract and typical only, is an
 estimate. This covers macro paths, power and IR drop.
@@ -33,7 +35,7 @@ estimate. This covers macro paths, power and IR drop.
 1. Hand-off set
 ===============
 
-``make handoff`` builds the set of release 2.1 below into
+``make handoff`` builds the set below (sizes of release 3.2) into
 ``build/handoff/`` from a clean checkout, reads every view back, and then
 writes ``manifest.csv`` with the size and SHA-256 of each file. ``make
 views`` builds the files without the read-back. GRADE stands for
@@ -43,21 +45,21 @@ two grades differ in their library names and clock periods.
 ===================================== ========= ===================================================
 File                                  Size      Content
 ===================================== ========= ===================================================
-``pistachio_dru.odb``                 178.3 MB  database of the finished stage, behind the
+``pistachio_dru.odb``                 180.1 MB  database of the finished stage, behind the
                                                 post-route ECO, in the router's own format
-``pistachio_dru.def``                 100.6 MB  the same layout as DEF, for tools that cannot
+``pistachio_dru.def``                 102.1 MB  the same layout as DEF, for tools that cannot
                                                 read that database
-``pistachio_dru.gds``                 118.6 MB  merged layout, with the 18 register-file macros
+``pistachio_dru.gds``                 120.7 MB  merged layout, with the 18 register-file macros
                                                 as empty cells at their placements
 ``pistachio_dru.lef``                 0.54 MB   abstract with pins on their edges and layers,
                                                 M1 to M6, M8 and M9 blocked, M7 in stripes;
                                                 equal to that of releases 1.1 and 2.0
-``pistachio_dru.v``                   9.9 MB    routed netlist without taps, fillers and decaps
-                                                (77,763 instances)
+``pistachio_dru.v``                   10.1 MB   routed netlist without taps, fillers and decaps
+                                                (79,797 instances)
 ``pistachio_dru_GRADE_ss.lib``        8.9 MB    timing model at SS, 0.63 V, 100 C
 ``pistachio_dru_GRADE_tt.lib``        9.1 MB    timing model at TT, 0.70 V, 25 C
 ``pistachio_dru_GRADE_ff.lib``        9.2 MB    timing model at FF, 0.77 V, 0 C
-``pistachio_dru.spef``                118.2 MB  routed extraction, one file for every corner
+``pistachio_dru.spef``                163.2 MB  routed extraction, one file for every corner
 ``pistachio_dru_GRADE_func.sdc``      1.5 MB    functional constraints of the grade, every value
                                                 resolved
 ``pistachio_dru_GRADE_shift.sdc``     1.5 MB    scan shift constraints, every value resolved
@@ -65,12 +67,12 @@ File                                  Size      Content
 ``pistachio_dru_bumps.csv``           803 B     net, centre and window of every bump
 ``grid/power_grid.tcl``               5.6 kB    script that builds the grid of section 3.1 on
                                                 the floorplan below (section 3.4)
-``grid/pistachio_dru_floorplan.odb``  35.8 MB   floorplan without the grid: rows, pins, macros
+``grid/pistachio_dru_floorplan.odb``  35.9 MB   floorplan without the grid: rows, pins, macros
                                                 and tap cells, in the router's own format
 ``grid/bump_map.py``                  4.2 kB    script that writes the bump map and feed points
 ``pistachio_dru_GRADE_ir.csv``        410 B     IR drop per rail at peak and 1.25 x peak of the
                                                 grade, with the worst point (estimate)
-``ir_drop_125_GRADE.png``             67-70 kB  drop map at 1.25 x peak of the grade (estimate)
+``ir_drop_125_GRADE.png``             68-71 kB  drop map at 1.25 x peak of the grade (estimate)
 ``manifest.csv``                                file, size in bytes and SHA-256 of each file above
 ===================================== ========= ===================================================
 
@@ -425,17 +427,17 @@ input of ``make handoff``) scaled by 1.25. The peak workload runs at the
 grade's clock, and each macro draws the configuration's figure (1.7 mW at
 1.25 GHz, 1.6 mW at 1.18 GHz); the power by group is in
 ``runs/release.rst``, section 4.1. Every figure in the table below is an
-estimate.
+estimate, from the release run of release 3.2.
 
 ======== ===== ===================== ===================== =========================================
 Grade    Rail  Drop at peak          Drop at 1.25 x peak   Worst point (um)
 ======== ===== ===================== ===================== =========================================
-1.25 GHz VDD   12.81 mV (1.831%)     16.02 mV (2.288%)     (9.612, 67.770), the macro clock leaf
+1.25 GHz VDD   12.90 mV (1.843%)     16.12 mV (2.303%)     (9.612, 67.770), the macro clock leaf
                                                            ``clkbuf_macro_10_core_clk`` on M1
-1.25 GHz VSS   13.56 mV (1.937%)     16.95 mV (2.421%)     (9.612, 130.140), the macro clock leaf
-                                                           ``clkbuf_macro_1_core_clk`` on M1
-1.18 GHz VDD   12.09 mV (1.727%)     15.11 mV (2.159%)     the same point as at 1.25 GHz
-1.18 GHz VSS   12.79 mV (1.828%)     15.99 mV (2.285%)     the same point as at 1.25 GHz
+1.25 GHz VSS   13.91 mV (1.987%)     17.39 mV (2.484%)     (9.612, 98.820), the macro clock leaf
+                                                           ``clkbuf_macro_2_core_clk`` on M1
+1.18 GHz VDD   12.17 mV (1.739%)     15.21 mV (2.173%)     the same point as at 1.25 GHz
+1.18 GHz VSS   13.13 mV (1.875%)     16.41 mV (2.344%)     the same point as at 1.25 GHz
 ======== ===== ===================== ===================== =========================================
 
 .. image:: ../runs/ir_drop_125_1250mhz.png
@@ -554,16 +556,16 @@ register, the late side by the setup from an error enable of CTRL into a
 lane. ``make check-crossings`` fails the read-back when the views miss this
 window at any corner.
 
-The insertion delays of the models are listed below, the same at both
-grades. They are each model's minimum and maximum clock tree paths for a
+The insertion delays of the release 3.2 models are listed below, the same
+at both grades. They are each model's minimum and maximum clock tree paths for a
 sharp edge at the pin, and the chip's tree must allow for them.
 
 ======== ===================== =====================
 Corner   core_clk, min to max  axi_clk, min to max
 ======== ===================== =====================
-SS       190 to 257 ps         78 to 102 ps
-TT       144 to 197 ps         58 to 75 ps
-FF       119 to 166 ps         46 to 61 ps
+SS       183 to 249 ps         79 to 112 ps
+TT       140 to 194 ps         58 to 83 ps
+FF       118 to 165 ps         47 to 66 ps
 ======== ===================== =====================
 
 4.2 Scan shift
@@ -656,14 +658,14 @@ depend on the period.
 Corner   Largest difference                 Other 15 figures      redirect_valid
                                                                   clock-to-output
 ======== ================================== ===================== ===========
-SS       +16.9 ps, fetch0_valid setup       within 9.0 ps         515.9 ps
-TT       +10.6 ps, fetch0_valid setup       within 5.1 ps         382.3 ps
-FF       +7.8 ps, fetch0_valid setup        within 4.2 ps         309.4 ps
+SS       +1.6 ps, fetch0_valid setup        within 1.0 ps         544.6 ps
+TT       +1.0 ps, fetch0_valid setup        within 1.0 ps         404.4 ps
+FF       +0.9 ps, fetch0_valid setup        within 0.5 ps         326.6 ps
 ======== ================================== ===================== ===========
 
-The largest differences lie within the tolerance (2% of the flat setup
-figure at SS), and on the side that asks the chip for an earlier arrival,
-which is the pessimistic side for its setup checks.
+These are the figures of the release 3.2 models. The largest differences
+lie within the tolerance, and on the side that asks the chip for an earlier
+arrival, which is the pessimistic side for its setup checks.
 
 7.2 Limits
 ----------

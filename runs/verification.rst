@@ -555,7 +555,8 @@ the RTL of release 3.1 at 16 lanes:
    MISMATCH cycle 58: held execute case, cycle 7: decode_flush_valid 0 at 2.5, expected 1 at 2.5
    MISMATCH cycle 58: held execute case, cycle 7: redirect offer 2.5 source 0 target 29f49015df6f, expected none
    MISMATCH cycle 59: held execute case, cycle 8: redirect offer 2.5 source 0 target 29f49015df6f, expected 2.5 source 1 target 000000123456
- The reference model already ranked an
+
+The reference model already ranked an
 execute redirect ahead of a held decode winner at one position, in the
 winner's transfer cycle too, and is unchanged. The three cases were first
 three runs; sign-off allows twelve, so they became one (run
@@ -586,12 +587,20 @@ From the release run release-3.2, on the bench of 966b354:
 ============================== ============= ============= ==========
 Measure                        16 lanes      8 lanes       Bar
 ============================== ============= ============= ==========
-Mutants caught, all modules    MUT16ALL      28 of 30      26 of 30
-Mutants caught, control logic  MUT16CTL      18 of 20      14 of 20
-Line coverage                  COV16L        98.41%        90%
-Branch coverage                COV16B        98.72%        90%
+Mutants caught, all modules    28 of 30      28 of 30      26 of 30
+Mutants caught, control logic  18 of 20      18 of 20      14 of 20
+Line coverage                  100%          98.41%        90%
+Branch coverage                100%          98.72%        90%
 ============================== ============= ============= ==========
 
 At 8 lanes the survivors are 19, 24, 93 and 108, the changes of release
 3.1's 18, 23, 93 and 108 (section 7.4) under the numbers of the new
-netlist, with the same reasons. SURV16
+netlist, with the same reasons. At 16 lanes they are 25, 29, 93 and 106, the changes of release 3.1's 24,
+28, 93 and 106 (section 3) under the new netlist's numbers, with the same
+reasons. Mutant 106 (8 lanes: 108) holds the held comparison's term for a
+decode candidate at 0. On the new term for an execute candidate at a held
+decode winner's position the draw has one mutant, 17 (8 lanes: 18), which
+holds its decode-winner condition at 1 and is caught by runs axi and
+random. No mutant of the draw removes the term, so the mutants do not
+measure the directed run's hold on it; the run's failure on the RTL of
+release 3.1 does.
