@@ -110,17 +110,17 @@ Target                 Result                                              CI
                        layer of its edge, no supply pin, M1 to M6 and M8
                        to M9 blocked over the whole die, 729 of 2,188 M7
                        tracks free
-``check-netlist``      77,763 instances, no tap, filler or decap           yes
+``check-netlist``      79,797 instances, no tap, filler or decap           yes
 ``check-gds``          one top cell of the abstract's outline, 18 empty    no
-                       macro instances, all 148,487 DEF components at
+                       macro instances, all 149,283 DEF components at
                        their DEF location and orientation
 ``check-timing-views`` every model of both grades against the flat         no
                        netlist and SPEF at its corner and grade, section 7
 ``check-sdc``          each SDC of both grades read on the netlist and     yes
                        SPEF at SS without a message, its clocks at the
-                       grade's periods; func setup +14.5 ps (1.25 GHz)
-                       and +35.7 ps (1.18 GHz), hold +17.5 ps; shift
-                       setup +781.2 and +828.2 ps, hold +36.2 ps
+                       grade's periods; func setup +17.0 ps (1.25 GHz)
+                       and +38.2 ps (1.18 GHz), hold +13.4 ps; shift
+                       setup +777.9 and +824.9 ps, hold +30.0 ps
 ``check-sdc-damaged``  a copy with ``redirect_valid`` misspelt fails on    yes
                        ``port 'redirect_vaild' not found``, and the
                        1.18 GHz SDC read against the 1.25 GHz periods
@@ -140,10 +140,17 @@ Target                 Result                                              CI
 ``check-views-``       a GDS with one flop moved 0.27 um and a 1.25 GHz    no
 ``damaged-release``    SS model with the clock-to-output of
                        ``redirect_valid`` scaled by 1.5 are each rejected
+``check-crossings``    the crossings of both grades at SS, TT and FF:      yes
+                       every setup figure and every hold figure at FF
+                       at least +15 ps, and every figure within the
+                       window of section 4.1; a copy of the func SDC
+                       with ``axi_clk`` 60 ps late and a lead 40 ps
+                       wider than published each fail
 ====================== =================================================== ====
 
-The SDC read-back fails on any warning or error of ``read_sdc``, so a name
-that matches nothing fails it. Its setup figures are those of the netlist
+The figures are those of the release run of release 3.2. The SDC read-back
+fails on any warning or error of ``read_sdc``, so a name that matches
+nothing fails it. Its setup figures are those of the netlist
 and SPEF timed alone; sign-off's own figures are in ``runs/release.rst``.
 
 
@@ -988,8 +995,9 @@ Target                    Result on the derivative                              
                           the 1.25 GHz core_clk period (800 ps) fails on the period
 ``check-views-damaged``   as at 16 lanes, with the derivative's feed points            yes
 ``check-crossings``       every setup crossing and every hold crossing at FF of        yes
-                          section 10.5 at least +15 ps, and a copy of the func SDC
-                          with ``axi_clk`` 60 ps late fails at SS
+                          section 10.5 at least +15 ps and within its window; a copy
+                          of the func SDC with ``axi_clk`` 60 ps late and a lead 40
+                          ps wider than published each fail
 ========================= ============================================================ ====
 
 The other checks (``check-abstract``, ``check-netlist``, ``check-gds``,
