@@ -413,35 +413,61 @@ crossing_lag  = $(word 2,$(CROSSING_WINDOW_$(VARIANT)_$(1)))
 crossing_env  = $(CHECK_ENV) VIEW_CORNER=$(2) SDC_FILE=$(3) CROSSING_MARGIN=$(CROSSING_MARGIN) \
                 CROSSING_LEAD=$(4) CROSSING_LAG=$(call crossing_lag,$(1))
 
+# Each STA session is a target of its own, so that a sub-make runs
+# CROSSING_JOBS of them side by side (about 1.7 GB and two and a half cores
+# each at 16 lanes); each writes its log and its exit status, which
+# check-crossings then reads. The figures do not depend on the order.
+CROSSING_JOBS    := 4
+crossing_grade_runs = $(foreach grade,$(GRADES),$(foreach corner,$(CROSSING_CORNERS),$(grade)_$(corner)))
+crossing_sessions   = $(addprefix crossing-session-,$(crossing_grade_runs) damaged damaged_window)
+
+.PHONY: crossing-sessions $(crossing_sessions)
+crossing-sessions: $(crossing_sessions)
+
+# $(call crossing_run,NAME,ENV) runs one session into NAME.log and NAME.status
+crossing_run = $(2) $(CHECK_STA_CMD) scripts/clock_crossings.tcl > $(CROSSING_DIR)/$(1).log 2>&1; \
+	echo $$? > $(CROSSING_DIR)/$(1).status
+
+define crossing_grade_session
+crossing-session-$(1)_$(2):
+	@$$(call crossing_run,$(1)_$(2),$$(call crossing_env,$(1),$(2),$$(call grade_sdc,$(1),func),$$(call crossing_lead,$(1))))
+endef
+$(foreach grade,$(GRADES),$(foreach corner,$(CROSSING_CORNERS),$(eval $(call crossing_grade_session,$(grade),$(corner)))))
+
+crossing-session-damaged:
+	@$(call crossing_run,damaged,$(call crossing_env,$(FLOW_GRADE),ss,$(CROSSING_DIR)/damaged.sdc,$(call crossing_lead,$(FLOW_GRADE))))
+
+crossing-session-damaged_window:
+	@$(call crossing_run,damaged_window,$(call crossing_env,$(FLOW_GRADE),ff,$(FUNC_SDC),$(crossing_wide_lead)))
+
+crossing_wide_lead = $(shell echo $$(( $(call crossing_lead,$(FLOW_GRADE)) + $(CROSSING_WIDEN) )))
+
 check-crossings: $(HANDOFF_NETLIST) $(HANDOFF_SPEF) $(foreach grade,$(GRADES),$(call grade_sdc,$(grade),func)) \
                  scripts/clock_crossings.tcl
 	@mkdir -p $(CROSSING_DIR)
+	@rm -f $(CROSSING_DIR)/*.log $(CROSSING_DIR)/*.status
 	@printf 'source %s\nset_clock_latency -source %s [get_clocks axi_clk]\n' $(abspath $(FUNC_SDC)) $(CROSSING_DELAY) \
 	    > $(CROSSING_DIR)/damaged.sdc
+	@$(MAKE) --no-print-directory -j $(CROSSING_JOBS) crossing-sessions
 	@failed=0; \
 	$(foreach grade,$(GRADES), \
 	for corner in $(CROSSING_CORNERS); do \
 	    log=$(CROSSING_DIR)/$(grade)_$$corner.log; \
-	    $(call crossing_env,$(grade),$$corner,$(call grade_sdc,$(grade),func),$(call crossing_lead,$(grade))) \
-	        $(CHECK_STA_CMD) scripts/clock_crossings.tcl > $$log 2>&1 || failed=1; \
+	    [ "$$(cat $(CROSSING_DIR)/$(grade)_$$corner.status 2>/dev/null)" = 0 ] || failed=1; \
 	    [ $$(grep -c '^Crossings' $$log) -ge 4 ] || { tail -20 $$log; failed=1; }; \
 	    echo "$(grade), window lead $(call crossing_lead,$(grade)) ps, lag $(call crossing_lag,$(grade)) ps:"; \
 	    grep '^Crossings' $$log; \
 	done;) \
 	log=$(CROSSING_DIR)/damaged.log; \
-	$(call crossing_env,$(FLOW_GRADE),ss,$(CROSSING_DIR)/damaged.sdc,$(call crossing_lead,$(FLOW_GRADE))) \
-	    $(CHECK_STA_CMD) scripts/clock_crossings.tcl > $$log 2>&1; \
-	status=$$?; \
-	if [ $$status -eq 1 ] && grep -qE '^Crossings SS: axi_clk +to core_clk +setup .* FAIL' $$log; then \
+	status=$$(cat $(CROSSING_DIR)/damaged.status 2>/dev/null); \
+	if [ "$$status" = 1 ] && grep -qE '^Crossings SS: axi_clk +to core_clk +setup .* FAIL' $$log; then \
 	    echo "crossings damaged: axi_clk $(CROSSING_DELAY) ps late rejected, as it must be"; \
 	    grep -E '^Crossings SS: axi_clk +to core_clk +setup' $$log; \
 	else echo "crossings damaged: FAIL, axi_clk $(CROSSING_DELAY) ps late was not caught (exit $$status)"; failed=1; fi; \
-	wide=$$(( $(call crossing_lead,$(FLOW_GRADE)) + $(CROSSING_WIDEN) )); \
+	wide=$(crossing_wide_lead); \
 	log=$(CROSSING_DIR)/damaged_window.log; \
-	$(call crossing_env,$(FLOW_GRADE),ff,$(FUNC_SDC),$$wide) \
-	    $(CHECK_STA_CMD) scripts/clock_crossings.tcl > $$log 2>&1; \
-	status=$$?; \
-	if [ $$status -eq 1 ] && grep -qE '^Crossings FF: axi_clk +to core_clk +hold .* FAIL under \+'$$wide' ps \(axi_clk lead window\)' $$log; then \
+	status=$$(cat $(CROSSING_DIR)/damaged_window.status 2>/dev/null); \
+	if [ "$$status" = 1 ] && grep -qE '^Crossings FF: axi_clk +to core_clk +hold .* FAIL under \+'$$wide' ps \(axi_clk lead window\)' $$log; then \
 	    echo "crossings damaged: a lead of $$wide ps rejected, as it must be"; \
 	    grep -E '^Crossings FF: axi_clk +to core_clk +hold' $$log; \
 	else echo "crossings damaged: FAIL, a lead of $$wide ps was not caught (exit $$status)"; failed=1; fi; \
