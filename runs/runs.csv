@@ -92,3 +92,4 @@ release-3.2,2026-12-23,966b354,sign-off,16.6,0,6.6,0,0,23515,79779,make LANES=8 
 ci-3.2,2026-12-23,6b279c3,CI,,,,,,,,.ci/run on a shallow clone with an empty HOME alone on the machine: exit 0 in 4221 s (16 lanes 4221 s and 8 lanes 1783 s side by side); the 16-lane build now also builds and reads back its hand-off set with the crossing window check (about 11 min for the set and 21 min for eight crossing sessions one after another); finished DEFs cb6933ce (16 lanes) and e4d82e50 (8 lanes) equal to release 3.2's
 crossings-parallel,2026-12-23,e88da84,hand-off,25.4,,49.9,,,,,make check-crossings and make LANES=8 check-crossings on the ci-3.2 build with the sessions four at a time: 16 lanes 6 min 55 s and 8 lanes 3 min 5 s with DRC draws beside them; every Crossings line equal to ci-3.2's at both lane counts; both damaged copies rejected; with a timer that fails at once every grade and corner and both damaged copies are reported and the target fails
 drc-draws-3.2,2026-12-23,6b279c3,DRC draws,,,,,0,23515,79779,scripts/drc_draws.py on the release 3.2 layouts (ci-3.2 build of 6b279c3 with finished DEFs cb6933ce and e4d82e50 and make gds) at 4 cores each side by side from 07:27 to 10:03: 16 lanes seeds 1 to 7 and 13 to 19 reached 207 of 255 windows and 168 of the 169 outside the macros (14 11 drawn; 9 13 never); derivative seeds 1 to 10 reached 150 of 195 and 93 of 99 (6 14 / 8 0 / 9 13 / 10 12 / 12 11 / 12 14 never); 0 markers beyond the stock rules in every draw; seeds 8 and 20 (16 lanes) and 11 (derivative) stopped and not counted
+ci-3.2-b,2026-12-23,f182bb9,CI,,,,,,,,.ci/run on a shallow clone with an empty HOME alone on the machine: exit 0 in 3477 s (16 lanes 3477 s and 8 lanes 1672 s side by side) with the crossing sessions four at a time (4221 s one after another in ci-3.2); finished DEFs cb6933ce and e4d82e50 equal to release 3.2's; every damaged copy rejected
